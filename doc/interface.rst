@@ -1,0 +1,498 @@
+Mandrel-MFD interface
+=====================
+
+This document defines what is seen at the pads and through the register ring
+of ``mandrel_chip``. It is complete enough to verify the chip from, and the
+reference model (``model/mandrel_model.py``) computes exactly the events that
+it defines. Times are given in periods of the clock named, and a "cycle"
+without a clock name is a ``core_clk`` cycle.
+
+Pads
+----
+
+Every signal pad is a kit I/O cell. Inputs use ``sg13g2_IOPadIn``. The event
+pads and ``evt_clk`` use ``sg13g2_IOPadOut16mA`` so that data and clock have
+the same drive. Other outputs use ``sg13g2_IOPadOut4mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``pix_clk``
+     - in
+     - west
+     - (clock)
+     - Forwarded pixel clock, 50 MHz, data on both edges
+   * - ``pix_data[15:0]``
+     - in
+     - west
+     - ``pix_clk``, both edges
+     - Pixel value, unsigned, larger is brighter
+   * - ``pix_valid``
+     - in
+     - west
+     - ``pix_clk``, both edges
+     - The sample on this edge is a pixel
+   * - ``pix_line_start``
+     - in
+     - west
+     - ``pix_clk``, both edges
+     - With ``pix_valid``, this pixel is column 0 of a new line
+   * - ``evt_clk``
+     - out
+     - south
+     - (clock)
+     - Forwarded event clock, ``core_clk`` divided by 2
+   * - ``evt_data[7:0]``
+     - out
+     - south
+     - ``evt_clk``
+     - Event byte, most significant byte of the event word first
+   * - ``evt_valid``
+     - out
+     - south
+     - ``evt_clk``
+     - High for the four bytes of one event
+   * - ``core_clk``
+     - in
+     - north
+     - (clock)
+     - Core clock, 117.5 MHz (8.5 ns period) in function, 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - north
+     - asynchronous
+     - Chip reset, active low
+   * - ``ready``
+     - out
+     - north
+     - ``core_clk``
+     - The chip accepts pixels (see Ready and accept)
+   * - ``overflow``
+     - out
+     - north
+     - ``core_clk``
+     - Sticky: an event or an input pixel pair was lost
+   * - ``ring_clk``
+     - in
+     - north
+     - (clock)
+     - Register ring clock, 12.5 MHz at most
+   * - ``ring_din``
+     - in
+     - north
+     - ``ring_clk``
+     - Ring data in, from the previous chip or the host
+   * - ``ring_load``
+     - in
+     - north
+     - ``ring_clk``
+     - Load edge: take the command, load the response
+   * - ``ring_dout``
+     - out
+     - north
+     - ``ring_clk``
+     - Ring data out, to the next chip or the host
+   * - ``test_mode``
+     - in
+     - east
+     - static
+     - Test mode: every clock domain on ``core_clk``, resets from ``rst_n``
+   * - ``scan_en``
+     - in
+     - east
+     - ``core_clk``
+     - Scan shift enable
+   * - ``scan_in[3:0]``
+     - in
+     - east
+     - ``core_clk``
+     - Scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - east
+     - ``core_clk``
+     - Scan chain outputs
+
+In functional use ``test_mode`` and ``scan_en`` are tied low on the board.
+
+Clocks
+------
+
+``core_clk``, ``pix_clk`` and ``ring_clk`` are asynchronous to each other.
+``evt_clk`` is made from ``core_clk`` by a divider flop and leaves on its
+own pad. Each clock must run without interruption from at least two periods
+of ``ring_clk`` before ``rst_n`` is released. If ``pix_clk`` stops, the pixel
+side does not leave reset and ``ready`` stays low.
+
+Pixel input
+-----------
+
+The detector sends a line as a run of samples on both edges of ``pix_clk``.
+Inputs change between 1.0 and 5.0 ns after the edge that launches them and
+are captured on the opposite edge that follows. A sample launched on a rising
+edge comes before the sample launched on the next falling edge. A sample with
+``pix_valid`` low is ignored, so gaps of any length may stand inside and
+between lines. ``pix_line_start`` is read only with ``pix_valid`` high.
+
+A line is the pixel with ``pix_line_start`` high and the valid pixels after
+it, up to the next line start. Its columns are numbered from 0. Pixels that
+arrive after reset and before the first line start are discarded.
+
+* A line of more than 2,048 pixels is cut at 2,048, the rest is discarded,
+  and ``LONG_LINES`` counts it.
+* A line of fewer than 2,048 pixels is a short line, and ``SHORT_LINES``
+  counts it when the next line starts.
+* A line ends at its 2,048th pixel, or for a short line when the next line
+  starts. Only then are its last 22 columns decided, so the last short line
+  before a pause is decided when the next line starts.
+
+The stated throughput holds when pixels within a line come on every edge and
+at least 32 ``pix_clk`` periods of blanking separate the last pixel of one
+line from the line start of the next. A gap inside a line, or less blanking,
+delays later decisions by the shortfall but loses no pixel unless the input
+FIFO fills.
+
+Ready and accept
+----------------
+
+``ready`` is high when every clock domain is out of reset, the pixel side has
+reported that it left reset, no pipeline reset or memory BIST is running, and
+``CONTROL.table_loaded`` is set. The pixel side decides whether to accept a
+sample from a copy of ``ready`` passed through a two-stage synchroniser on
+``pix_clk``. A sample is accepted from the third rising edge of ``pix_clk``
+after ``ready`` rises, so a detector that starts a line 60 ns after ``ready``
+rises loses nothing. Acceptance ends at most three rising edges of
+``pix_clk`` after ``ready`` falls. A valid sample that is not accepted, or that
+finds the input FIFO full, is dropped. ``DROPPED`` counts pixel pairs that lost
+a pixel for either reason, and a pair lost to a full FIFO also sets
+``STATUS.input_overflow`` and the ``overflow`` pad.
+
+Detection
+---------
+
+The chip decides every pixel of every line. The definition below is exact.
+Integer division rounds toward minus infinity (``>>`` on two's complement).
+
+**Window.** Let line *n* be the *n*-th line since the last reset (from 0),
+and let the rows of the window be line *n*-8 (row 0) to line *n* (row 8). Row
+*r* at column *c* is the stored pixel, or the pad value ``PAD_VALUE`` when
+line *n*-8+*r* has not been written since the last reset, or when *c* is not
+less than that line's length.
+
+**Vertical binomials.** With ``GAUSSIANS`` = *N*, the chip keeps the *N*
+largest of the orders 8, 6, 4, 2 and 0. For order *k*, the vertical sum at
+column *c* is ``V_k[c] = sum over i of C(k, i) * row(4 - k/2 + i)[c]`` for *i*
+from 0 to *k*.
+
+**Edge extension.** For a line of length *L*, ``V_k[c]`` for *c* < 0 is
+``V_k[0]``, and for *c* >= *L* it is ``V_k[L-1]``. Each line is thus extended
+with its own edge columns, so neither edge sees a step.
+
+**Horizontal binomials.** ``S_k[c] = sum over j of C(k, j) * V_k[c - k/2 + j]``
+for *j* from 0 to *k*, and the Gaussian is ``G_k[c] = floor(S_k[c] * 4 /
+4^k)``, an 18-bit unsigned value with two fractional bits.
+
+**Differences.** The orders in use, from narrowest, are *o_0* < *o_1* < ...
+The difference of scale *s* is ``D_s = G_{o_(s+1)} - G_{o_s}``, wider minus
+narrower, so a dark object scores positive. *N* Gaussians give *N*-1 scales,
+numbered from 0 (narrowest).
+
+**Scale gains.** Each scale has the fixed gain ``g_s = round(256 * n_0 /
+n_s)``, where ``n_s`` is the root sum of squares of the two-dimensional kernel
+of scale *s*. It evens out the noise that the kernels pass, so that the
+maximum across scales compares like with like.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GAUSSIANS``
+     - Orders
+     - Gains ``g_s``, scale 0 first
+   * - 3
+     - 8, 6, 4
+     - 256, 418
+   * - 4
+     - 8, 6, 4, 2
+     - 256, 539, 881
+   * - 5
+     - 8, 6, 4, 2, 0
+     - 256, 1446, 3043, 4974
+
+**Noise normalization.** The table address is ``A = floor(G_8 / 512)``, the
+top 9 bits of the integer part of the widest Gaussian. ``R = TABLE[A]``, 16
+bits unsigned. For each scale, ``E_s = floor(D_s * g_s / 256)``, ``P_s =
+floor(E_s * R / 65536)`` and the score is ``P_s`` clamped to 0 to 255.
+
+The host writes ``R = min(65535, round(2^17 / (n_0 * sigma)))``, where
+``sigma`` is the pixel noise at the mean ``512 * A + 256`` (quantum noise plus
+read noise, from calibration). A score of 8 is then one standard deviation of
+the scale's own noise.
+
+**Cross-scale maximum.** ``score[c]`` is the largest of the scale scores, and
+``scale[c]`` is its scale number, the smallest one on a tie.
+
+**CFAR.** For a cell under test *c* in a line of length *L*, the left
+reference sum ``Lsum`` is the sum of ``score[c-18]`` to ``score[c-3]`` and
+exists when *c* >= 18. The right sum ``Rsum`` is the sum of ``score[c+3]`` to
+``score[c+18]`` and exists when *c* + 18 <= *L* - 1. The reference is ``Lsum +
+Rsum`` when both exist, ``2 * Lsum`` or ``2 * Rsum`` when only one exists, and
+the cell is not decided when neither exists. Cells outside the line are never
+averaged. Pixel *c* is detected when all of these hold:
+
+* ``score[c] > SCORE_FLOOR``
+* ``512 * score[c] > CFAR_SCALE * reference``, so with ``CFAR_SCALE`` = 64 the
+  score must exceed four times the mean of the 32 reference cells
+* ``score[c] > score[c-1]`` and ``score[c] > score[c-2]``, and ``score[c] >=
+  score[c+1]`` and ``score[c] >= score[c+2]``, where a neighbour outside the
+  line counts as 0. This keeps one event for a peak along the line.
+
+**Lines that make events.** A pixel of line *m* is decided when line *m* + 4
+is processed. No event is made while line *n* < 8, so the first centre line
+that can make events is line 4 after each reset, and every row of its window
+is a written line.
+
+Events
+------
+
+An event is the 32-bit word ``{line[10:0], column[10:0], scale[1:0],
+score[7:0]}``, where ``line`` is the centre line number since the last reset
+modulo 2,048. Events leave in raster order, by line and then by column.
+
+The encoder writes each event into a 256-entry FIFO. An event that finds the
+FIFO full is dropped, ``EVENTS_LOST`` counts it, and ``STATUS.event_overflow``
+and the ``overflow`` pad are set. Events already in the FIFO are kept.
+
+``evt_clk`` is ``core_clk`` divided by 2, 17.0 ns at 117.6 MHz. ``evt_data``
+and ``evt_valid`` change only on the ``core_clk`` edge at which ``evt_clk``
+falls, and the receiver samples them on the rising edge of ``evt_clk``.
+An event is four bytes on four consecutive ``evt_clk`` periods with
+``evt_valid`` high, most significant byte first. ``evt_valid`` is low for at
+least one ``evt_clk`` period after each event, so the receiver frames on its
+rising edge. An event cut short by a reset ends with ``evt_valid`` low, and
+the receiver discards it. The output sends at most one event every five
+``evt_clk`` periods (85 ns).
+
+From the rising ``core_clk`` edge at which the encoder writes an event into
+an empty FIFO with the output idle, the first byte appears at ``evt_data`` on
+the 4th or 5th rising edge after it, depending on the phase of ``evt_clk``.
+An RTL assertion holds this delay.
+
+Register ring
+-------------
+
+Each chip holds a 32-bit shift register on ``ring_clk``, and the scanner's
+four chips are chained ``ring_din`` to ``ring_dout``. On a rising edge with
+``ring_load`` low, the register shifts by one bit toward its most significant
+end, takes ``ring_din`` into bit 0, and ``ring_dout`` shows bit 31. On a
+rising edge with ``ring_load`` high, nothing shifts. The register's contents
+become the chip's command, and the register takes the response to the
+previous command. Read data therefore returns one frame late. Nothing else
+changes the shift register.
+
+The host shifts 32 bits a chip, most significant bit first, then raises
+``ring_load`` for one edge. ``ring_load`` edges must be at least 33 edges
+apart. The command frame is ``{write, address[14:0], data[15:0]}``. The
+response frame is ``{done, address[14:0], data[15:0]}`` of the previous
+command: ``done`` is 1 when that command completed before the load edge,
+``data`` is the read data of a read and the written data of a write. When
+``done`` is 0 the rest of the frame is 0, and the command still completes.
+A command completes within 256 cycles at any pixel rate that the
+specification allows, so with 33 or more ``ring_clk`` periods per frame every
+response is done.
+
+While the ring domain is in reset, the shift register is held at 0 and
+``ring_load`` is ignored. While only the core domain is in reset, a load edge
+issues no command and loads a response of all zeros.
+
+Registers
+---------
+
+Reads of an unlisted address return 0, and writes to one are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4D46
+     - Chip identity
+   * - 0x0001
+     - ``CONTROL``
+     - R/W
+     - 0
+     - bit 0 ``table_loaded``, bit 1 ``pipeline_reset`` (write 1), bit 2
+       ``bist_start`` (write 1), bit 3 ``clear_sticky`` (write 1); bits 1 to
+       3 read as 0
+   * - 0x0002
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ``ready``, bit 1 ``bist_busy``, bit 2 ``bist_done``, bit 3
+       ``bist_fail``, bit 4 ``table_write_refused``, bit 5
+       ``event_overflow``, bit 6 ``input_overflow``, bit 7
+       ``pipeline_reset_busy``
+   * - 0x0003
+     - ``PAD_VALUE``
+     - R/W
+     - 0
+     - Value of rows that are not written, 16 bits
+   * - 0x0004
+     - ``CFAR_SCALE``
+     - R/W
+     - 64
+     - Bits 7:0, threshold factor in sixteenths
+   * - 0x0005
+     - ``SCORE_FLOOR``
+     - R/W
+     - 16
+     - Bits 7:0, least score that can be detected (exclusive)
+   * - 0x0006
+     - ``LINES``
+     - R
+     - 0
+     - Lines ended since the last reset, modulo 65,536
+   * - 0x0007
+     - ``SHORT_LINES``
+     - R
+     - 0
+     - Short lines since the last reset, modulo 65,536
+   * - 0x0008
+     - ``LONG_LINES``
+     - R
+     - 0
+     - Long lines since the last reset, modulo 65,536
+   * - 0x0009
+     - ``DROPPED``
+     - R
+     - 0
+     - Pixel pairs dropped since ``rst_n``, modulo 65,536
+   * - 0x000A
+     - ``EVENTS_LOST``
+     - R
+     - 0
+     - Events dropped at a full FIFO since the last reset, modulo 65,536
+   * - 0x000B
+     - ``BIST_FAIL``
+     - R
+     - 0
+     - Bits 9:0, one per macro that failed the last BIST: bits 0 to 7 line
+       buffers 0 to 7, bit 8 reciprocal-sigma table, bit 9 event FIFO
+   * - 0x000C
+     - ``EVENTS``
+     - R
+     - 0
+     - Events written into the FIFO since the last reset, modulo 65,536
+   * - 0x1000 to 0x11FF
+     - ``TABLE``
+     - W
+     - (not reset)
+     - Reciprocal-sigma table, entry = address - 0x1000; reads return 0
+
+"The last reset" is ``rst_n`` or a pipeline reset, whichever came later.
+``clear_sticky`` clears ``table_write_refused`` and ``event_overflow``.
+``input_overflow`` is cleared by a pipeline reset. The ``overflow`` pad is
+``event_overflow`` or ``input_overflow``. ``bist_done`` and ``bist_fail`` are
+cleared by the next ``bist_start``.
+
+Where requests meet
+-------------------
+
+* **Table write against lookup.** The normalizer reads the table for every
+  column. A table write waits until a cycle without a lookup, and the command
+  completes only then. Every lookup after that cycle reads the new value. At
+  the specified pixel rate such a cycle comes within 256 cycles.
+* **Table write during BIST.** It is refused, the table is not written,
+  ``STATUS.table_write_refused`` is set, and the command completes.
+* **Configuration write against traffic.** A write to ``PAD_VALUE``,
+  ``CFAR_SCALE`` or ``SCORE_FLOOR`` takes effect within 4 cycles. Pixels that
+  are in the pipeline at that time may be decided with either value, and the
+  order is free.
+* **Ring command against traffic.** No command stalls the pipeline or loses a
+  pixel, except a pipeline reset or a BIST start.
+* **Pipeline reset against traffic.** Pixels in the pipeline and events in
+  the FIFO are discarded, an event being sent is cut short, and samples that
+  arrive before acceptance resumes are dropped and counted.
+* **BIST against traffic.** As a pipeline reset, then the BIST sequence.
+* **Full event FIFO against a new event.** The new event is dropped, as
+  under Events.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Leaves
+     - Minimum length
+   * - Chip reset
+     - ``rst_n`` low, asserted asynchronously
+     - every register and counter, ``table_loaded``
+     - the table contents
+     - 2 periods of ``ring_clk`` (160 ns) with every clock running
+   * - Pipeline reset
+     - ``CONTROL.pipeline_reset``, or a BIST start
+     - input FIFO, line writer (line count, stored lengths, short and long
+       counts), window, filters, CFAR, event FIFO and output,
+       ``EVENTS``, ``EVENTS_LOST``, ``event_overflow``, ``input_overflow``
+     - ring, configuration, ``table_loaded``, table, ``DROPPED``
+     - made by the chip, 24 cycles at most plus 6 periods of ``pix_clk``
+
+``rst_n`` is released into each domain through a two-stage reset
+synchroniser. The pixel side is released only after the core side, and then
+reports that it left reset. ``ready`` rises at most 12 cycles plus 6
+``pix_clk`` periods and 3 ``ring_clk`` periods after ``rst_n`` rises,
+provided ``table_loaded`` is set, which after a chip reset needs a ring
+command.
+
+A pipeline reset holds both sides of the input FIFO in reset together. The
+core side is released first, and the pixel side after it. ``ready`` is low
+from the command until the pixel side is released. After a pipeline reset the
+stored lines count as not written, and line numbering starts again at 0.
+
+In ``test_mode`` every reset synchroniser passes ``rst_n`` straight through,
+so the tester controls every flop's reset directly.
+
+Memory BIST
+-----------
+
+``CONTROL.bist_start`` starts a march test of all ten macros through their
+BIST ports at ``core_clk``. The chip first applies a pipeline reset and waits
+until the pipeline and the event output are idle. It clears ``table_loaded``,
+holds every memory enable low for at least one cycle on each side of each
+change of the macros' BIST enable, runs the test on all ten macros at once,
+and then resets the event FIFO and the line writer again. ``STATUS.bist_busy``
+is high throughout. At the end ``bist_done`` is set, ``BIST_FAIL`` holds a bit
+for each macro that failed, and ``bist_fail`` is their OR. The test is March
+C- over solid backgrounds, ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+down(r1,w0); up(r0)}``, and lasts about 5,200 cycles. The march overwrites
+the table, so ``ready`` stays low until the host has written the table again
+and set ``table_loaded``.
+
+Figures
+-------
+
+The bench prints two figures that the specification bounds.
+
+* ``FIGURE lines_per_s`` comes from the workload run, which sends 2,048-pixel
+  lines back to back at the full pixel rate with 32 ``pix_clk`` periods of
+  blanking and one known target per line. It is the number of lines less one,
+  divided by the time between the first and the last line's event. The run
+  fails on any overflow or missing event. It must be at least 45,000.
+* ``FIGURE latency_cycles`` is the largest, over isolated targets, of the time
+  from the target pixel's launch at the pads to its event's first byte at the
+  pads, less four line periods, less the shortest encoder-to-pad delay of 4
+  cycles, in ``core_clk`` cycles. It must be at most 64.
