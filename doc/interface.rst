@@ -189,9 +189,15 @@ largest of the orders 8, 6, 4, 2 and 0. For order *k*, the vertical sum at
 column *c* is ``V_k[c] = sum over i of C(k, i) * row(4 - k/2 + i)[c]`` for *i*
 from 0 to *k*.
 
-**Edge extension.** For a line of length *L*, ``V_k[c]`` for *c* < 0 is
-``V_k[0]``, and for *c* >= *L* it is ``V_k[L-1]``. Each line is thus extended
-with its own edge columns, so neither edge sees a step.
+**Window length.** The window runs along the newest line, so its length *L*
+is the length of line *n* (at most 2,048). Columns 0 to *L*-1 are decided for
+the centre line *n*-4. When the centre line is longer than line *n*, its
+columns from *L* on are not decided, and when it is shorter, its columns from
+its own length on read as the pad value.
+
+**Edge extension.** ``V_k[c]`` for *c* < 0 is ``V_k[0]``, and for *c* >= *L*
+it is ``V_k[L-1]``. Each line is thus extended with its own edge columns, so
+neither edge sees a step.
 
 **Horizontal binomials.** ``S_k[c] = sum over j of C(k, j) * V_k[c - k/2 + j]``
 for *j* from 0 to *k*, and the Gaussian is ``G_k[c] = floor(S_k[c] * 4 /
@@ -229,14 +235,14 @@ bits unsigned. For each scale, ``E_s = floor(D_s * g_s / 256)``, ``P_s =
 floor(E_s * R / 65536)`` and the score is ``P_s`` clamped to 0 to 255.
 
 The host writes ``R = min(65535, round(2^17 / (n_0 * sigma)))``, where
-``sigma`` is the pixel noise at the mean ``512 * A + 256`` (quantum noise plus
+``sigma`` is the pixel noise at a mean of ``128 * A + 64`` counts (quantum noise plus
 read noise, from calibration). A score of 8 is then one standard deviation of
 the scale's own noise.
 
 **Cross-scale maximum.** ``score[c]`` is the largest of the scale scores, and
 ``scale[c]`` is its scale number, the smallest one on a tie.
 
-**CFAR.** For a cell under test *c* in a line of length *L*, the left
+**CFAR.** For a cell under test *c* in a window of length *L*, the left
 reference sum ``Lsum`` is the sum of ``score[c-18]`` to ``score[c-3]`` and
 exists when *c* >= 18. The right sum ``Rsum`` is the sum of ``score[c+3]`` to
 ``score[c+18]`` and exists when *c* + 18 <= *L* - 1. The reference is ``Lsum +

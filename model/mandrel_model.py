@@ -1,0 +1,215 @@
+"""Bit-exact reference model of the Mandrel-MFD detection and event output."""
+
+from math import comb
+from typing import NamedTuple, Sequence
+
+import numpy as np
+
+LINE_PIXELS = 2048
+WINDOW_ROWS = 9
+CENTRE_ROW = 4
+FIRST_EVENT_LINE = 8
+ALL_ORDERS = (8, 6, 4, 2, 0)
+TABLE_ENTRIES = 512
+
+GUARD_CELLS = 2
+REFERENCE_CELLS = 16
+CFAR_REACH = GUARD_CELLS + REFERENCE_CELLS
+
+
+class Event(NamedTuple):
+    line: int
+    column: int
+    scale: int
+    score: int
+
+    @property
+    def word(self) -> int:
+        return ((self.line % LINE_PIXELS) << 21) | (self.column << 10) | (self.scale << 8) | self.score
+
+
+def orders_in_use(gaussians: int) -> list[int]:
+    if not 3 <= gaussians <= 5:
+        raise ValueError(f"GAUSSIANS must be 3 to 5, got {gaussians}")
+    return sorted(ALL_ORDERS[:gaussians])
+
+
+def binomial(order: int) -> np.ndarray:
+    return np.array([comb(order, i) for i in range(order + 1)], dtype=np.int64)
+
+
+def kernel_2d(order: int) -> np.ndarray:
+    weights = binomial(order) / 2.0**order
+    kernel = np.zeros((WINDOW_ROWS, WINDOW_ROWS))
+    first = CENTRE_ROW - order // 2
+    kernel[first:first + order + 1, first:first + order + 1] = np.outer(weights, weights)
+    return kernel
+
+
+def noise_gains(gaussians: int) -> list[float]:
+    """Root sum of squares of each scale's two-dimensional difference kernel."""
+    orders = orders_in_use(gaussians)
+    return [float(np.sqrt(((kernel_2d(wide) - kernel_2d(narrow)) ** 2).sum()))
+            for narrow, wide in zip(orders, orders[1:])]
+
+
+def scale_gains(gaussians: int) -> list[int]:
+    rss = noise_gains(gaussians)
+    return [int(np.floor(256 * rss[0] / value + 0.5)) for value in rss]
+
+
+# Line cutting
+
+def stored_lines(lines: Sequence[Sequence[int]]) -> list[np.ndarray]:
+    stored = []
+    for index, line in enumerate(lines):
+        pixels = np.asarray(line, dtype=np.int64)
+        if pixels.ndim != 1 or pixels.size == 0:
+            raise ValueError(f"line {index} has no pixels")
+        if pixels.min() < 0 or pixels.max() > 0xFFFF:
+            raise ValueError(f"line {index} has a pixel outside 16 bits")
+        stored.append(pixels[:LINE_PIXELS].copy())
+    if stored and stored[-1].size < LINE_PIXELS:
+        # A short line ends only at the next line start, so the last window
+        # would be left half decided. Callers must end the scene with a full line.
+        raise ValueError("the last line is short and never ends")
+    return stored
+
+
+# Window
+
+def window_rows(stored: list[np.ndarray], newest: int, pad_value: int) -> tuple[np.ndarray, int]:
+    """Rows 0 to 8 for the window whose newest line is `newest`, cut to that line's length."""
+    length = stored[newest].size
+    rows = np.full((WINDOW_ROWS, length), pad_value, dtype=np.int64)
+    for row in range(WINDOW_ROWS):
+        line = newest - (WINDOW_ROWS - 1) + row
+        if line < 0:
+            continue
+        pixels = stored[line][:length]
+        rows[row, :pixels.size] = pixels
+    return rows, length
+
+
+# Gaussian bank
+
+def gaussian(rows: np.ndarray, order: int) -> np.ndarray:
+    taps = binomial(order)
+    first = CENTRE_ROW - order // 2
+    vertical = (taps[:, None] * rows[first:first + order + 1]).sum(axis=0)
+
+    half = order // 2
+    extended = np.pad(vertical, half, mode="edge")
+    length = vertical.size
+    horizontal = np.zeros(length, dtype=np.int64)
+    for j, tap in enumerate(taps):
+        horizontal += tap * extended[j:j + length]
+
+    return (horizontal * 4) // (4**order)
+
+
+# Normalizer and cross-scale maximum
+
+def scale_scores(rows: np.ndarray, table: Sequence[int], gaussians: int) -> np.ndarray:
+    """Clamped score of every scale, one row per scale, narrowest first."""
+    orders = orders_in_use(gaussians)
+    blurred = {order: gaussian(rows, order) for order in orders}
+    gains = scale_gains(gaussians)
+
+    table = np.asarray(table, dtype=np.int64)
+    reciprocal = table[blurred[8] >> 9]
+
+    scores = []
+    for s, (narrow, wide) in enumerate(zip(orders, orders[1:])):
+        difference = blurred[wide] - blurred[narrow]
+        equalized = (difference * gains[s]) >> 8
+        normalized = (equalized * reciprocal) >> 16
+        scores.append(np.clip(normalized, 0, 255))
+    return np.stack(scores)
+
+
+def line_scores(rows: np.ndarray, table: Sequence[int], gaussians: int) -> tuple[np.ndarray, np.ndarray]:
+    scores = scale_scores(rows, table, gaussians)
+
+    # argmax keeps the first maximum, which is the smallest scale on a tie
+    return scores.max(axis=0), scores.argmax(axis=0)
+
+
+# CFAR
+
+def cfar_reference(score: np.ndarray) -> tuple[np.ndarray, np.ndarray]:
+    """Reference sum per cell and whether the cell can be decided at all."""
+    length = score.size
+    prefix = np.concatenate(([0], np.cumsum(score, dtype=np.int64)))
+    columns = np.arange(length)
+
+    left_exists = columns >= CFAR_REACH
+    right_exists = columns + CFAR_REACH <= length - 1
+
+    left = np.zeros(length, dtype=np.int64)
+    c = columns[left_exists]
+    left[left_exists] = prefix[c - GUARD_CELLS] - prefix[c - CFAR_REACH]
+
+    right = np.zeros(length, dtype=np.int64)
+    c = columns[right_exists]
+    right[right_exists] = prefix[c + CFAR_REACH + 1] - prefix[c + GUARD_CELLS + 1]
+
+    reference = np.where(left_exists & right_exists, left + right, 2 * (left + right))
+    return reference, left_exists | right_exists
+
+
+def local_maximum(score: np.ndarray) -> np.ndarray:
+    padded = np.pad(score, 2, constant_values=0)
+    centre = padded[2:-2]
+    return ((centre > padded[1:-3]) & (centre > padded[:-4])
+            & (centre >= padded[3:-1]) & (centre >= padded[4:]))
+
+
+def detections(score: np.ndarray, cfar_scale: int, score_floor: int) -> np.ndarray:
+    reference, decided = cfar_reference(score)
+    hits = (decided
+            & (score > score_floor)
+            & (512 * score > cfar_scale * reference)
+            & local_maximum(score))
+    return np.flatnonzero(hits)
+
+
+# Whole scene
+
+def check_table(table: Sequence[int]) -> None:
+    if len(table) != TABLE_ENTRIES:
+        raise ValueError(f"table needs {TABLE_ENTRIES} entries, got {len(table)}")
+    if min(table) < 0 or max(table) > 0xFFFF:
+        raise ValueError("table entry outside 16 bits")
+
+
+def centre_scores(lines, table, pad_value=0, gaussians=4):
+    """Score and scale of every centre line that the scene decides, keyed by line number."""
+    check_table(table)
+    stored = stored_lines(lines)
+    result = {}
+    for newest in range(FIRST_EVENT_LINE, len(stored)):
+        rows, _ = window_rows(stored, newest, pad_value)
+        result[newest - CENTRE_ROW] = line_scores(rows, table, gaussians)
+    return result
+
+
+def line_counts(lengths: Sequence[int]) -> tuple[int, int, int]:
+    """LINES, SHORT_LINES and LONG_LINES after a scene whose last line is full."""
+    short = sum(1 for length in lengths[:-1] if length < LINE_PIXELS)
+    long = sum(1 for length in lengths if length > LINE_PIXELS)
+    return len(lengths), short, long
+
+
+def run(lines, table, pad_value=0, cfar_scale=64, score_floor=16, gaussians=4) -> list[Event]:
+    """Events of a scene sent after a reset, in output order."""
+    for name, value in (("pad_value", pad_value), ("cfar_scale", cfar_scale), ("score_floor", score_floor)):
+        limit = 0xFFFF if name == "pad_value" else 0xFF
+        if not 0 <= value <= limit:
+            raise ValueError(f"{name} out of range: {value}")
+
+    events = []
+    for centre, (score, scale) in centre_scores(lines, table, pad_value, gaussians).items():
+        for column in detections(score, cfar_scale, score_floor):
+            events.append(Event(centre % LINE_PIXELS, int(column), int(scale[column]), int(score[column])))
+    return events

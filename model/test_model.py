@@ -1,0 +1,318 @@
+import sys
+from math import erf, sqrt
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gen_cases
+import mandrel_model as model
+
+BACKGROUND = 20000
+FULL = model.LINE_PIXELS
+
+
+def flat_scene(line_count, value=BACKGROUND, lengths=None):
+    lengths = lengths or [FULL] * line_count
+    return [np.full(length, value, dtype=np.int64) for length in lengths]
+
+
+def constant_table(value):
+    return [value] * model.TABLE_ENTRIES
+
+
+# Gains and orders
+
+@pytest.mark.parametrize("gaussians, gains", [
+    (3, [256, 418]),
+    (4, [256, 539, 881]),
+    (5, [256, 1446, 3043, 4974]),
+])
+def test_scale_gains_match_table(gaussians, gains):
+    assert model.scale_gains(gaussians) == gains
+
+
+@pytest.mark.parametrize("gaussians, orders", [(3, [4, 6, 8]), (4, [2, 4, 6, 8]), (5, [0, 2, 4, 6, 8])])
+def test_orders_in_use(gaussians, orders):
+    assert model.orders_in_use(gaussians) == orders
+
+
+@pytest.mark.parametrize("gaussians", [2, 6])
+def test_gaussians_out_of_range(gaussians):
+    with pytest.raises(ValueError):
+        model.orders_in_use(gaussians)
+
+
+# Gaussians by hand
+
+def test_impulse_gaussians():
+    rows = np.zeros((9, 21), dtype=np.int64)
+    rows[4, 10] = 256
+
+    # G_k at the impulse is 256 * 4 * C(k, k/2)^2 / 4^k, floored
+    assert model.gaussian(rows, 0)[10] == 1024
+    assert model.gaussian(rows, 2)[10] == 256
+    assert model.gaussian(rows, 4)[10] == 144
+    assert model.gaussian(rows, 6)[10] == 100
+    assert model.gaussian(rows, 8)[10] == 76
+    assert model.gaussian(rows, 8)[6] == 1
+    assert model.gaussian(rows, 8)[5] == 0
+
+
+def test_edge_extension_repeats_edge_column():
+    rows = np.tile(np.array([100, 200, 300, 400, 500], dtype=np.int64), (9, 1))
+
+    # Column -1 repeats column 0 and column 5 repeats column 4
+    blurred = model.gaussian(rows, 2)
+    assert blurred[0] == 3 * 100 + 200
+    assert blurred[4] == 3 * 500 + 400
+    assert blurred[2] == 300 * 4
+
+
+def test_flat_scene_gaussians_are_exact():
+    rows = np.full((9, 64), 1234, dtype=np.int64)
+    for order in model.ALL_ORDERS:
+        assert np.all(model.gaussian(rows, order) == 4 * 1234)
+
+
+# Scores by hand
+
+def dark_pixel_rows(depth, length=64, column=30):
+    rows = np.full((9, length), BACKGROUND, dtype=np.int64)
+    rows[4, column] -= depth
+    return rows
+
+
+def test_dark_pixel_scores():
+    # G_2, G_4, G_6, G_8 = 79488, 79712, 79800, 79846, so D = 224, 88, 46,
+    # E = 224, 185, 158 and P = E / 4 with R = 16384
+    scores = model.scale_scores(dark_pixel_rows(512), constant_table(16384), 4)
+    assert list(scores[:, 30]) == [56, 46, 39]
+
+
+def test_table_address_is_top_bits_of_widest():
+    # G_8 at the dark pixel is 79846, address 155
+    table = constant_table(0)
+    table[155] = 16384
+    scores = model.scale_scores(dark_pixel_rows(512), table, 4)
+    assert list(scores[:, 30]) == [56, 46, 39]
+
+
+def test_product_floors_before_clamp():
+    # E_0 = 224 times 65535 / 65536 is 223.99, floored to 223
+    scores = model.scale_scores(dark_pixel_rows(512), constant_table(65535), 4)
+    assert scores[0, 30] == 223
+
+
+def test_score_clamps_at_255():
+    scores = model.scale_scores(dark_pixel_rows(4096), constant_table(65535), 4)
+    assert scores[0, 30] == 255
+
+
+def test_bright_pixel_scores_zero():
+    scores = model.scale_scores(dark_pixel_rows(-512), constant_table(16384), 4)
+    assert scores[:, 30].max() == 0
+
+
+def test_tie_takes_smallest_scale():
+    score, scale = model.line_scores(np.full((9, 64), BACKGROUND, dtype=np.int64), constant_table(16384), 4)
+    assert np.all(score == 0)
+    assert np.all(scale == 0)
+
+
+# CFAR
+
+def test_cfar_existence_full_line():
+    score = np.arange(FULL, dtype=np.int64)
+    reference, decided = model.cfar_reference(score)
+    assert decided.all()
+
+    # Column 17 has only its right side, column 18 has both
+    assert reference[0] == 2 * sum(range(3, 19))
+    assert reference[17] == 2 * sum(range(20, 36))
+    assert reference[18] == sum(range(0, 16)) + sum(range(21, 37))
+
+    # Column 2029 still has both, column 2030 has only its left side
+    assert reference[2029] == sum(range(2011, 2027)) + sum(range(2032, 2048))
+    assert reference[2030] == 2 * sum(range(2012, 2028))
+    assert reference[2047] == 2 * sum(range(2029, 2045))
+
+
+def test_cfar_short_line_leaves_middle_undecided():
+    reference, decided = model.cfar_reference(np.ones(30, dtype=np.int64))
+    assert list(np.flatnonzero(~decided)) == list(range(12, 18))
+    assert reference[11] == 32
+    assert reference[18] == 32
+
+
+def test_one_side_is_doubled_at_both_edges():
+    # With a single reference side of 10s, 30 passes against 16 cells but not 32
+    score = np.full(FULL, 10, dtype=np.int64)
+    for column in (5, 1000, 2042):
+        score[column - 2:column + 3] = 0
+        score[column] = 30
+    hits = model.detections(score, 64, 16)
+    assert 5 not in hits and 2042 not in hits
+    assert 1000 not in hits
+
+    score[5] = score[2042] = 41
+    hits = model.detections(score, 64, 16)
+    assert 5 in hits and 2042 in hits
+
+
+def test_cfar_compare_is_strict():
+    # 512 * 40 equals 64 * 320, which is not enough
+    score = np.full(FULL, 10, dtype=np.int64)
+    score[998:1003] = 0
+    score[1000] = 40
+    assert 1000 not in model.detections(score, 64, 16)
+
+    score[1000] = 41
+    assert 1000 in model.detections(score, 64, 16)
+
+
+def test_local_maximum_keeps_left_of_plateau():
+    score = np.zeros(64, dtype=np.int64)
+    score[30:32] = 50
+    assert list(np.flatnonzero(model.local_maximum(score))) == [30]
+
+
+def test_local_maximum_outside_line_is_zero():
+    score = np.zeros(40, dtype=np.int64)
+    score[0] = 50
+    score[39] = 50
+    score[1] = score[38] = 20
+    assert list(np.flatnonzero(model.local_maximum(score))) == [0, 39]
+
+
+def test_score_floor_is_exclusive():
+    score = np.zeros(FULL, dtype=np.int64)
+    score[1000] = 40
+    assert list(model.detections(score, 64, 40)) == []
+    assert list(model.detections(score, 64, 39)) == [1000]
+
+
+# Whole scenes
+
+def spot_scene(line_count, spot_line, column, depth=512, lengths=None):
+    lines = flat_scene(line_count, lengths=lengths)
+    lines[spot_line][column] -= depth
+    return lines
+
+
+def test_flat_scene_makes_no_events():
+    assert model.run(flat_scene(14), gen_cases.reciprocal_table(), score_floor=0, cfar_scale=0) == []
+
+
+def test_single_dark_spot_gives_one_event_at_centre():
+    # The lines above and below score 23 there, below the floor of 30
+    events = model.run(spot_scene(14, 7, 1000), constant_table(16384), score_floor=30)
+    assert events == [model.Event(7, 1000, 0, 56)]
+    assert events[0].word == 0x00EFA038
+
+
+def test_spot_on_line_three_makes_no_event():
+    assert model.run(spot_scene(14, 3, 1000), constant_table(16384), score_floor=30) == []
+
+
+def test_spot_on_line_four_makes_an_event():
+    assert model.run(spot_scene(14, 4, 1000), constant_table(16384), score_floor=30) == [model.Event(4, 1000, 0, 56)]
+
+
+def test_last_four_lines_are_not_decided():
+    assert model.run(spot_scene(14, 10, 1000), constant_table(16384), score_floor=30) == []
+    assert model.run(spot_scene(14, 9, 1000), constant_table(16384), score_floor=30) == [model.Event(9, 1000, 0, 56)]
+
+
+def test_event_word_packing():
+    assert model.Event(2047, 2047, 3, 255).word == 0xFFFFFFFF
+    assert model.Event(1, 2, 1, 5).word == (1 << 21) | (2 << 10) | (1 << 8) | 5
+
+
+def test_line_field_wraps_at_2048():
+    # Short lines keep this fast; the last line is full so that it ends
+    lengths = [40] * 2055 + [FULL]
+    lines = spot_scene(len(lengths), 2050, 20, lengths=lengths)
+    events = model.run(lines, constant_table(16384), pad_value=BACKGROUND, score_floor=30)
+    assert events == [model.Event(2, 20, 0, 56)]
+    assert events[0].word >> 21 == 2
+
+
+# Line cutting
+
+def test_long_line_is_cut():
+    lengths = [FULL] * 6 + [2100] + [FULL] * 7
+    lines = spot_scene(14, 6, 2070, depth=4000, lengths=lengths)
+    stored = model.stored_lines(lines)
+    assert stored[6].size == FULL
+
+    # The discarded pixels must not reach the next line either
+    assert model.run(lines, constant_table(16384), score_floor=30) == []
+
+
+def test_short_line_rows_read_pad_value():
+    lengths = [FULL] * 5 + [1000] + [FULL] * 8
+    stored = model.stored_lines(flat_scene(14, lengths=lengths))
+    rows, length = model.window_rows(stored, 10, pad_value=7)
+    assert length == FULL
+    assert np.all(rows[3, :1000] == BACKGROUND)
+    assert np.all(rows[3, 1000:] == 7)
+    assert np.all(rows[4] == BACKGROUND)
+
+
+def test_window_rows_before_first_line_read_pad_value():
+    stored = model.stored_lines(flat_scene(14))
+    rows, _ = model.window_rows(stored, 5, pad_value=9)
+    assert np.all(rows[:3] == 9)
+    assert np.all(rows[3:] == BACKGROUND)
+
+
+def test_window_follows_newest_line_length():
+    lengths = [FULL] * 7 + [1000] + [FULL] * 6
+    stored = model.stored_lines(flat_scene(14, lengths=lengths))
+    rows, length = model.window_rows(stored, 11, pad_value=5)
+    assert length == FULL
+    assert np.all(rows[4, 1000:] == 5)
+    rows, length = model.window_rows(stored, 7, pad_value=5)
+    assert length == 1000
+    assert rows.shape == (9, 1000)
+
+
+def test_short_newest_line_leaves_centre_columns_undecided():
+    full = model.run(spot_scene(14, 4, 1500), constant_table(16384), score_floor=30)
+    assert [(e.line, e.column) for e in full] == [(4, 1500)]
+
+    lengths = [FULL] * 8 + [1000] + [FULL] * 5
+    cut = model.run(spot_scene(14, 4, 1500, lengths=lengths), constant_table(16384), score_floor=30)
+    assert all(e.line != 4 for e in cut)
+
+
+def test_short_last_line_is_refused():
+    with pytest.raises(ValueError):
+        model.stored_lines(flat_scene(10, lengths=[FULL] * 9 + [1000]))
+
+
+def test_line_counts():
+    assert model.line_counts([FULL, 1000, 2100, 1999, FULL]) == (5, 2, 1)
+
+
+# Table
+
+def floored_clamped_mean_square(sigma):
+    steps = np.arange(1, 256)
+    upper = np.array([erf((k + 1) / (sigma * sqrt(2))) for k in steps])
+    lower = np.array([erf(k / (sigma * sqrt(2))) for k in steps])
+    return float((steps**2 * (upper - lower) / 2).sum())
+
+
+def test_table_gives_eight_per_sigma():
+    # The product is floored, so a score of sigma 8 has a mean square of
+    # about 28.9 after clamping rather than 32
+    expected = floored_clamped_mean_square(8.0)
+    rng = np.random.default_rng(7)
+    level = 20000
+    rows = np.round(level + rng.standard_normal((9, 200000)) * gen_cases.pixel_sigma(level)).astype(np.int64)
+    scores = model.scale_scores(rows, gen_cases.reciprocal_table(), 4)
+    mean_square = (scores[:, 100:-100].astype(float) ** 2).mean(axis=1)
+    assert np.all(np.abs(mean_square - expected) < 1.5)
