@@ -301,8 +301,9 @@ previous command. Read data therefore returns one frame late. Nothing else
 changes the shift register.
 
 The host shifts 32 bits a chip, most significant bit first, then raises
-``ring_load`` for one edge. ``ring_load`` edges must be at least 33 edges
-apart. The command frame is ``{write, address[14:0], data[15:0]}``. The
+``ring_load`` for one edge. Load edges must be at least 32 edges per chip
+plus one apart, which is 33 edges for one chip and 129 for the scanner's
+chain of four. The command frame is ``{write, address[14:0], data[15:0]}``. The
 response frame is ``{done, address[14:0], data[15:0]}`` of the previous
 command: ``done`` is 1 when that command completed before the load edge,
 ``data`` is the read data of a read and the written data of a write. When

@@ -1,0 +1,179 @@
+Mandrel-MFD design review
+=========================
+
+The plan was reviewed against the requirements before any design work. Every
+row below is a fault shown with a concrete failing case, together with the
+fix that the design adopted and the test or run that covers it. Rows R1 to
+R13 come from the review of the plan. Rows S1 to S5 are later failing cases
+in the detection arithmetic, the timing modes and the table access, whose
+fixes changed the interface or the constraints. Bench runs are named in
+``monospace``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The flush columns past 2,047 were written and read as SRAM words 512
+       to 517, which wrap to 0 to 5 and overwrite the start of the line just
+       written. Every later window has a bad row in columns 0 to 23.
+     - serious
+     - Only words 0 to 511 reach an SRAM. The flush columns are made in the
+       Gaussian bank without an SRAM access (see S1), and the column counter
+       is 12 bits.
+     - ``scales_edges`` with targets in columns 0 to 23 and 2,024 to 2,047
+       over more than nine lines, compared with the model
+   * - R2
+     - Two 40 um halos and a blockage filled the 60 um pair channel, so the
+       capture registers landed in the spine up to 780 um from ``A_DOUT``.
+       Only 1.9 ns remained after the 6.6 ns read, and the output is
+       characterized to 0.064 pF.
+     - serious
+     - Channels of 100 to 120 um, no halo on the pin edges inside a pair and
+       no blockage in the channels. The columns reach about y = 1,030 um,
+       still 280 um below the notch.
+     - placement check in CI, sign-off timing of the SRAM read paths at the
+       slow corner
+   * - R3
+     - SRAM clock pins aimed 0.5 ns early left 0.1 ns of the 0.6 ns skew
+       limit for the register tree, which spreads 0.27 to 0.35 ns in this
+       kit.
+     - serious
+     - Aim 0.2 to 0.3 ns early. The skew budget adds the tree's late
+       half-spread, the aim and the spread among the 20 SRAM clock pins.
+     - clock report at every corner
+   * - R4
+     - In ``shift`` the muxed ``pix_clk`` and ``ring_clk`` branches put
+       their flops about 1.2 ns before the core flops, or 0.75 ns after if
+       balanced as one sink. Both exceed the skew limit and break chain hold
+       across branches.
+     - serious
+     - The muxed branches tap the core tree where their flops land at the
+       core insertion. Chains that cross branches use a lockup latch.
+     - clock report in ``shift``, scan shift simulation, sign-off timing
+       (hold, fast and slow) in ``shift``
+   * - R5
+     - A BIST start during traffic accessed the macros next to an
+       ``A_BIST_EN`` change, which the datasheet forbids. The march then
+       overwrote the table and the FIFO, and ``ready`` came back with a
+       zeroed table, so the chip detected nothing or flooded events.
+     - serious
+     - BIST start runs the pipeline reset, waits for idle, holds ``A_MEN``
+       low a cycle on each side of the enable change, clears
+       ``table_loaded`` and refuses table writes. After BIST the FIFO and
+       line writer are reset, and ``ready`` waits for the table.
+     - ``bist``
+   * - R6
+     - The first eight lines after a reset read rows not written since (X in
+       simulation, stale lines on silicon), and centre lines -4 to -1 were
+       reported as lines 2,044 to 2,047.
+     - serious
+     - A count of lines written since the reset masks unwritten rows to
+       ``PAD_VALUE``, and no event is made while the incoming line number is
+       below 8.
+     - ``resets`` from random SRAM contents, four-state simulation
+   * - R7
+     - A short line left the rest of an older line in its buffer, and later
+       windows mixed it in. A flush after an early line start could also
+       overfill an 8-entry input FIFO and shift the next line.
+     - serious
+     - Stored line lengths mask the columns beyond them, long lines are cut
+       at 2,048, and both kinds are counted. The input FIFO holds 16 pairs.
+     - ``malformed``, status counters read over the ring
+   * - R8
+     - A stopped ``pix_clk`` holds the pixel-side reset and with it
+       ``ready``, a deadlock if the detector waits for ``ready`` before it
+       starts its clock.
+     - serious
+     - ``pix_clk`` must run from before ``rst_n`` is released, and the board
+       timing assumptions say so. Otherwise ``ready`` stays low.
+     - ``ready``, pad list and board timing notes
+   * - R9
+     - A read response that crossed back into ``ring_clk`` two or three
+       edges after ``ring_load`` was loaded in the middle of the next frame,
+       corrupting the commands of the chips downstream.
+     - serious
+     - The shift register changes only by shifting or on the load edge,
+       where it takes the previous command's response. Read data return one
+       frame late.
+     - ``ring`` with back-to-back frames mixing reads and writes
+   * - R10
+     - The left edge of a line used the previous line's right-edge scores as
+       CFAR reference cells.
+     - minor
+     - The delay lines restart at every line start, and the CFAR averages
+       only cells of the current line (S1, S3).
+     - ``scales_edges``
+   * - R11
+     - The plan took 0.85 ns (``A_ADDR``) as the SRAM input hold, but
+       ``A_DIN`` and ``A_BM`` need 1.0 to 1.2 ns at the slow corner. Every
+       write bit missed hold by 0.25 to 0.45 ns, even with the early clock.
+     - minor
+     - One planned delay cell per SRAM data, address and control input,
+       ahead of the fan-out of the shared write bus. ``A_BM`` is tied high
+       and ``A_DLY`` to 1.
+     - hold-buffer share in the clock report, sign-off timing (hold, fast
+       and slow)
+   * - R12
+     - A reset in the middle of an event cut it short, and with
+       back-to-back events the receiver could not find the next word's
+       first byte.
+     - minor
+     - ``evt_valid`` is low for at least one ``evt_clk`` period between
+       events, so the receiver frames on its rising edge.
+     - ``event_output`` with a reset during output and back-to-back events
+   * - R13
+     - ``ready`` (core domain) and acceptance (pixel domain) differ for 20
+       to 40 ns after ``ready`` rises, so a detector that starts on
+       ``ready`` could lose its first line.
+     - minor
+     - Acceptance is decided in the pixel domain, and the interface states
+       the window between ``ready`` and acceptance.
+     - ``ready``, starting a line at the earliest allowed time
+   * - S1
+     - A constant pad value beyond the line ends gave false events or blind
+       columns at both edges of every segment. At column 0 the order-4 minus
+       order-2 difference is (pad - background) / 16, so with product at
+       20,000 counts and a pad of 30,000 it reads +625 counts.
+     - serious
+     - Each line is extended with its own edge columns. The delay lines are
+       loaded with the vertical sums of column 0, and the 22-column flush
+       repeats those of the last column.
+     - ``scales_edges``, model tests
+   * - S2
+     - The cross-scale maximum compared differences with unequal noise. The
+       kernels pass 0.142, 0.067 and 0.041 of the pixel noise for orders
+       4-2, 6-4 and 8-6, so the narrow scale won on noise and large objects
+       were lost.
+     - serious
+     - Fixed scale gains of 256, 539 and 881 (in 1/256) for ``GAUSSIANS`` =
+       4, derived the same way for 3 and 5.
+     - ``scales_edges``
+   * - S3
+     - The CFAR counted cells outside the line as zero, which halved the
+       threshold in the outer 18 columns.
+     - serious
+     - Only cells inside the line are averaged. Where one side is
+       incomplete the other side's 16-cell sum counts twice, and with
+       neither side no decision is made.
+     - ``scales_edges``, model tests
+   * - S4
+     - No timing mode covered the scan capture cycle between the clock
+       domains that ``test_mode`` merges.
+     - serious
+     - The ``shift`` constraints hold ``test_mode`` at 1, leave ``scan_en``
+       free and cut no path between the merged domains. Capture and shift
+       paths are both checked for setup and hold at 40 ns.
+     - sign-off timing (hold, fast and slow) in ``shift``
+   * - S5
+     - A table write during traffic collides with a lookup of the
+       normalizer.
+     - minor
+     - The write waits for a cycle without a lookup, and the command
+       completes only then. Every later lookup reads the new value.
+     - ``ring`` with a table write during traffic
