@@ -164,10 +164,12 @@ Ready and accept
 reported that it left reset, no pipeline reset or memory BIST is running, and
 ``CONTROL.table_loaded`` is set. The pixel side decides whether to accept a
 sample from a copy of ``ready`` passed through a two-stage synchroniser on
-``pix_clk``. A sample is accepted from the third rising edge of ``pix_clk``
-after ``ready`` rises, so a detector that starts a line 60 ns after ``ready``
-rises loses nothing. Acceptance ends at most three rising edges of
-``pix_clk`` after ``ready`` falls. A valid sample that is not accepted, or that
+``pix_clk``. Samples launched before ``ready`` rises are dropped, and every
+sample launched on or after the third rising edge of ``pix_clk`` after
+``ready`` rises is accepted. A sample in between may go either way, so a
+detector that starts a line 60 ns after ``ready`` rises loses nothing.
+Acceptance ends at most three rising edges of ``pix_clk`` after ``ready``
+falls. A valid sample that is not accepted, or that
 finds the input FIFO full, is dropped. ``DROPPED`` counts pixel pairs that lost
 a pixel for either reason, and a pair lost to a full FIFO also sets
 ``STATUS.input_overflow`` and the ``overflow`` pad.
@@ -461,7 +463,7 @@ Resets
 ``rst_n`` is released into each domain through a two-stage reset
 synchroniser. The pixel side is released only after the core side, and then
 reports that it left reset. ``ready`` rises at most 12 cycles plus 6
-``pix_clk`` periods and 3 ``ring_clk`` periods after ``rst_n`` rises,
+``pix_clk`` periods and 4 ``ring_clk`` periods after ``rst_n`` rises,
 provided ``table_loaded`` is set, which after a chip reset needs a ring
 command.
 
