@@ -2,7 +2,9 @@
 // We split the kernel into two equal binomial halves, each a short sum over its own column
 // history, one pipeline stage apiece. Narrow orders first pass a plain column delay so that
 // every Gaussian comes out for the same centre column. At a line's first column every tap is
-// loaded with that column, which extends the line with its own edge.
+// loaded with that column, which extends the line with its own edge. The sum for that column
+// is then simply the input times the kernel weight, so we select it after the adder and keep
+// the wide first-column select out of the adder's inputs.
 module binomial_row #(
   parameter int ORDER = 8,
   localparam int VERTICAL_WIDTH = 16 + ORDER
@@ -37,7 +39,6 @@ module binomial_row #(
   logic [HALF_WIDTH-1:0]     half_sum;
   logic [HALF_WIDTH-1:0]     half_reg;
   logic                      half_valid;
-  logic                      half_first;
   logic                      history_clk;
   logic                      output_clk;
 
@@ -45,7 +46,7 @@ module binomial_row #(
   always_comb begin
     tap[0] = vertical;
     for (int m = 1; m <= DEPTH; m++) begin
-      tap[m] = vertical_first ? vertical : history[m];
+      tap[m] = history[m];
     end
   end
 
@@ -71,22 +72,19 @@ module binomial_row #(
       half_reg <= '0;
     end else begin
       for (int m = 1; m <= DEPTH; m++) begin
-        history[m] <= tap[m - 1];
+        history[m] <= vertical_first ? vertical : tap[m - 1];
       end
-      half_reg <= half_sum;
+      half_reg <= vertical_first ? HALF_WIDTH'(vertical) << HALF : half_sum;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_valid <= 1'b0;
-      half_first <= 1'b0;
     end else if (pipe_clear) begin
       half_valid <= 1'b0;
-      half_first <= 1'b0;
     end else begin
       half_valid <= vertical_valid;
-      half_first <= vertical_first;
     end
   end
 
@@ -110,11 +108,22 @@ module binomial_row #(
     logic [HALF_WIDTH-1:0] half_history [1:HALF];
     logic [HALF:0][HALF_WIDTH-1:0] half_tap;
     logic [SUM_WIDTH-1:0] full_sum;
+    logic half_first;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_first <= 1'b0;
+      end else if (pipe_clear) begin
+        half_first <= 1'b0;
+      end else begin
+        half_first <= vertical_first;
+      end
+    end
 
     always_comb begin
       half_tap[0] = half_reg;
       for (int m = 1; m <= HALF; m++) begin
-        half_tap[m] = half_first ? half_reg : half_history[m];
+        half_tap[m] = half_history[m];
       end
     end
 
@@ -133,9 +142,9 @@ module binomial_row #(
         gaussian <= '0;
       end else begin
         for (int m = 1; m <= HALF; m++) begin
-          half_history[m] <= half_tap[m - 1];
+          half_history[m] <= half_first ? half_reg : half_tap[m - 1];
         end
-        gaussian <= full_sum[SUM_WIDTH-1:2 * ORDER - 2];
+        gaussian <= half_first ? half_reg[HALF_WIDTH-1:2 * ORDER - 2 - HALF] : full_sum[SUM_WIDTH-1:2 * ORDER - 2];
       end
     end
   end

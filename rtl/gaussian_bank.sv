@@ -13,7 +13,7 @@ module gaussian_bank #(
   input  logic                         window_valid,
   input  logic                         window_first,
   input  logic                         window_flush,
-  output logic [17:0]                  mean,
+  output logic [8:0]                   mean_address,
   output logic [GAUSSIANS-2:0][18:0]   difference,
   output logic                         bank_valid,
   output logic                         bank_first,
@@ -104,7 +104,7 @@ module gaussian_bank #(
   assign bank_inside = tag_inside[1];
 
   // outputs
-  assign mean = gaussian[0];
+  assign mean_address = gaussian[0][17:9];
 
   for (genvar s = 0; s < GAUSSIANS - 1; s++) begin : g_difference
     assign difference[s] = {1'b0, gaussian[GAUSSIANS - 2 - s]} - {1'b0, gaussian[GAUSSIANS - 1 - s]};

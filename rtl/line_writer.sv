@@ -67,8 +67,7 @@ module line_writer (
   logic [4:0]  issue_columns;
   logic [4:0]  issue_timer;
 
-  logic [2:0][15:0] lane;
-  logic [2:0]  lane_clk;
+  logic [15:0] lane [0:2];
   logic [63:0] write_data;
   logic        write_clk;
 
@@ -211,20 +210,29 @@ module line_writer (
 
   // word assembly
   for (genvar k = 0; k < 3; k++) begin : g_lane
+    localparam logic [1:0] POSITION = 2'(k);
+    logic        lane_enable;
+    logic        lane_clk;
+    logic [15:0] value;
+
+    assign lane_enable = pixel_take && (pixel_start ? (POSITION == 2'd0) : (line_active && column_count[1:0] == POSITION));
+
     clock_gate u_lane_gate (
       .clk(clk),
-      .enable(pixel_take && (pixel_start ? (k == 0) : (line_active && column_count[1:0] == 2'(k)))),
+      .enable(lane_enable),
       .test_enable(scan_en),
-      .gated_clk(lane_clk[k])
+      .gated_clk(lane_clk)
     );
 
-    always_ff @(posedge lane_clk[k] or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane[k] <= '0;
+        value <= '0;
       end else begin
-        lane[k] <= pixel_data;
+        value <= pixel_data;
       end
     end
+
+    assign lane[k] = value;
   end
 
   // A short line's last word is written whole. Lanes past its end hold stale pixels that

@@ -1,8 +1,9 @@
 // Noise normalizer: scales each difference by its gain and by the reciprocal sigma of the mean.
 // The widest Gaussian addresses the table in the cycle it leaves the bank. While the table is
 // read, we register the differences and apply the fixed gains, so the looked-up value and the
-// gained differences meet in the same cycle. The reciprocal multiply takes two stages, split on
-// the two bytes of the table value, and the last one also clamps the score to 0..255.
+// gained differences meet in the same cycle. The reciprocal multiply takes two stages. The first
+// forms one partial product per nibble of the table value, the second adds them and clamps the
+// score to 0..255.
 module noise_normalizer #(
   parameter int GAUSSIANS = 4
 ) (
@@ -10,7 +11,7 @@ module noise_normalizer #(
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        pipe_clear,
-  input  logic [17:0]                 mean,
+  input  logic [8:0]                  mean_address,
   input  logic [GAUSSIANS-2:0][18:0]  difference,
   input  logic                        bank_valid,
   input  logic                        bank_first,
@@ -37,7 +38,7 @@ module noise_normalizer #(
   localparam int SCALES = GAUSSIANS - 1;
   // positive part of a gained difference; 2^18 * 881 / 256 < 2^20, 2^18 * 4974 / 256 < 2^23
   localparam int EXCESS_WIDTH = (GAUSSIANS == 5) ? 23 : 20;
-  localparam int PART_WIDTH = EXCESS_WIDTH + 8;
+  localparam int PART_WIDTH = EXCESS_WIDTH + 4;
 
   function automatic int scale_gain(int s);
     int gain;
@@ -64,8 +65,7 @@ module noise_normalizer #(
   logic [15:0]                              reciprocal;
   logic [SCALES-1:0][18:0]                  difference_reg;
   logic [SCALES-1:0][EXCESS_WIDTH-1:0]      excess;
-  logic [SCALES-1:0][PART_WIDTH-1:0]        low_part;
-  logic [SCALES-1:0][PART_WIDTH-1:0]        high_part;
+  logic [SCALES-1:0][3:0][PART_WIDTH-1:0]  part;
   logic [2:0]                               stage_valid;
   logic [2:0]                               stage_first;
   logic [2:0]                               stage_inside;
@@ -81,7 +81,7 @@ module noise_normalizer #(
     .scan_en(scan_en),
     .pipe_clear(pipe_clear),
     .lookup(bank_valid),
-    .lookup_address(mean[17:9]),
+    .lookup_address(mean_address),
     .table_wr_req(table_wr_req),
     .table_wr_addr(table_wr_addr),
     .table_wr_data(table_wr_data),
@@ -149,11 +149,12 @@ module noise_normalizer #(
   );
 
   for (genvar s = 0; s < SCALES; s++) begin : g_scale
-    logic signed [32:0] gained;
-    logic [PART_WIDTH + 8 - 1:0] product;
-    logic [PART_WIDTH + 8 - 17:0] normalized;
+    logic [EXCESS_WIDTH + 7:0] gained;
+    logic [EXCESS_WIDTH + 15:0] product;
+    logic [EXCESS_WIDTH - 1:0] normalized;
 
-    assign gained = 33'(signed'(difference_reg[s])) * 33'(scale_gain(s));
+    // Only a positive difference survives, and its gained value fits in EXCESS_WIDTH + 8 bits.
+    assign gained = (EXCESS_WIDTH + 8)'(difference_reg[s][17:0]) * (EXCESS_WIDTH + 8)'(scale_gain(s));
 
     always_ff @(posedge excess_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -161,28 +162,34 @@ module noise_normalizer #(
       end else if (difference_reg[s][18]) begin
         excess[s] <= '0;
       end else begin
-        excess[s] <= gained[EXCESS_WIDTH + 7:8];
+        excess[s] <= EXCESS_WIDTH'(gained >> 8);
       end
     end
 
-    // reciprocal multiply, one byte of the table value per partial product
+    // reciprocal multiply
     always_ff @(posedge part_clk or negedge rst_n) begin
       if (!rst_n) begin
-        low_part[s] <= '0;
-        high_part[s] <= '0;
+        part[s] <= '0;
       end else begin
-        low_part[s] <= PART_WIDTH'(excess[s]) * PART_WIDTH'(reciprocal[7:0]);
-        high_part[s] <= PART_WIDTH'(excess[s]) * PART_WIDTH'(reciprocal[15:8]);
+        for (int q = 0; q < 4; q++) begin
+          part[s][q] <= (PART_WIDTH'(excess[s] & {EXCESS_WIDTH{reciprocal[4 * q]}}))
+                      + (PART_WIDTH'(excess[s] & {EXCESS_WIDTH{reciprocal[4 * q + 1]}}) << 1)
+                      + (PART_WIDTH'(excess[s] & {EXCESS_WIDTH{reciprocal[4 * q + 2]}}) << 2)
+                      + (PART_WIDTH'(excess[s] & {EXCESS_WIDTH{reciprocal[4 * q + 3]}}) << 3);
+        end
       end
     end
 
-    assign product = {high_part[s], 8'd0} + (PART_WIDTH + 8)'(low_part[s]);
-    assign normalized = product[PART_WIDTH + 7:16];
+    assign product = (EXCESS_WIDTH + 16)'(part[s][0])
+                   + ((EXCESS_WIDTH + 16)'(part[s][1]) << 4)
+                   + ((EXCESS_WIDTH + 16)'(part[s][2]) << 8)
+                   + ((EXCESS_WIDTH + 16)'(part[s][3]) << 12);
+    assign normalized = EXCESS_WIDTH'(product >> 16);
 
     always_ff @(posedge score_clk or negedge rst_n) begin
       if (!rst_n) begin
         score[s] <= '0;
-      end else if (normalized > (PART_WIDTH + 8 - 16)'(255)) begin
+      end else if (normalized > EXCESS_WIDTH'(255)) begin
         score[s] <= 8'd255;
       end else begin
         score[s] <= normalized[7:0];

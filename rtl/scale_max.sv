@@ -17,20 +17,17 @@ module scale_max #(
   output logic                       best_inside
 );
 
-  logic [7:0] winner_score;
-  logic [1:0] winner_scale;
-  logic       best_clk;
+  logic [GAUSSIANS-2:0][7:0] running_score;
+  logic [GAUSSIANS-2:0][1:0] running_scale;
+  logic                      best_clk;
 
   // A later scale wins only when strictly larger.
-  always_comb begin
-    winner_score = score[0];
-    winner_scale = 2'd0;
-    for (int s = 1; s < GAUSSIANS - 1; s++) begin
-      if (score[s] > winner_score) begin
-        winner_score = score[s];
-        winner_scale = 2'(s);
-      end
-    end
+  assign running_score[0] = score[0];
+  assign running_scale[0] = 2'd0;
+
+  for (genvar s = 1; s < GAUSSIANS - 1; s++) begin : g_compare
+    assign running_score[s] = (score[s] > running_score[s - 1]) ? score[s] : running_score[s - 1];
+    assign running_scale[s] = (score[s] > running_score[s - 1]) ? 2'(s) : running_scale[s - 1];
   end
 
   clock_gate u_best_gate (
@@ -45,8 +42,8 @@ module scale_max #(
       best_score <= '0;
       best_scale <= '0;
     end else begin
-      best_score <= winner_score;
-      best_scale <= winner_scale;
+      best_score <= running_score[GAUSSIANS - 2];
+      best_scale <= running_scale[GAUSSIANS - 2];
     end
   end
 

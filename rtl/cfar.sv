@@ -1,0 +1,183 @@
+// Cell-averaging CFAR over 16 reference cells on each side, 2 guard cells on each side.
+// Scores shift into a line of 37 cells that is cleared at each line start, and the cell under
+// test sits 18 cells behind the newest. Cells past the line's end enter as 0, which gives the
+// neighbour rule its outside value. We keep the left, right and total sums running, so the
+// second stage only has to pick the reference, scale it and compare.
+module cfar (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        pipe_clear,
+  input  logic [7:0]  cfar_scale,
+  input  logic [7:0]  score_floor,
+  input  logic [7:0]  best_score,
+  input  logic [1:0]  best_scale,
+  input  logic        best_valid,
+  input  logic        best_first,
+  input  logic        best_inside,
+  output logic        detect,
+  output logic [10:0] detect_line,
+  output logic [10:0] detect_column,
+  output logic [1:0]  detect_scale,
+  output logic [7:0]  detect_score
+);
+
+  localparam int CELLS = 37;
+  localparam int TEST = 18;
+
+  logic [7:0]  score_line [0:CELLS-1];
+  logic [1:0]  scale_line [0:TEST];
+  logic [7:0]  score_in;
+  logic [11:0] right_sum;
+  logic [11:0] left_sum;
+  logic [12:0] total_sum;
+  logic [11:0] newest_column;
+  logic        newest_inside;
+  logic        shifted;
+  logic        shift_clk;
+  logic [10:0] centre_line;
+  logic [3:0]  lines_seen;
+  logic        decide_line;
+
+  logic [10:0] test_column;
+  logic        left_exists;
+  logic        right_exists;
+  logic [12:0] reference;
+  logic [20:0] threshold;
+  logic [7:0]  test_score;
+  logic        peak;
+  logic        decision;
+  logic        detect_clk;
+
+  // stage 1: cell line and running sums
+  assign score_in = best_inside ? best_score : 8'd0;
+
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(best_valid),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < CELLS; i++) begin
+        score_line[i] <= '0;
+      end
+      for (int i = 0; i <= TEST; i++) begin
+        scale_line[i] <= '0;
+      end
+      right_sum <= '0;
+      left_sum <= '0;
+      total_sum <= '0;
+      newest_column <= '0;
+      newest_inside <= 1'b0;
+    end else begin
+      score_line[0] <= score_in;
+      for (int i = 1; i < CELLS; i++) begin
+        score_line[i] <= best_first ? 8'd0 : score_line[i - 1];
+      end
+      scale_line[0] <= best_scale;
+      for (int i = 1; i <= TEST; i++) begin
+        scale_line[i] <= scale_line[i - 1];
+      end
+      newest_inside <= best_inside;
+      if (best_first) begin
+        right_sum <= 12'(score_in);
+        left_sum <= '0;
+        total_sum <= 13'(score_in);
+        newest_column <= '0;
+      end else begin
+        right_sum <= right_sum + 12'(score_in) - 12'(score_line[15]);
+        left_sum <= left_sum + 12'(score_line[20]) - 12'(score_line[36]);
+        total_sum <= total_sum + 13'(score_in) - 13'(score_line[15]) + 13'(score_line[20]) - 13'(score_line[36]);
+        newest_column <= newest_column + 12'd1;
+      end
+    end
+  end
+
+  // line numbering, centre line is four lines behind the newest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+      centre_line <= 11'd2043;
+      lines_seen <= '0;
+      decide_line <= 1'b0;
+    end else if (pipe_clear) begin
+      shifted <= 1'b0;
+      centre_line <= 11'd2043;
+      lines_seen <= '0;
+      decide_line <= 1'b0;
+    end else begin
+      shifted <= best_valid;
+      if (best_valid && best_first) begin
+        centre_line <= centre_line + 11'd1;
+        decide_line <= (lines_seen == 4'd8);
+        if (lines_seen != 4'd8) begin
+          lines_seen <= lines_seen + 4'd1;
+        end
+      end
+    end
+  end
+
+  // stage 2: reference, threshold and local maximum
+  assign test_column = newest_column[10:0] - 11'(TEST);
+  assign left_exists = (newest_column >= 12'd36);
+  assign right_exists = newest_inside;
+  assign test_score = score_line[TEST];
+
+  always_comb begin
+    if (left_exists && right_exists) begin
+      reference = total_sum;
+    end else if (left_exists) begin
+      reference = {left_sum, 1'b0};
+    end else begin
+      reference = {right_sum, 1'b0};
+    end
+  end
+
+  assign threshold = 21'(cfar_scale) * 21'(reference);
+  assign peak = (test_score > score_line[TEST + 1])
+             && (test_score > score_line[TEST + 2])
+             && (test_score >= score_line[TEST - 1])
+             && (test_score >= score_line[TEST - 2]);
+  assign decision = shifted
+                 && decide_line
+                 && (newest_column >= 12'(TEST))
+                 && (left_exists || right_exists)
+                 && (test_score > score_floor)
+                 && ({4'd0, test_score, 9'd0} > threshold)
+                 && peak;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect <= 1'b0;
+    end else if (pipe_clear) begin
+      detect <= 1'b0;
+    end else begin
+      detect <= decision;
+    end
+  end
+
+  clock_gate u_detect_gate (
+    .clk(clk),
+    .enable(decision),
+    .test_enable(scan_en),
+    .gated_clk(detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_line <= '0;
+      detect_column <= '0;
+      detect_scale <= '0;
+      detect_score <= '0;
+    end else begin
+      detect_line <= centre_line;
+      detect_column <= test_column;
+      detect_scale <= scale_line[TEST];
+      detect_score <= test_score;
+    end
+  end
+
+endmodule
