@@ -70,12 +70,12 @@ the same drive. Other outputs use ``sg13g2_IOPadOut4mA``.
    * - ``ready``
      - out
      - north
-     - ``core_clk``
+     - level
      - The chip accepts pixels (see Ready and accept)
    * - ``overflow``
      - out
      - north
-     - ``core_clk``
+     - level
      - Sticky: an event or an input pixel pair was lost
    * - ``ring_clk``
      - in
@@ -119,6 +119,9 @@ the same drive. Other outputs use ``sg13g2_IOPadOut4mA``.
      - Scan chain outputs
 
 In functional use ``test_mode`` and ``scan_en`` are tied low on the board.
+``ready`` and ``overflow`` are levels with no timing relation to a board
+clock. They leave a core register and settle within 17 ns, so a host samples
+them through its own synchroniser.
 
 Clocks
 ------

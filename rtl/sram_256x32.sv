@@ -32,7 +32,7 @@ module sram_256x32 #(
   logic        compare_reg;
   logic        expected_reg;
   logic        bist_data_bit;
-  logic        bist_mask_bit;
+  logic [10:0] bist_control_delayed;
   logic        mismatch;
 
   // input hold delays
@@ -74,10 +74,15 @@ module sram_256x32 #(
     end
   end
 
-  // The pattern and the mask are delayed once, before they fan out to 32 bits.
-  hold_delay #(.WIDTH(2)) u_bist_data_delay (
-    .d({pattern_bit_reg, 1'b1}),
-    .q({bist_data_bit, bist_mask_bit})
+  // The pattern is delayed once, before it fans out to 32 bits.
+  hold_delay #(.WIDTH(1)) u_bist_data_delay (
+    .d(pattern_bit_reg),
+    .q(bist_data_bit)
+  );
+
+  hold_delay #(.WIDTH(11)) u_bist_control_delay (
+    .d({pattern_men_reg, pattern_wen_reg, pattern_ren_reg, pattern_addr_reg}),
+    .q(bist_control_delayed)
   );
 
   // solid pattern check
@@ -105,12 +110,12 @@ module sram_256x32 #(
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_enable),
-    .A_BIST_MEN(pattern_men_reg),
-    .A_BIST_WEN(pattern_wen_reg),
-    .A_BIST_REN(pattern_ren_reg),
-    .A_BIST_ADDR(pattern_addr_reg),
+    .A_BIST_MEN(bist_control_delayed[10]),
+    .A_BIST_WEN(bist_control_delayed[9]),
+    .A_BIST_REN(bist_control_delayed[8]),
+    .A_BIST_ADDR(bist_control_delayed[7:0]),
     .A_BIST_DIN({32{bist_data_bit}}),
-    .A_BIST_BM({32{bist_mask_bit}})
+    .A_BIST_BM({32{1'b1}})
   );
 
 endmodule

@@ -32,7 +32,7 @@ module sram_512x16 #(
   logic        compare_reg;
   logic        expected_reg;
   logic        bist_data_bit;
-  logic        bist_mask_bit;
+  logic [11:0] bist_control_delayed;
   logic        mismatch;
 
   // input hold delays
@@ -73,10 +73,15 @@ module sram_512x16 #(
     end
   end
 
-  // The pattern and the mask are delayed once, before they fan out to 16 bits.
-  hold_delay #(.WIDTH(2)) u_bist_data_delay (
-    .d({pattern_bit_reg, 1'b1}),
-    .q({bist_data_bit, bist_mask_bit})
+  // The pattern is delayed once, before it fans out to 16 bits.
+  hold_delay #(.WIDTH(1)) u_bist_data_delay (
+    .d(pattern_bit_reg),
+    .q(bist_data_bit)
+  );
+
+  hold_delay #(.WIDTH(12)) u_bist_control_delay (
+    .d({pattern_men_reg, pattern_wen_reg, pattern_ren_reg, pattern_addr_reg}),
+    .q(bist_control_delayed)
   );
 
   // solid pattern check
@@ -104,12 +109,12 @@ module sram_512x16 #(
     .A_BM({16{1'b1}}),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_enable),
-    .A_BIST_MEN(pattern_men_reg),
-    .A_BIST_WEN(pattern_wen_reg),
-    .A_BIST_REN(pattern_ren_reg),
-    .A_BIST_ADDR(pattern_addr_reg),
+    .A_BIST_MEN(bist_control_delayed[11]),
+    .A_BIST_WEN(bist_control_delayed[10]),
+    .A_BIST_REN(bist_control_delayed[9]),
+    .A_BIST_ADDR(bist_control_delayed[8:0]),
     .A_BIST_DIN({16{bist_data_bit}}),
-    .A_BIST_BM({16{bist_mask_bit}})
+    .A_BIST_BM({16{1'b1}})
   );
 
 endmodule
