@@ -36,7 +36,16 @@ set_load 10.0 [get_ports {evt_clk evt_data[*] evt_valid ready overflow ring_dout
 # The board ties test_mode and scan_en low in functional use, so both are held
 # at 0 and the clock muxes pass the pad clocks.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so
+# that repair buffers its fan-out of over 4,000 scan flops and fixes hold on
+# the shift paths. Sign-off holds it at 0 here and times it in shift.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_input_delay -clock core_clk -max 4.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 2.0 [get_ports scan_en]
+}
 
 # pixel input
 # Every port budget here counts from the clock edge at the pins, which is how

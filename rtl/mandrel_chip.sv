@@ -150,10 +150,10 @@ module mandrel_chip #(
   // east signal pads
   sg13g2_IOPadIn      pad_test_mode      (.pad(test_mode_pad), .p2c(test_mode_core));
   sg13g2_IOPadIn      pad_scan_en        (.pad(scan_en_pad), .p2c(scan_en_core));
-  sg13g2_IOPadIn      pad_scan_in_0      (.pad(scan_in_pad[0]), .p2c(scan_in_core[0]));
-  sg13g2_IOPadIn      pad_scan_in_1      (.pad(scan_in_pad[1]), .p2c(scan_in_core[1]));
-  sg13g2_IOPadIn      pad_scan_in_2      (.pad(scan_in_pad[2]), .p2c(scan_in_core[2]));
-  sg13g2_IOPadIn      pad_scan_in_3      (.pad(scan_in_pad[3]), .p2c(scan_in_core[3]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_0 (.pad(scan_in_pad[0]), .p2c(scan_in_core[0]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_1 (.pad(scan_in_pad[1]), .p2c(scan_in_core[1]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_2 (.pad(scan_in_pad[2]), .p2c(scan_in_core[2]));
+  (* keep *) sg13g2_IOPadIn pad_scan_in_3 (.pad(scan_in_pad[3]), .p2c(scan_in_core[3]));
   sg13g2_IOPadOut4mA  pad_scan_out_0     (.pad(scan_out[0]), .c2p(scan_out_core[0]));
   sg13g2_IOPadOut4mA  pad_scan_out_1     (.pad(scan_out[1]), .c2p(scan_out_core[1]));
   sg13g2_IOPadOut4mA  pad_scan_out_2     (.pad(scan_out[2]), .c2p(scan_out_core[2]));

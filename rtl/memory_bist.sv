@@ -31,9 +31,9 @@ module memory_bist (
   // leave at least two at the macro pins.
   localparam logic [2:0] GUARD_LAST = 3'd3;
 
-  // The last compare lands in the collar's fail flop three cycles after we
+  // The last compare lands in the collar's fail flop four cycles after we
   // present the read, and we keep one cycle of margin before sampling it.
-  localparam logic [2:0] DRAIN_LAST = 3'd4;
+  localparam logic [2:0] DRAIN_LAST = 3'd5;
 
   typedef enum logic [2:0] {
     BIST_IDLE,
