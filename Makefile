@@ -1,0 +1,123 @@
+# Mandrel-MFD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+WORK ?= build/flow
+export FLOW_HOME PDK_ROOT
+export TMPDIR := /tmp
+
+CONFIG := $(CURDIR)/flow/config.mk
+WORK_HOME := $(abspath $(WORK))
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mandrel_chip/base
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/mandrel_chip/base
+STAMPS := $(WORK_HOME)/stamps
+SIGNOFF_CONFIG := signoff/mandrel_chip.toml
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
+       WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+# Stage keys
+# A stage's key hashes the previous stage's key, the content of its own input
+# files, its settings in config.mk and any variable set on the command line.
+# A stage runs again only when its key changes, never for a file date, so a
+# setting must sit under the config heading of the first stage that reads it.
+# The first key also holds the tool and kit versions.
+TOOL_VERSIONS = { yosys -V; openroad -version; cat $(PDK_ROOT)/ihp-sg13g2/versions.txt; } 2>/dev/null
+OVERRIDES := $(sort $(filter-out NUM_CORES=% WORK=%,$(MAKEOVERRIDES)))
+section = awk -v from='$(1)' -v to='$(2)' 'BEGIN { on = from == "" } to != "" && $$0 == to { on = 0 } from != "" && $$0 == from { on = 1 } on' $(CONFIG)
+
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard constraints/*)) $(MANDREL_RTL) $(MANDREL_SDC) \
+               flow/scripts/keep_pads.tcl
+FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
+                   flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+                   flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
+                   flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
+CTS_INPUTS = flow/scripts/post_cts.tcl
+ROUTE_INPUTS =
+FINISH_INPUTS =
+
+# $(1) stage, $(2) previous stage, $(3) input files, $(4) and $(5) the config
+# headings that open this stage's settings and the next stage's, $(6) result
+# that must exist afterwards, $(7) ORFS targets
+define run_stage
+	@mkdir -p $(STAMPS)
+	@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null || $(TOOL_VERSIONS); \
+	          for file in $(3); do echo "$$file"; cat "$$file"; done; \
+	          $(call section,$(4),$(5)); \
+	          echo '$(OVERRIDES)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(6) ] && [ "$$(cat $(STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): unchanged, keeping $(6)"; \
+	else \
+	  rm -f $(STAMPS)/$(1).key; \
+	  $(ORFS) $(7); \
+	  test -f $(6); \
+	  echo "$$key" > $(STAMPS)/$(1).key; \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route finish ci check fault early bench image clean
+
+# The settings above the floorplan heading (design, kit, sources and
+# synthesis) all belong to synthesis.
+synth:
+	$(call run_stage,synth,none,$(SYNTH_INPUTS),,# floorplan,$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),# floorplan,# placement,$(RESULTS)/2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,floorplan,$(PLACE_INPUTS),# placement,# clock tree,$(RESULTS)/3_place.odb,do-place)
+
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),# clock tree,# routing,$(RESULTS)/4_cts.odb,do-cts)
+
+route: cts
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),# routing,# finishing,$(RESULTS)/5_route.odb,do-route)
+
+finish: route
+	$(call run_stage,finish,route,$(FINISH_INPUTS),# finishing,,$(RESULTS)/6_final.gds,do-finish do-gds)
+
+# Checks
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+CHECK = CHECK_DB=$(RESULTS)/3_place.odb CHECK_VARS=$(WORK_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl \
+        $(OPENROAD) scripts/check_floorplan.tcl
+
+check: place
+	$(ORFS) vars
+	$(CHECK) | tee $(REPORTS)/check_floorplan.log
+
+# The same check must fail on the placed database with one deliberate error
+# made in memory: a line buffer moved out of its pair, a cell moved into the
+# notch, two pads of different sides swapped.
+FAULTS = move_line_buffer:macro_pairs cell_in_notch:notch_cells swap_pads:pad_sides
+
+fault: place
+	$(ORFS) vars
+	for fault in $(FAULTS); do \
+	  log=$(REPORTS)/check_fault_$${fault%%:*}.log; \
+	  if CHECK_FAULT=$${fault%%:*} $(CHECK) > $$log 2>&1; then \
+	    echo "check passed with fault $${fault%%:*}"; exit 1; \
+	  fi; \
+	  grep "FAIL $${fault##*:}" $$log; \
+	done
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench check fault early
+
+image: place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/3_place.png \
+	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,107 @@
+# Mandrel-MFD, ORFS design configuration
+
+MANDREL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MANDREL_SCRIPTS = $(MANDREL_ROOT)/flow/scripts
+export MANDREL_SCRIPTS
+
+export DESIGN_NAME = mandrel_chip
+export DESIGN_NICKNAME = mandrel_chip
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 8
+
+# kit views
+PDK_ROOT ?= /opt/pdk
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# The platform would add its own copies of the pad views once FOOTPRINT_TCL is
+# set. We take every pad, SRAM and cell view from the kit instead.
+export LOAD_ADDITIONAL_FILES = 0
+
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+                         $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+                         $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export ADDITIONAL_GDS = $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+                        $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+                        $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                       $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# design sources
+MANDREL_RTL ?= $(sort $(wildcard $(MANDREL_ROOT)/rtl/*.sv))
+MANDREL_SDC ?= $(MANDREL_ROOT)/constraints/func.sdc
+export VERILOG_FILES = $(MANDREL_RTL)
+export SDC_FILE = $(MANDREL_SDC)
+export MANDREL_SDC
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8500
+export DONT_USE_CELLS += sg13g2_IOPad*
+export SYNTH_CANONICALIZE_TCL = $(MANDREL_SCRIPTS)/keep_pads.tcl
+
+# floorplan
+# Core box side in um. The die, the notch, the macro columns and the straps all
+# follow from it.
+export MANDREL_CORE_SIDE ?= 1960
+# Seal ring offset, bond pad, pad cell and 40 um for the core ring make 360 um.
+# It is rounded up to 362.88 um, a whole number of sites and rows, so that the
+# core box starts on the cell grid.
+export MANDREL_PAD_RING = 362.88
+MANDREL_DIE_SIDE = $(shell awk 'BEGIN { print $(MANDREL_CORE_SIDE) + 2 * $(MANDREL_PAD_RING) }')
+MANDREL_CORE_TOP = $(shell awk 'BEGIN { print $(MANDREL_CORE_SIDE) + $(MANDREL_PAD_RING) }')
+export DIE_AREA = 0 0 $(MANDREL_DIE_SIDE) $(MANDREL_DIE_SIDE)
+export CORE_AREA = $(MANDREL_PAD_RING) $(MANDREL_PAD_RING) $(MANDREL_CORE_TOP) $(MANDREL_CORE_TOP)
+
+export IO_LENGTH = 180
+export IO_BONDPAD_SIZE = 70
+export IO_SEALRING_OFFSET = 70
+export FOOTPRINT_TCL = $(MANDREL_SCRIPTS)/pad_ring.tcl
+export PRE_FLOORPLAN_TCL = $(MANDREL_SCRIPTS)/keep_cells.tcl
+export POST_FLOORPLAN_TCL = $(MANDREL_SCRIPTS)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Signals route on Metal1 to Metal5, the router from Metal2 up, and TopMetal1
+# and TopMetal2 carry only supplies and pad connections. fastroute.tcl sets
+# the layers in the floorplan, and the database keeps them for every later stage.
+export MAKE_TRACKS = $(MANDREL_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(MANDREL_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export MACRO_PLACEMENT_TCL = $(MANDREL_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 40 40
+
+export PDN_TCL = $(MANDREL_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MANDREL_SCRIPTS)/place_repair.tcl
+export MANDREL_SCAN_CHAINS = 4
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_BUFFER_REMOVAL = 1

@@ -1,0 +1,13 @@
+# routing tracks
+# The platform's own tracks miss the cells' pin grid. Metal1 to Metal5 get
+# 0.48 um in x and 0.42 um in y, in phase with the core origin.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set x_offset [expr { fmod([$core xMin] / double($dbu), 0.48) }]
+set y_offset [expr { fmod([$core yMin] / double($dbu), 0.42) }]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset $x_offset -x_pitch 0.48 -y_offset $y_offset -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

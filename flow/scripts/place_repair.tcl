@@ -1,0 +1,25 @@
+# setup repair after placement
+source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
+estimate_parasitics -placement
+
+# Before the tree evt_clk is ideal at its own pad, so the event outputs miss
+# the clock pad's delay that their data carries and read about 5 ns short.
+# They are cut from this session only, or repair spends itself on them.
+set_false_path -to [get_ports {evt_data[*] evt_valid}]
+
+report_clock_slack place_before_repair
+
+# Hold waits for the propagated clocks after the tree. Buffer removal would
+# take out the planned SRAM hold delays.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_slack place
+
+# supplies of new cells
+# ORFS connects supplies only in its final report, so repair buffers, lockup
+# latches and tie cells added since the grid get theirs here.
+global_connect
