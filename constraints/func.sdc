@@ -19,6 +19,12 @@ create_clock -name ring_clk -period 80.0 [get_ports ring_clk]
 # must stay propagated then.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # Before the tree the forwarded clock would reach its pad with no delay,
+  # while its data pays a flop and a 16 mA pad into 10 pF. We give evt_clk
+  # the same path as an estimate, 5.0 ns at the slow corner, so that placement
+  # does not chase a miss that the tree removes.
+  set_clock_latency -source 5.0 [get_clocks evt_clk]
 }
 
 # margins

@@ -58,7 +58,7 @@ export SYNTH_CANONICALIZE_TCL = $(MANDREL_SCRIPTS)/keep_pads.tcl
 # floorplan
 # Core box side in um. The die, the notch, the macro columns and the straps all
 # follow from it.
-export MANDREL_CORE_SIDE ?= 1960
+export MANDREL_CORE_SIDE ?= 2000
 # Seal ring offset, bond pad, pad cell and 40 um for the core ring make 360 um.
 # It is rounded up to 362.88 um, a whole number of sites and rows, so that the
 # core box starts on the cell grid.
@@ -99,9 +99,14 @@ export POST_DETAIL_PLACE_TCL = $(MANDREL_SCRIPTS)/place_repair.tcl
 export MANDREL_SCAN_CHAINS = 4
 
 # clock tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
+# most 8 sinks.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(MANDREL_SCRIPTS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_LEAD_NS = 0.25
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_BUFFER_REMOVAL = 1

@@ -14,7 +14,7 @@ import mandrel_model as model
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
-GAUSSIANS = 4
+GAUSSIANS = 5
 BACKGROUND = 20000
 GAIN = 0.5
 READ_NOISE = 20.0
@@ -161,10 +161,10 @@ def latency():
 
 def scales():
     kinds = [
-        (1600, 0.5, "point, scale 0 expected"),
-        (2000, 0.7, "small, scale 1 expected"),
-        (1000, 1.5, "wide, scale 2 expected"),
-        (2500, 0.9, "saturated"),
+        (1500, 0.3, "point, scale 0 expected"),
+        (1500, 0.5, "small, scale 1 expected"),
+        (1200, 0.7, "medium, scale 2 expected"),
+        (1000, 1.5, "wide, scale 3 expected"),
         (5000, 0.5, "saturated"),
     ]
     targets = []
@@ -183,9 +183,9 @@ def scales():
     for centre in range(4, len(lines) - 4):
         rows, _ = model.window_rows(stored, centre + 4, case.pad_value)
         per_scale[centre] = model.scale_scores(rows, reciprocal_table(), GAUSSIANS)
-    wins = [0, 0, 0]
+    wins = [0] * (GAUSSIANS - 1)
     notes = ["Scale at each target on a decided line (own line, column within 1), "
-             "with the scores of scales 0, 1 and 2:"]
+             "with the score of every scale, scale 0 first:"]
     for target in targets:
         if not 4 <= target.line <= len(lines) - 5:
             continue
@@ -199,7 +199,7 @@ def scales():
                          f"  [{each}]  ({target.label})")
         else:
             notes.append(f"  line {target.line} column {target.column:.0f}: no event  ({target.label})")
-    notes.append(f"Targets won by scale 0, 1, 2: {wins[0]}, {wins[1]}, {wins[2]}")
+    notes.append("Targets won by each scale, scale 0 first: " + ", ".join(str(count) for count in wins))
     if min(wins) == 0:
         raise RuntimeError(f"scales case does not exercise every scale: {wins}")
     case.notes = tuple(notes)

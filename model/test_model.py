@@ -313,6 +313,6 @@ def test_table_gives_eight_per_sigma():
     rng = np.random.default_rng(7)
     level = 20000
     rows = np.round(level + rng.standard_normal((9, 200000)) * gen_cases.pixel_sigma(level)).astype(np.int64)
-    scores = model.scale_scores(rows, gen_cases.reciprocal_table(), 4)
+    scores = model.scale_scores(rows, gen_cases.reciprocal_table(), gen_cases.GAUSSIANS)
     mean_square = (scores[:, 100:-100].astype(float) ** 2).mean(axis=1)
     assert np.all(np.abs(mean_square - expected) < 1.5)

@@ -3,7 +3,7 @@
 // wider orders in the second stage. Order 2 and order 0 ride alongside. During flush columns
 // the outputs hold, so the rows see the last real column repeated.
 module binomial_column #(
-  parameter int GAUSSIANS = 4,
+  parameter int GAUSSIANS = 5,
   localparam int VERTICAL_BITS = 24 * GAUSSIANS - GAUSSIANS * (GAUSSIANS - 1)
 ) (
   input  logic                      clk,

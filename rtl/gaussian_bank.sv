@@ -3,7 +3,7 @@
 // first and keep the flush flag four columns back to tell which centres lie inside the line.
 // The differences are wider minus narrower and leave unregistered, for the normalizer's first stage.
 module gaussian_bank #(
-  parameter int GAUSSIANS = 4
+  parameter int GAUSSIANS = 5
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

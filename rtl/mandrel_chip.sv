@@ -1,7 +1,7 @@
 // Pad ring around mandrel_core
 
 module mandrel_chip #(
-  parameter int GAUSSIANS = 4
+  parameter int GAUSSIANS = 5
 ) (
   input  wire        pix_clk,
   input  wire [15:0] pix_data,

@@ -7,7 +7,7 @@
 // ring domains move onto core_clk, so every scan chain shifts on one clock.
 
 module mandrel_core #(
-  parameter int GAUSSIANS = 4
+  parameter int GAUSSIANS = 5
 ) (
   input  logic        core_clk,
   input  logic        pix_clk,

@@ -5,7 +5,7 @@
 // forms one partial product per nibble of the table value, the second adds them and clamps the
 // score to 0..255.
 module noise_normalizer #(
-  parameter int GAUSSIANS = 4
+  parameter int GAUSSIANS = 5
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,6 +1,6 @@
 // Largest score over the scales, with the smallest scale number on a tie
 module scale_max #(
-  parameter int GAUSSIANS = 4
+  parameter int GAUSSIANS = 5
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
