@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
                    flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl
+CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scripts/timing_summary.tcl
 ROUTE_INPUTS =
 FINISH_INPUTS =
 
@@ -121,3 +121,6 @@ image: place
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# Own checks beside signoff
+include scripts/checks.mk

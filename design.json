@@ -57,13 +57,28 @@
   },
   "bench": {
     "top": "mandrel_tb",
-    "files": [],
+    "files": [
+      "tb/event_receiver.sv",
+      "tb/mandrel_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=scales_edges +seed=3",
+      "+test=malformed +seed=4",
+      "+test=ring +seed=5",
+      "+test=bist +seed=6",
+      "+test=resets +seed=7",
+      "+test=crossings +seed=8",
+      "+test=event_output +seed=9",
+      "+test=overflow +seed=10",
+      "+test=ready +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mandrel_model.py",

@@ -147,7 +147,9 @@ def write_case(case, table):
 # Cases
 
 def workload():
-    targets = [Target(line, 60 + 100 * line, 800, 1.0) for line in range(20)]
+    # Every target sits in the same column, so the time from the first line's
+    # event to the last line's is a whole number of line periods.
+    targets = [Target(line, 1024, 800, 1.0) for line in range(20)]
     lines = make_scene([2048] * 20, targets, seed=101)
     return Case("workload", lines, targets, score_floor=CLEAN_SCORE_FLOOR)
 
