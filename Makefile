@@ -38,12 +38,15 @@ FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
                    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
 CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scripts/timing_summary.tcl
-ROUTE_INPUTS =
-FINISH_INPUTS =
+GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
+             flow/scripts/timing_summary.tcl
+ROUTE_INPUTS = flow/scripts/fill_cells.tcl
+FINAL_INPUTS =
+GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/activ_fill.py
 
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) and $(5) the config
 # headings that open this stage's settings and the next stage's, $(6) result
-# that must exist afterwards, $(7) ORFS targets
+# that must exist afterwards, $(7) command
 define run_stage
 	@mkdir -p $(STAMPS)
 	@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null || $(TOOL_VERSIONS); \
@@ -54,33 +57,53 @@ define run_stage
 	  echo "$(1): unchanged, keeping $(6)"; \
 	else \
 	  rm -f $(STAMPS)/$(1).key; \
-	  $(ORFS) $(7); \
+	  $(7); \
 	  test -f $(6); \
 	  echo "$$key" > $(STAMPS)/$(1).key; \
 	fi
 endef
 
-.PHONY: synth floorplan place cts route finish ci check fault early bench image clean
+.PHONY: synth floorplan place cts grt route final finish clocks ci check fault early bench model-test image clean
 
 # The settings above the floorplan heading (design, kit, sources and
 # synthesis) all belong to synthesis.
 synth:
-	$(call run_stage,synth,none,$(SYNTH_INPUTS),,# floorplan,$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call run_stage,synth,none,$(SYNTH_INPUTS),,# floorplan,$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
-	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),# floorplan,# placement,$(RESULTS)/2_floorplan.odb,do-floorplan)
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),# floorplan,# placement,$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call run_stage,place,floorplan,$(PLACE_INPUTS),# placement,# clock tree,$(RESULTS)/3_place.odb,do-place)
+	$(call run_stage,place,floorplan,$(PLACE_INPUTS),# placement,# clock tree,$(RESULTS)/3_place.odb,$(ORFS) do-place)
 
 cts: place
-	$(call run_stage,cts,place,$(CTS_INPUTS),# clock tree,# routing,$(RESULTS)/4_cts.odb,do-cts)
+	$(call run_stage,cts,place,$(CTS_INPUTS),# clock tree,# global route,$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
 
-route: cts
-	$(call run_stage,route,cts,$(ROUTE_INPUTS),# routing,# finishing,$(RESULTS)/5_route.odb,do-route)
+grt: cts
+	$(call run_stage,grt,cts,$(GRT_INPUTS),# global route,# detailed route,$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
-finish: route
-	$(call run_stage,finish,route,$(FINISH_INPUTS),# finishing,,$(RESULTS)/6_final.gds,do-finish do-gds)
+route: grt
+	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# finishing,$(RESULTS)/5_route.odb,\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# ORFS's final report writes 6_final.odb, .def, .v and .spef, and its GDS
+# merge the design with the kit's cells as 6_1_merged.gds.
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),# finishing,,$(RESULTS)/6_1_merged.gds,\
+	  $(ORFS) do-finish do-klayout_tech do-klayout do-klayout_wrap do-gds-merged)
+
+# seal ring and fill, in the design's own top cell
+finish: final
+	$(call run_stage,finish,final,$(GDS_INPUTS),# finishing,,$(RESULTS)/6_final.gds,\
+	  flow/scripts/gds_finish.sh $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds)
+
+# clock insertion, skew and hold-buffer share of the latest database
+CLOCK_DB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
+
+clocks:
+	CLOCK_DB=$(CLOCK_DB) CLOCK_WORK=$(REPORTS)/clocks CLOCK_THREADS=$(NUM_CORES) \
+	  $(if $(wildcard $(RESULTS)/6_final.spef),CLOCK_SPEF=$(RESULTS)/6_final.spef) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # Checks
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -108,12 +131,16 @@ fault: place
 	done
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
 
+# Each partial run gets its own folder, because a run empties its folder.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/function
 
-ci: bench check fault early
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+ci: model-test bench check fault early
 
 image: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/3_place.png \
