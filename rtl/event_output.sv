@@ -105,7 +105,7 @@ module event_output (
   end
 
   always @(posedge clk) begin
-    if (!pipe_clear && write_age[5]) begin
+    if (rst_n && !pipe_clear && write_age[5]) begin
       first_byte_delay : assert (evt_valid && !valid_age[2])
         else $error("first event byte not on the 4th or 5th edge after the write");
     end

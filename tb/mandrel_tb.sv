@@ -38,11 +38,9 @@ module mandrel_tb;
   localparam logic [15:0] STATUS_READY = 16'h0001;
   localparam logic [15:0] STATUS_BIST_BUSY = 16'h0002;
   localparam logic [15:0] STATUS_BIST_DONE = 16'h0004;
-  localparam logic [15:0] STATUS_BIST_FAIL = 16'h0008;
   localparam logic [15:0] STATUS_TABLE_WRITE_REFUSED = 16'h0010;
   localparam logic [15:0] STATUS_EVENT_OVERFLOW = 16'h0020;
   localparam logic [15:0] STATUS_INPUT_OVERFLOW = 16'h0040;
-  localparam logic [15:0] STATUS_PIPELINE_RESET_BUSY = 16'h0080;
 
   // Pads
   logic core_clk = 1'b0;
@@ -444,7 +442,7 @@ module mandrel_tb;
     end
     if (!ring_busy) begin
       ring_load = 1'b0;
-      ring_din = next_random() & 1;
+      ring_din = 1'(next_random());
     end
   end
 
@@ -460,7 +458,7 @@ module mandrel_tb;
       ring_din = command[bit_index];
     end
     @(negedge ring_clk);
-    ring_din = next_random() & 1;
+    ring_din = 1'(next_random());
     ring_load = 1'b1;
     ring_next = '{valid: 1'b1, first: 1'b0, command: command, expected: expected, mask: mask};
     @(posedge ring_clk);
@@ -515,8 +513,8 @@ module mandrel_tb;
   function automatic sample_t idle_sample();
     sample_t sample;
     sample.valid = 1'b0;
-    sample.start = next_random() & 1;
-    sample.data = next_random();
+    sample.start = 1'(next_random());
+    sample.data = 16'(next_random());
     sample.index = -1;
     sample.line = -1;
     return sample;
@@ -606,17 +604,13 @@ module mandrel_tb;
       queue_idle(1);
   endtask
 
-  task automatic queue_case(int blanking = BLANKING_SAMPLES, int first_line = 0, int last_line = -1);
-    if (last_line < 0)
-      last_line = case_line_count - 1;
-    if (first_line == 0) begin
-      lines_started = 0;
-      lines_finished = 0;
-    end
-    for (int line = first_line; line <= last_line; line++) begin
-      if (line > first_line) begin
+  task automatic queue_case();
+    lines_started = 0;
+    lines_finished = 0;
+    for (int line = 0; line < case_line_count; line++) begin
+      if (line > 0) begin
         queue_even();
-        queue_idle(blanking);
+        queue_idle(BLANKING_SAMPLES);
       end
       queue_line(line);
     end
@@ -1202,6 +1196,8 @@ module mandrel_tb;
     configure_case(1'b0);
     expect_events(EVENTS_EXACT);
 
+    lines_started = 0;
+    lines_finished = 0;
     for (int column = 0; column < 41; column++)
       sample_queue.push_back(junk_sample(1'b0));
     for (int line = 0; line < case_line_count; line++) begin
@@ -1285,7 +1281,7 @@ module mandrel_tb;
     real restore_first;
     real restore_done;
     int checked [3] = '{0, 0, 0};
-    int cursor = 0;
+    int lines_reads = 0;
     logic [15:0] lines;
     logic [15:0] previous_lines = '0;
 
@@ -1361,9 +1357,9 @@ module mandrel_tb;
           fail($sformatf("LINES read %0d during traffic, previous %0d, %0d lines sent", lines, previous_lines,
                          ring_log[i].lines_sent));
         previous_lines = lines;
-        cursor++;
+        lines_reads++;
       end
-    note($sformatf("%0d LINES reads during traffic, last %0d", cursor, previous_lines));
+    note($sformatf("%0d LINES reads during traffic, last %0d", lines_reads, previous_lines));
 
     // Events by line against the table each line saw
     for (int centre = 4; centre + 4 < case_line_count; centre++) begin
@@ -1695,7 +1691,7 @@ module mandrel_tb;
     check_case_counters(0);
   endtask
 
-  // events: dense event output, resets during a word
+  // event_output: dense event output, resets during a word
   real event_offset [0:MAX_EVENTS-1];
 
   task automatic run_event_output();
@@ -1783,6 +1779,7 @@ module mandrel_tb;
     real fall_time;
     real rise_time;
     int tiny_lines = 300;
+    bit input_overflowed;
 
     load_case("burst");
     power_up();
@@ -1846,11 +1843,12 @@ module mandrel_tb;
     read_register(ADDR_STATUS, status);
     note($sformatf("%0d two-pixel lines: DROPPED %0d, LINES %0d, STATUS %04h, overflow %b", tiny_lines, dropped,
                    lines, status, overflow));
-    if (status[6] !== overflow)
+    input_overflowed = (status & STATUS_INPUT_OVERFLOW) != 0;
+    if (overflow !== input_overflowed)
       fail("overflow pad does not follow STATUS.input_overflow");
-    if (status[6] && dropped == 0)
+    if (input_overflowed && dropped == 0)
       fail("input_overflow set with DROPPED 0");
-    if (!status[6] && dropped != 0)
+    if (!input_overflowed && dropped != 0)
       fail("pairs dropped with ready high and no input_overflow");
     if (dropped == 0 && int'(lines) != tiny_lines - 1)
       fail($sformatf("LINES %0d with nothing dropped, expected %0d", lines, tiny_lines - 1));
@@ -1939,6 +1937,9 @@ module mandrel_tb;
 
   // Main
   initial begin
+    // The chip starts from random state, so reset acts at time 0, ahead of
+    // the first clock edge, and nothing is judged before it.
+    rst_n = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
