@@ -6,8 +6,9 @@ row below is a fault shown with a concrete failing case, together with the
 fix that the design adopted and the test or run that covers it. Rows R1 to
 R13 come from the review of the plan. Rows S1 to S5 are later failing cases
 in the detection arithmetic, the timing modes and the table access, whose
-fixes changed the interface or the constraints. Bench runs are named in
-``monospace``.
+fixes changed the interface or the constraints. A covering bench run is
+named as the bench configuration names it, and one of our own checks by its
+make target.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +27,20 @@ fixes changed the interface or the constraints. Bench runs are named in
      - Only words 0 to 511 reach an SRAM. The flush columns are made in the
        Gaussian bank without an SRAM access (see S1), and the column counter
        is 12 bits.
-     - ``scales_edges`` with targets in columns 0 to 23 and 2,024 to 2,047
-       over more than nine lines, compared with the model
+     - ``scales_edges``, with targets in columns 0 to 23 and 2,024 to 2,047
+       on lines 4 to 13, compared with the model
    * - R2
      - Two 40 um halos and a blockage filled the 60 um pair channel, so the
        capture registers landed in the spine up to 780 um from ``A_DOUT``.
        Only 1.9 ns remained after the 6.6 ns read, and the output is
        characterized to 0.064 pF.
      - serious
-     - Channels of 100 to 120 um, no halo on the pin edges inside a pair and
-       no blockage in the channels. The columns reach about y = 1,030 um,
-       still 280 um below the notch.
-     - placement check in CI, sign-off timing of the SRAM read paths at the
-       slow corner
+     - Channels of 110 um, no halo on the pin edges inside a pair and no
+       blockage in the channels. Each capture register is placed by script
+       beside its own ``A_DOUT`` pin. The columns reach y = 1,008 um, 326 um
+       below the notch.
+     - CI floorplan check (``scripts/check_floorplan.tcl``), placement timing
+       at the slow corner (run 04), sign-off timing of the SRAM read paths
    * - R3
      - SRAM clock pins aimed 0.5 ns early left 0.1 ns of the 0.6 ns skew
        limit for the register tree, which spreads 0.27 to 0.35 ns in this
@@ -46,7 +48,7 @@ fixes changed the interface or the constraints. Bench runs are named in
      - serious
      - Aim 0.2 to 0.3 ns early. The skew budget adds the tree's late
        half-spread, the aim and the spread among the 20 SRAM clock pins.
-     - clock report at every corner
+     - ``make clock-report`` at every corner
    * - R4
      - In ``shift`` the muxed ``pix_clk`` and ``ring_clk`` branches put
        their flops about 1.2 ns before the core flops, or 0.75 ns after if
@@ -55,8 +57,8 @@ fixes changed the interface or the constraints. Bench runs are named in
      - serious
      - The muxed branches tap the core tree where their flops land at the
        core insertion. Chains that cross branches use a lockup latch.
-     - clock report in ``shift``, scan shift simulation, sign-off timing
-       (hold, fast and slow) in ``shift``
+     - ``make clock-report`` in ``shift``, ``make scan-shift``, sign-off
+       timing (hold, fast and slow) in ``shift``
    * - R5
      - A BIST start during traffic accessed the macros next to an
        ``A_BIST_EN`` change, which the datasheet forbids. The march then
@@ -76,7 +78,7 @@ fixes changed the interface or the constraints. Bench runs are named in
      - A count of lines written since the reset masks unwritten rows to
        ``PAD_VALUE``, and no event is made while the incoming line number is
        below 8.
-     - ``resets`` from random SRAM contents, four-state simulation
+     - ``resets`` and ``crossings`` from a random start state, ``make xsim``
    * - R7
      - A short line left the rest of an older line in its buffer, and later
        windows mixed it in. A flush after an early line start could also
@@ -84,7 +86,8 @@ fixes changed the interface or the constraints. Bench runs are named in
      - serious
      - Stored line lengths mask the columns beyond them, long lines are cut
        at 2,048, and both kinds are counted. The input FIFO holds 16 pairs.
-     - ``malformed``, status counters read over the ring
+     - ``malformed`` with its status counters, ``overflow``, and
+       ``workload``, which fails on any overflow at the minimum blanking
    * - R8
      - A stopped ``pix_clk`` holds the pixel-side reset and with it
        ``ready``, a deadlock if the detector waits for ``ready`` before it
@@ -92,7 +95,7 @@ fixes changed the interface or the constraints. Bench runs are named in
      - serious
      - ``pix_clk`` must run from before ``rst_n`` is released, and the board
        timing assumptions say so. Otherwise ``ready`` stays low.
-     - ``ready``, pad list and board timing notes
+     - ``ready``, and *Mandrel-MFD integration notes*, section Board timing
    * - R9
      - A read response that crossed back into ``ring_clk`` two or three
        edges after ``ring_load`` was loaded in the middle of the next frame,
@@ -101,24 +104,26 @@ fixes changed the interface or the constraints. Bench runs are named in
      - The shift register changes only by shifting or on the load edge,
        where it takes the previous command's response. Read data return one
        frame late.
-     - ``ring`` with back-to-back frames mixing reads and writes
+     - ``ring`` with back-to-back frames mixing reads and writes,
+       ``crossings`` with resets swept over a ring command
    * - R10
      - The left edge of a line used the previous line's right-edge scores as
        CFAR reference cells.
      - minor
      - The delay lines restart at every line start, and the CFAR averages
        only cells of the current line (S1, S3).
-     - ``scales_edges``
+     - ``scales_edges``, with a weak left-edge target after a strong
+       right-edge one
    * - R11
      - The plan took 0.85 ns (``A_ADDR``) as the SRAM input hold, but
        ``A_DIN`` and ``A_BM`` need 1.0 to 1.2 ns at the slow corner. Every
        write bit missed hold by 0.25 to 0.45 ns, even with the early clock.
      - minor
      - One planned delay cell per SRAM data, address and control input,
-       ahead of the fan-out of the shared write bus. ``A_BM`` is tied high
-       and ``A_DLY`` to 1.
-     - hold-buffer share in the clock report, sign-off timing (hold, fast
-       and slow)
+       ahead of the fan-out of the shared write bus and of each BIST pattern
+       flop, 360 in all. ``A_BM`` is tied high and ``A_DLY`` to 1.
+     - hold-buffer share in ``make clock-report``, sign-off timing (hold,
+       fast and slow)
    * - R12
      - A reset in the middle of an event cut it short, and with
        back-to-back events the receiver could not find the next word's
@@ -144,16 +149,17 @@ fixes changed the interface or the constraints. Bench runs are named in
      - Each line is extended with its own edge columns. The delay lines are
        loaded with the vertical sums of column 0, and the 22-column flush
        repeats those of the last column.
-     - ``scales_edges``, model tests
+     - ``scales_edges``, ``malformed``, model tests
    * - S2
-     - The cross-scale maximum compared differences with unequal noise. The
-       kernels pass 0.142, 0.067 and 0.041 of the pixel noise for orders
-       4-2, 6-4 and 8-6, so the narrow scale won on noise and large objects
-       were lost.
+     - The cross-scale maximum compared differences with unequal noise. With
+       five Gaussians the kernels pass 0.800, 0.142, 0.067 and 0.041 of the
+       pixel noise for orders 2-0, 4-2, 6-4 and 8-6, so the narrowest scale
+       won on noise and large objects were lost.
      - serious
-     - Fixed scale gains of 256, 539 and 881 (in 1/256) for ``GAUSSIANS`` =
-       4, derived the same way for 3 and 5.
-     - ``scales_edges``
+     - Fixed scale gains of 256, 1446, 3043 and 4974 (in 1/256), so that
+       every scale passes 0.80 of the pixel noise. The gains for 3 and 4
+       Gaussians follow the same rule.
+     - ``scales_edges``, in which each of the four scales wins
    * - S3
      - The CFAR counted cells outside the line as zero, which halved the
        threshold in the outer 18 columns.
@@ -177,3 +183,77 @@ fixes changed the interface or the constraints. Bench runs are named in
      - The write waits for a cycle without a lookup, and the command
        completes only then. Every later lookup reads the new value.
      - ``ring`` with a table write during traffic
+
+Checks
+------
+
+The bench runs are the runs of the self-checking top-level testbench. Our
+own checks run beside the sign-off command, each on the input named below.
+``make em`` and ``make tm2`` cover the power grid targets, for which the
+review found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Check
+     - What it shows
+     - Input
+   * - ``workload``
+     - Line rate at the full pixel rate with the minimum blanking, no
+       overflow or missing event
+     - RTL
+   * - ``latency``
+     - Decision latency of isolated targets
+     - RTL
+   * - ``scales_edges``
+     - Every scale, then targets at both ends of the line
+     - RTL
+   * - ``malformed``
+     - Short and long lines, line starts on falling-edge samples, no
+       blanking
+     - RTL
+   * - ``ring``
+     - Back-to-back frames during traffic, table changes, every response
+     - RTL
+   * - ``bist``
+     - March test started in mid-traffic, refused table write, detection
+       after the reload
+     - RTL
+   * - ``resets``
+     - Pipeline reset and chip reset alone and together in mid-traffic,
+       exact events after each
+     - RTL
+   * - ``crossings``
+     - Resets swept over the cycles of a ring command and of a pixel pair
+       crossing
+     - RTL
+   * - ``event_output``
+     - Dense event output and resets during a word
+     - RTL
+   * - ``overflow``
+     - Event FIFO full, then input FIFO full
+     - RTL
+   * - ``ready``
+     - Stopped ``pix_clk``, ``ready`` timing and the acceptance window
+     - RTL
+   * - ``make xsim``
+     - No control output unknown after reset and during the first lines,
+       in a four-state simulation (Icarus)
+     - RTL
+   * - ``make scan-shift``
+     - A shift through every scan chain
+     - placed database
+   * - ``make clock-report``
+     - Insertion, skew and hold-buffer share per clock, mode and corner
+     - clock tree database
+   * - ``make em``
+     - Current density of the power grid
+     - final database and sign-off IR results
+   * - ``make tm2``
+     - TopMetal2 spacing (TM2.bR)
+     - final GDS
+   * - ``scripts/check_floorplan.tcl``
+     - Notch, utilization, pad sides, macro pairs, capture registers in
+       their channels, supplies and scan chains, in CI
+     - placed database

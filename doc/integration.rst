@@ -1,12 +1,13 @@
 Mandrel-MFD integration notes
 =============================
 
-Mandrel-MFD is delivered as a full chip on a die of about 2,680 um square
-(estimate, fixed at RTL freeze), with 75 bonded pads in an 80-lead QFN. A
-scanner uses four chips side by side, each with its own pixel input and event
-output, and one register ring through all four. What the chip does at its
-pads and registers is defined in *Mandrel-MFD interface*. These notes give
-what the board and the package need on top of it.
+Mandrel-MFD is delivered as a full chip on a die of 2,725.76 um square (a
+2,000 um core box with the pad ring, as placed in run 04), with 75 bonded
+pads in an 80-lead QFN. The outline is fixed at RTL freeze. A scanner uses
+four chips side by side, each with its own pixel input and event output, and
+one register ring through all four. What the chip does at its pads and
+registers is defined in *Mandrel-MFD interface*. These notes give what the
+board and the package need on top of it.
 
 Supplies
 --------
@@ -28,8 +29,10 @@ The east side has 17 pads and the north side 18, so leads 58 to 62 at the
 northeast corner are left unconnected. The flow places the pads of each side
 in this order: west from pad 20 up to pad 1 (south to north), south from 21
 to 40 (west to east), east from 41 to 57 (south to north), and north from 75
-down to 58 (west to east). The pad cells are spread evenly between the
-corner cells.
+down to 58 (west to east). On the west and south sides the pad cells are
+spread evenly between the corner cells. On the north and east sides the pads
+from the first I/O supply pad on are spread over the stretch that faces the
+empty northeast corner of the core, and the others evenly over the rest.
 
 The order follows a few rules. ``pix_clk`` is in the middle of the west side
 with the west core ``VDD`` pad below it, so the clock has a quiet neighbour.
@@ -162,13 +165,20 @@ timed into 10 pF, and a larger board load needs a new check.
      - low for at least 160 ns with every clock running
    * - ``ready``, ``overflow``
      - asynchronous status
-     - read as levels. Lines may start 60 ns after ``ready`` rises.
+     - levels with no timing relation to a board clock, read through a
+       synchroniser. Lines may start 60 ns after ``ready`` rises.
    * - ``test_mode``, ``scan_en``
      - static
      - tied low in use
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``core_clk``
      - tester only. ``scan_in`` may be tied low, and ``scan_out`` left open.
+   * - Data, control and scan inputs in test (``test_mode`` high)
+     - rising edge of ``core_clk`` at the chip, 40 ns period
+     - changes 2 ns at least and 10 ns at most after the edge
+   * - Every output in test (``test_mode`` high)
+     - rising edge of ``core_clk`` at the chip
+     - strobed 4 ns before the next edge, with no hold after it
 
 Every clock must run without interruption for at least two ``ring_clk``
 periods before ``rst_n`` is released. A stopped ``pix_clk`` keeps the pixel

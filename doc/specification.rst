@@ -4,7 +4,7 @@ Mandrel-MFD specification
 Mandrel-MFD is a foreign-body detector for food X-ray inspection, built as
 one flat chip in IHP SG13G2. It takes one 2,048-pixel segment of a 0.1 mm
 line detector, and four chips cover the 820 mm belt of the scanner. The chip
-filters every pixel at three matched scales, divides each score by the noise
+filters every pixel at four matched scales, divides each score by the noise
 expected at the local brightness, and reports the peaks that stand out from
 their neighbours as 32-bit events. The core runs at 117.5 MHz and takes one
 pixel per cycle.
@@ -12,7 +12,8 @@ pixel per cycle.
 What is seen at the pads and through the register ring, including the exact
 detection arithmetic, is defined in *Mandrel-MFD interface*. This document
 describes how the chip is built to meet it. Figures marked (estimate) are
-first-plan numbers, and the Status section says when they are replaced.
+still plan numbers. A measured figure names the run that made it, and the
+Status section collects them.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +31,14 @@ first-plan numbers, and the Status section says when they are replaced.
    * - Modes
      - ``func``, ``shift``, ``mbist``
    * - Sizing parameter
-     - ``GAUSSIANS`` in ``mandrel_core``, 4 planned, 3 to 5 allowed
+     - ``GAUSSIANS`` in ``mandrel_core``, 5 after trial synthesis, 3 to 5
+       allowed
 
-We keep a single level. With about 31,000 cells (estimate) and ten SRAMs the
-chip routes flat, and a hardened core would only add abstracts, a second
-power grid and a split IR-drop budget. The analog front end of the next
-variant will go into the empty northeast corner of the core as a hard macro.
+We keep a single level. With 32,702 logic cells after synthesis (run 03) and
+ten SRAMs we expect the chip to route flat, and a hardened core would only
+add abstracts, a second power grid and a split IR-drop budget. The analog
+front end of the next variant will go into the empty northeast corner of the
+core as a hard macro.
 
 Data flow
 ---------
@@ -68,7 +71,8 @@ order. Kit cells and macros are instantiated only inside the wrapper modules
        cycle
    * - Gaussian bank
      - ``gaussian_bank``, ``binomial_column``, ``binomial_row``
-     - Separable binomials of orders 8, 6, 4 and 2, and their differences
+     - Separable binomials of orders 8, 6, 4, 2 and 0, and their
+       differences
    * - Noise normalizer
      - ``noise_normalizer``, ``sigma_table``
      - Scale gains and the reciprocal-sigma lookup
@@ -103,19 +107,22 @@ a stored line's length are replaced by ``PAD_VALUE``. No SRAM access is made
 for them.
 
 **Gaussian bank.** A triangle of pairwise sums down the 9-pixel column gives
-the vertical binomials of every order at once. Each Gaussian then gets a
-horizontal binomial of its own order, and neighbouring Gaussians are
-subtracted, wider minus narrower, so that a dark object scores positive. At
-each line start the horizontal delay lines are loaded with the vertical sums
-of column 0. At the end of a line the window runs 22 more columns at once,
-without waiting for the next line, and repeats the vertical sums of the last
-column. This is the edge extension of *Mandrel-MFD interface*, section
-Detection, so neither edge of a segment sees a step.
+the vertical binomials of every order at once, and order 0 is the centre pixel
+itself. Each Gaussian then gets a horizontal binomial of its own order, and
+neighbouring Gaussians are subtracted, wider minus narrower, so that a dark
+object scores positive. At each line start the horizontal delay lines are
+loaded with the vertical sums of column 0. At the end of a line the window
+runs 22 more columns at once, without waiting for the next line, and repeats
+the vertical sums of the last column. This is the edge extension of
+*Mandrel-MFD interface*, section Detection, so neither edge of a segment sees
+a step.
 
 **Noise normalizer.** The top nine bits of the widest Gaussian address the
 reciprocal-sigma table, a 512x16 SRAM written by the host at calibration.
-Each difference is multiplied by its fixed scale gain and then by the table
-value, in two multiplier stages.
+Each of the four differences is multiplied by its fixed scale gain (256,
+1,446, 3,043 and 4,974 in 1/256, scale 0 first) and then by the table value,
+in two multiplier stages. The host computes the table with n_0 = 0.80039,
+the noise gain of the narrowest scale's kernel (order 2 minus order 0).
 
 **Detector.** The cross-scale maximum keeps the best scale score and its
 scale number. The CFAR keeps 16 reference cells and 2 guard cells on each
@@ -141,6 +148,11 @@ detector sends 100 Mpixel/s, so a 2,048-pixel line takes 1,024 ``pix_clk``
 periods. With the minimum blanking of 32 periods the line period is 1,056 x
 20 ns = 21.12 us, which is 47,348 lines/s, 5.2% above the requirement. The
 core needs only 2,070 x 8.5 ns = 17.6 us of each 21.12 us.
+
+The bench's ``workload`` run sends 20 lines this way and measures exactly
+47,348 lines/s (commit 6f45090). The figure comes out exact because every
+target of the case sits in column 1,024, so its events are whole line
+periods apart.
 
 The flush run is what the input FIFO has to absorb. It lasts 22 x 8.5 ns =
 187 ns, during which up to 18.7 pixels (about 10 pairs) of the next line can
@@ -192,13 +204,16 @@ and 16 reference cells, 22 pixels in all. At 100 Mpixel/s one pixel lasts
    * - Total
      - 54.1
 
-That leaves 9.9 cycles of margin against the 64. The margin covers a few
-extra register stages in the lookup or CFAR path. It would not cover a wider
-CFAR window, because every reference cell added on the right adds 1.18
-cycles, and nine more would exceed it. The budget assumes that pixels
-within a line come on every ``pix_clk`` edge and that lines are separated by
-at least 32 periods of blanking. Less blanking or a gap inside a line delays
-later decisions by the shortfall.
+The bench's ``latency`` run measures 54.5 cycles (``FIGURE latency_cycles``,
+commit 6f45090), 0.4 above the sum, which leaves 9.5 cycles of margin against
+the 64. The figure takes the shortest encoder-to-pad delay, so it is never
+below the true latency to the encoder. The margin covers a few extra register
+stages in the lookup or CFAR path. It would not cover a wider CFAR window,
+because every reference cell added on the right adds 1.18 cycles, and nine
+more would exceed it. The budget assumes that pixels within a line come on
+every ``pix_clk`` edge and that lines are separated by at least 32 periods of
+blanking. Less blanking or a gap inside a line delays later decisions by the
+shortfall.
 
 Line buffer
 -----------
@@ -218,9 +233,9 @@ clock (see Clock tree), less 6.6 ns x 1.05 for the derate, less 0.25 ns of
 uncertainty, which leaves 1.52 ns. The capture flop's setup takes about
 0.2 ns of that (estimate). Beyond about 300 um of wire (estimate, at 0.2 fF
 per um) the load runs off the table, so each word goes into a capture
-register placed along the macro's own pin edge, with no logic in front of
-it. A 4:1 serializer next to it then sends 16 bits per cycle. Only 8 x 16
-bits travel from the macros to the window logic.
+register placed right beside its own ``A_DOUT`` pin (see Floorplan), with no
+logic in front of it. A 4:1 serializer next to it then sends 16 bits per
+cycle. Only 8 x 16 bits travel from the macros to the window logic.
 
 Clocks and modes
 ----------------
@@ -286,8 +301,8 @@ Clock tree
 Three limits hold at every corner, in ``func`` and in ``shift`` (where every
 flop is on ``core_clk``): insertion delay from each clock pad to every flop
 and SRAM clock pin under 3.5 ns, skew across flops and SRAM clock pins
-together under 0.6 ns, and hold buffers under 10% of cell area. Our own
-script reads all three per clock from the routed database.
+together under 0.6 ns, and hold buffers under 10% of cell area. ``make
+clock-report`` reads all three per clock from the database at every corner.
 
 The 20 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of ten macros) are aimed
 0.2 to 0.3 ns ahead of the register tree's mean arrival. That gives the read
@@ -302,6 +317,48 @@ muxes on a point of the ``core_clk`` tree chosen so that their flops land at
 the core tree's insertion. Tapping the tree at its root would put them about
 1 ns early. A chain that crosses from one branch to another does so through a
 lockup latch.
+
+The stock tree builder makes the tree, with leaf clusters of at most 8 sinks
+because the kit's fanout limit of 8 binds clock nets too. It balances each
+clock gate's subtree on its own, so the branches of one clock first land up
+to 0.8 ns apart at the slow corner. Our balancing step after it delays each
+branch at its root with plain buffers (``sg13g2_buf_2``), so that the delay
+tracks the tree from corner to corner, until the branch meets the latest
+branch of its clock. The SRAM clock pins are aimed 0.25 ns ahead of the
+registers, and the ``A1`` inputs of the two clock muxes are aimed so that the
+``shift`` branches land at the core insertion.
+
+The first figures below come from the clock tree stage with placement
+parasitics. They are preliminary, because the tree is not routed and this is
+not the signed-off run. Both misses come from one sink that the tree builder
+left on an upper net far from its driver, and the fix for it is being made.
+
+.. list-table:: Clock tree, slow corner (preliminary, before routing)
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Figure
+     - Limit or aim
+     - Clock tree stage
+   * - SRAM clock pins ahead of the register mean
+     - 0.2 to 0.3 ns
+     - 0.21 ns
+   * - ``core_clk`` skew over flops and SRAM clock pins
+     - under 0.6 ns
+     - 0.65 ns (one sink)
+   * - ``core_clk`` insertion delay, worst pin
+     - under 3.5 ns
+     - 3.52 ns (same sink)
+   * - Hold buffers, share of cell area
+     - under 10%
+     - 0.81%, or 1.66% with the 360 planned SRAM delay cells
+   * - ``pix_clk`` and ``ring_clk`` branches in ``shift``, against the core
+       insertion
+     - at the core insertion
+     - within 0.05 ns
+
+The typical and fast corners, the routed tree and the clock-pin slew are not
+measured yet.
 
 SRAM inputs
 -----------
@@ -319,18 +376,19 @@ may still add a cell on a few bits. At 1.05 ns of hold the same sum leaves
 
 The shared 64-bit write bus of the line buffers takes its delay once, in
 ``line_writer``, before it fans out to the eight macros. ``A_DIN`` has
-negative setup in the kit's Liberty, so the long bus has setup room. The BIST
-collars drive ``A_BIST_DIN`` and ``A_BIST_BM`` from a few pattern flops per
-macro, so those delays also sit before the fan-out. ``A_BM`` is tied high in
-functional use, and ``A_DLY`` is tied to 1 as the datasheet recommends. A
-tied input needs no delay.
+negative setup in the kit's Liberty, so the long bus has setup room. Each
+BIST collar drives ``A_BIST_DIN`` from one pattern flop, whose delay sits
+before the fan-out to every data bit. ``A_BM`` and ``A_BIST_BM`` are tied
+high, and ``A_DLY`` is tied to 1 as the datasheet recommends. A tied input
+needs no delay.
 
 The count follows from this. Each line buffer has 9 address and 3 control
-inputs (96 in all), the write bus 64, the table 28 and the FIFO 43, which is
-231 cells for the functional ports. The BIST address and control inputs add
-12 per macro and the pattern inputs 2, about 140, so the total is about 370
-cells (estimate), 6,000 um² or 1.2% of cell area. We count them as hold
-buffers in the clock report.
+inputs (96 in all), the write bus 64, the table 28 and the FIFO 43 (8
+address, 3 control and 32 data), which is 231 cells for the functional ports.
+The BIST ports add their address and control inputs (12 per macro, 11 on the
+FIFO) and one pattern bit per macro, 129 in all. That makes 360 cells, which
+is what run 04 places. At the first clock tree they take 0.85% of the cell
+area, and the clock report counts them as hold buffers.
 
 Port timing
 -----------
@@ -348,17 +406,19 @@ their pads, hold is the tight side. About 1 ns of ``pix_clk`` insertion
 the longer nets from the pixel pads below ``pix_clk`` (see Floorplan).
 
 **Event output.** ``evt_data`` and ``evt_valid`` change on the ``core_clk``
-edge at which ``evt_clk`` falls, and the board samples on the rising edge
-8.5 ns later. With 7.5 ns of output delay, 8.5 - 7.5 = 1.0 ns is left for the
+edge at which ``evt_clk`` falls, and the board samples on the rising edge 8.5
+ns later. With 7.5 ns of output delay, 8.5 - 7.5 = 1.0 ns is left for the
 difference between the data and clock paths on the chip. At the slow corner a
 16 mA pad takes about 4.2 ns to drive 10 pF. The 5% derate counts the data
-late and the clock early, which costs about 0.42 ns, and the uncertainty
-takes 0.25 ns, so about 0.33 ns remains for the launch flops and routes
-(estimate). For this reason data and clock use the same pad cell, and the
-launch flops sit beside the south pads with matched routes. The hold side has
-about 7 ns to spare, because data change 8.5 ns after the edge that sampled
-them. If sign-off shows the setup short, ``evt_clk`` can therefore be delayed
-on the chip.
+late and the clock early, which costs about 0.42 ns, and the uncertainty takes
+0.25 ns, so about 0.33 ns remains for the launch flops and routes (estimate).
+For this reason data and clock use the same pad cell and the same drive. The
+launch flops and the ``evt_clk`` divider stand at the south end of the spine,
+60 to 900 um from their pads, so each event pad gets its own ``sg13g2_buf_8``
+beside its register, and data and clock then differ only by their routes. The
+hold side has about 7 ns to spare, because data change 8.5 ns after the edge
+that sampled them. If sign-off shows the setup short, ``evt_clk`` can
+therefore be delayed on the chip.
 
 The data registers could launch on any ``core_clk`` edge as far as the timing
 tool knows, so the hold check against ``evt_clk`` needs a multicycle
@@ -370,6 +430,19 @@ change only where ``evt_clk`` falls, and the testbench asserts that
 ``ring_clk`` edge, which leaves 44 ns of the 80 ns period. ``ring_dout`` has
 80 - 40 = 40 ns, of which the 4 mA pad takes about 8.6 ns into 10 pF at the
 slow corner (estimate).
+
+**Status outputs.** ``ready`` and ``overflow`` are levels with no timing
+relation to a board clock, as *Mandrel-MFD interface*, section Pads, states.
+The ``func`` constraints therefore give them no output delay. They only bound
+the path from their core registers to the pads, and check no hold.
+
+**Tester ports in shift.** The tester drives every input between 2 and 10 ns
+after the rising ``core_clk`` edge at the pins, and it strobes every output
+4 ns before the next rising edge, with the 40 ns period. An output launched
+by a rising-edge flop thus has 40 - 4 = 36 ns. Chain 3 ends on a
+falling-edge flop of the pixel capture (see Test), which launches 20 ns into
+the period and leaves 16 ns for the 4 mA pad into 10 pF, about 7 ns more than
+the pad needs (estimate).
 
 Pads
 ----
@@ -410,19 +483,27 @@ Pad list.
 Floorplan
 ---------
 
-The core width comes from the line buffers. Two columns of 784.48 um macros
-with a 391.04 um spine between them give a core box of 1,960 um, and we keep
-the box square (estimate, fixed at RTL freeze). Each side of the die adds
-40 um for the core ring, the 180 um pad cell, the 70 um bond pad and the
-70 um seal-ring offset, 360 um in all, so the die is about 2,680 um. The die
-is set by the core, not by the pads. Between the 180 um corner cells each
-side has 2,040 um, room for 25 pad cells of 80 um, and the fullest side needs
-20 at a pitch of 102 um.
+The core box follows from the utilization. In run 04 the standard cells take
+606,400 um² (repair buffers included) and the macros 1,295,617 um², 1.902 mm²
+together. At 53% that needs an L of 3.589 mm², and since the L is eight
+ninths of the box, the box would be 2,009 um on a side. We use a square core
+box of 2,000 um, which gives 53.5% over the L (run 04). The outline is fixed
+at RTL freeze.
 
-The northeast third of the box (x and y above 1,306.67 um, in core
+Each side of the die adds the 70 um seal-ring offset, the 70 um bond pad, the
+180 um pad cell and 40 um for the core ring. That is 360 um, which we round up
+to 362.88 um, a whole number of sites (0.48 um) and rows (3.78 um), so that
+the core box starts on the cell grid. The die is then 2,000 + 2 x 362.88 =
+2,725.76 um square, and it is set by the core, not by the pads. Between the
+180 um corner cells each side has 2,085.76 um, room for 26 pad cells of 80 um,
+and the fullest side needs 20 at a pitch of 104.3 um.
+
+The northeast third of the box (x and y above 1,333.33 um, in core
 coordinates from the lower-left corner) is kept free of cells, macros and
-core straps, so the core is L-shaped. The L has 1,960² - 653.33² = 3.842 -
-0.427 = 3.415 mm².
+core straps, so the core is L-shaped. The flow snaps the notch edges to the
+site and row grid, at x = 1,332.96 um and y = 1,334.34 um. The L has 2,000² -
+666.67² = 4.000 - 0.444 = 3.556 mm², and the flow counts 3,554,311 um² on its
+snapped outline (run 04).
 
 .. list-table::
    :header-rows: 1
@@ -449,46 +530,57 @@ core straps, so the core is L-shaped. The L has 1,960² - 653.33² = 3.842 -
      - 10
      - 1.2956
 
-Utilization is counted over the L, cells plus macros, and starts at 53%.
-That is 1.810 mm², of which the macros take 1.296 mm² and the standard cells
-0.514 mm², or 16.6 um² per cell for 31,000 cells (estimate). The cells fill
-about a quarter of the 2.119 mm² of the L outside the macros.
+The standard cells fill about 27% of the 2.259 mm² of the L outside the
+macros, and the rest is left for halos, channels and routing.
 
 **Macro columns.** The line buffers stand in two columns of two facing
-pairs. In a pair the lower macro is mirrored (pins up) and the upper one is
-not (pins down), with a channel of 100 um between the pin edges for both
-capture registers, the serializers, the BIST collars and the SRAM input delay
-cells. A channel offers 784.48 x 100 = 78,448 um² for about 17,000 um² of
-logic (estimate). The two pairs of a column stand back to back with 20 um
-between them. A column is then 4 x 191.34 + 20 + 2 x 100 = 985.36 um tall,
-and above the 40 um south band it reaches y = 1,025.36 um, 281 um below the
-notch. The channels may widen to 120 um if the placed logic needs it, which
-raises the columns to 1,065.36 um and still clears the notch by 241 um.
+pairs, the west column at x = 0 and the east one against the east edge of
+the core, both on the south edge. In a pair the lower macro is mirrored (pins
+up) and the upper one is not (pins down). The channel between the pin edges
+is 110 um, which comes to 111.06 um once the upper macro is snapped to a row.
+It holds both capture registers, the serializers, the BIST collars and the
+SRAM input delay cells. A channel offers 784.48 x 111.06 = 87,124 um² for
+about 17,000 um² of logic (estimate). The two pairs of a column stand back to
+back, 20.34 um apart. A column is then 4 x 191.34 + 20.34 + 2 x 111.06 =
+1,007.82 um tall, and it clears the notch by about 326 um.
 
-**Spine.** The window, the Gaussian bank, the normalizer and the CFAR sit in
-the spine between the columns, where every pair channel opens. The spine is
-391.04 um wide, 311.04 um inside the macro halos. The reciprocal-sigma table
-sits at the top of the spine, pins down, level with the column tops. The
-event FIFO macro is 416.64 um wide, wider than the spine, so it is always
-rotated (118.78 um wide, 416.64 um tall). Rotated, it is taller than the
-402.68 um between the lower and upper channel mouths, so it cannot sit
-between them. We centre it at the south end of the spine, next to the event
-pads, where it stands between the two lower mouths and the window logic sits
-above it. The spine then offers about 0.21 mm² of placeable area. Whatever
-does not fit spreads into the 281 um band above the columns, which spans the
-whole core width.
+**Capture registers.** The 512 capture registers are placed by script after
+global placement and before detailed placement, each right beside its own
+``A_DOUT`` pin on the channel side of its macro. The pins stand 11.2 um apart
+and a capture flop is 16.8 um wide, so even and odd bits take alternate rows
+of the channel. Detailed placement then only legalizes them where they are
+put. The placement check in CI fails if any capture register lies outside
+its pair channel.
 
-**Other logic.** The encoder and the event output registers sit at the south
-end of the spine and in the south band, beside the event pads. The input
-capture and the FIFO write side sit along the west edge above the west
-column, next to ``pix_clk`` (about y = 1,030 um if the pads are spread
-evenly). The pixel pads below ``pix_clk`` face the west column, so their nets
-run up to about 1 mm along the core edge. The line writer, ring bridge,
-registers and BIST sequencer fill the top-left arm (1,306.67 x 653.33 um,
-0.854 mm²).
+**Spine.** Between the columns the spine is 430.40 um wide, 350.40 um inside
+the macro halos. The reciprocal-sigma table sits at the top of the spine,
+pins down, with its top level with the column tops. The event FIFO macro is
+416.64 um wide and would need 496.64 um with its halos, so it stands rotated
+(118.78 um wide, 416.64 um tall) with its pins to the west, toward the
+encoder and the event pads. It is centred at the south end of the spine on
+the south edge of the core, and it leaves passages of about 75 um on either
+side to the mouths of the two lower pair channels. The spine then offers
+about 0.19 mm² of placeable area.
 
-.. list-table:: Macro placement (first estimate, lower-left corner of the
-   placed macro in core coordinates, snapped to the grid by the flow)
+**Datapath.** At 53.5% the window, the Gaussian bank, the normalizer and the
+CFAR do not fit in the spine. In run 04 they fill the top-left arm and the
+band between the column tops and the notch, and only part of them stays in
+the spine (see the placement picture of run 04). The capture registers,
+serializers and BIST collars stay in their pair channels, so only the 8 x 16
+bits of the serializers travel up to the datapath.
+
+**Other logic.** The encoder, the event output registers and the
+``evt_clk`` divider sit at the south end of the spine around the FIFO, the
+part of the core nearest the event pads (see Port timing). The input capture
+and the FIFO write side sit along the west edge above the west column, next
+to ``pix_clk`` (about y = 1,052 um, with the west pads spread evenly). The
+pixel pads below ``pix_clk`` face the west column, so their nets run up to
+about 1 mm along the core edge. The line writer, ring bridge, registers and
+BIST sequencer share the top-left arm (1,333.33 x 666.67 um, 0.889 mm²) with
+the datapath.
+
+.. list-table:: Macro placement (run 04, lower-left corner of the placed
+   macro in core coordinates)
    :header-rows: 1
    :widths: 46 14 14 26
 
@@ -498,63 +590,68 @@ registers and BIST sequencer fill the top-left arm (1,306.67 x 653.33 um,
      - Orientation
    * - ``u_line_buffer_0/u_sram/u_macro``
      - 0
-     - 40.00
+     - 0
      - MX (pins up)
    * - ``u_line_buffer_1/u_sram/u_macro``
      - 0
-     - 331.34
+     - 302.40
      - R0 (pins down)
    * - ``u_line_buffer_2/u_sram/u_macro``
      - 0
-     - 542.68
+     - 514.08
      - MX (pins up)
    * - ``u_line_buffer_3/u_sram/u_macro``
      - 0
-     - 834.02
+     - 816.48
      - R0 (pins down)
    * - ``u_line_buffer_4/u_sram/u_macro``
-     - 1,175.52
-     - 40.00
+     - 1,214.88
+     - 0
      - MX (pins up)
    * - ``u_line_buffer_5/u_sram/u_macro``
-     - 1,175.52
-     - 331.34
+     - 1,214.88
+     - 302.40
      - R0 (pins down)
    * - ``u_line_buffer_6/u_sram/u_macro``
-     - 1,175.52
-     - 542.68
+     - 1,214.88
+     - 514.08
      - MX (pins up)
    * - ``u_line_buffer_7/u_sram/u_macro``
-     - 1,175.52
-     - 834.02
+     - 1,214.88
+     - 816.48
      - R0 (pins down)
    * - ``u_noise_normalizer/u_sigma_table/u_sram/u_macro``
-     - 861.62
-     - 834.02
+     - 881.28
+     - 816.48
      - R0 (pins down)
    * - ``u_event_fifo/u_sram/u_macro``
-     - 920.61
-     - 40.00
-     - R90 (pins east)
+     - 939.84
+     - 0
+     - R270 (pins west)
 
 **Halos and blockages.** The macros keep a 40 um halo toward the spine and
-toward the south band. The pin edges inside a pair channel get no halo, and
-the channels get no blockage, because their logic must sit at the pins. The
-20 um gaps between the backs of macros get placement blockages. A macro pin
-edge always faces logic. Signals route on Metal1 to Metal5, and since the
-macros block Metal1 to Metal4, Metal5 is the only layer that crosses them.
+above the column tops, and the table and the FIFO keep one on every side
+that faces logic. The columns and the FIFO stand on the south edge of the
+core, so nothing is placed below them. The pin edges inside a pair channel
+get no halo, and the channels get no blockage, because their logic must sit
+at the pins. The 20.34 um gaps between the backs of macros get placement
+blockages. A macro pin edge always faces logic. Signals route on Metal1 to
+Metal5, and since the macros block Metal1 to Metal4, Metal5 is the only layer
+that crosses them.
 
 Power
 -----
 
-A core ring on TopMetal1 and TopMetal2 runs in the 40 um between the core box
-and the pad cells, fed by the 16 core pads. With 10 um wide VDD and VSS rings
-and 5 um between them, the pair takes 25 um of the 40 um (estimate).
+A core ring on TopMetal1 and TopMetal2 runs in the 42.88 um between the core
+box and the pad cells, fed by the 16 core pads. The VDD and VSS rings are
+10 um wide, 6 um apart and 4 um from the core, so they take 30 um of it.
 TopMetal1 straps run vertically and TopMetal2 straps horizontally over the L,
-and both stop at the notch boundary. Metal1 rails follow the rows. Each SRAM
-gets a Metal5 grid across its Metal4 supply pins, tied up to TopMetal1. That
-grid is kept sparse, because Metal5 is also the only signal layer over the
-macros.
+4 um wide at a pitch of 75.6 um, and both stop at the notch boundary. Metal1
+rails follow the rows. Each SRAM gets a Metal5 grid (2 um at a 20 um pitch)
+across its Metal4 supply pins, tied up to TopMetal1. That grid is kept
+sparse, because Metal5 is also the only signal layer over the macros. The
+rotated FIFO has its Metal4 strips parallel to Metal5, so they are tied
+straight to the TopMetal1 straps.
 
 Static IR drop stays under 2.5% on each rail (30 mV at 1.2 V) at the
 workload's power, fed at the pads only, with no current-density violation.
@@ -565,28 +662,41 @@ We therefore expect the worst drop along the notch edges.
 
 On TopMetal2 a line wider than 5 um keeps 5 um to a parallel neighbour that
 runs beside it for more than 50 um (the kit's TM2.bR). The rule applies to
-the rings and straps as well, and it is measured on the final layout. The GDS
-contains the seal ring and fill.
+the rings as well, which is why they stand 6 um apart, while the 4 um straps
+are too narrow for it. ``make tm2`` measures it on the final GDS, and ``make
+em`` checks the current density of the grid. The GDS contains the seal ring
+and fill.
 
 Test
 ----
 
-The design has full scan with four chains, balanced by flop count, so each
-chain holds a quarter of the flops to within one. The chains are stitched by
-placement, with ``scan_in`` and ``scan_out`` on the east pads. A full load
-takes one chain length times 40 ns. Flops are swapped to scan flops before
-the grid is built.
+The design has full scan with four chains, balanced by flop count, with
+``scan_in`` and ``scan_out`` on the east pads. Flops are swapped to scan
+flops before the grid is built, and the chains are stitched by location
+after global placement. In run 04 the four chains hold 1,179 to 1,180 of the
+4,718 scan flops, so a full load takes 1,180 x 40 ns = 47.2 us.
 
-The falling-edge flops of the DDR capture go at the chain ends behind a
-lockup latch. No chain ends on a synchroniser's first stage, because the
-scan-out path would load the stage whose settling time the synchroniser
-depends on. Clock gates are ``sg13g2_slgcp_1`` inside ``clock_gate``, with
-their test enable on ``scan_en``, so every gated flop shifts.
+A chain that changes clock domain does so through a lockup latch. Run 04 has
+two, from the ring domain into the core domain in chain 0 and from the core
+domain into the pixel domain in chain 3. The 18 falling-edge flops of the DDR
+capture come last in chain 3, after the pixel domain's rising-edge flops.
+They need no latch, because they capture half a period after the flop in
+front of them launches. No chain ends on a synchroniser's first stage,
+because the scan-out path would load the stage whose settling time the
+synchroniser depends on. Clock gates are ``sg13g2_slgcp_1`` inside
+``clock_gate``, with their test enable on ``scan_en``, so every gated flop
+shifts. ``make scan-shift`` simulates a shift through every chain of the
+placed netlist.
 
 Memory BIST runs March C- through the BIST ports of all ten macros at
 ``core_clk`` and reports pass or fail per macro on the ring. The sequence is
 given in *Mandrel-MFD interface*, section Memory BIST. The 256x32 collar
 ignores the addresses above 255 of the 512-address march.
+
+Each collar checks the read word against the solid background in two steps.
+It registers a mismatch flag per byte first, and its fail flag follows a
+cycle later. A collar that compared all 64 bits of ``A_DOUT`` into the fail
+flag in the cycle of the 6.6 ns read missed setup by 2.01 ns in run 02.
 
 Resets
 ------
@@ -615,69 +725,151 @@ Each Gaussian adds a horizontal binomial, a subtractor and the multipliers of
 one scale, and the multipliers dominate the size. The scale gains also grow
 with *N*. The largest gain is 418 (9 bits) for *N* = 3, 881 (10 bits) for
 *N* = 4 and 4,974 (13 bits) for *N* = 5, so the five-Gaussian variant also
-widens the gain multipliers. The cell counts for 3 and 5 are taken from trial
-synthesis.
+widens the gain multipliers.
+
+Run 03 compares the same sources synthesised for three, four and five
+Gaussians (the four from run 01), with the cells counted as the sign-off size
+check does, without buffers, pads and macros. The fourth Gaussian adds 3,690
+cells and the fifth 4,727. Five Gaussians come nearest to the planned 31,000,
+so the chip has ``GAUSSIANS`` = 5, with Gaussians of orders 8, 6, 4, 2 and 0
+and four scales. Scale 0 is order 2 minus order 0, and scale 3 is order 8
+minus order 6.
+
+.. list-table:: Logic cells after synthesis (run 03)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``GAUSSIANS``
+     - Scales
+     - Logic cells
+     - Distance from 31,000
+   * - 3
+     - 2
+     - 24,285
+     - 6,715
+   * - 4
+     - 3
+     - 27,975
+     - 3,025
+   * - 5
+     - 4
+     - 32,702
+     - 1,702
 
 Status
 ------
 
-This is the first plan. Every figure marked (estimate) is replaced by a
-measured one at the first synthesis and again at RTL freeze, when the outline
-is fixed. The measured values are entered in the table below and nowhere
-else. The limits are the specification's and are not relaxed.
+The chip is placed but not routed, and it is not signed off. The limits are
+the specification's and are not relaxed.
+
+These parts are closed:
+
+* this specification and *Mandrel-MFD interface*, with ``GAUSSIANS`` = 5
+  chosen by trial synthesis (run 03)
+* the design review and its fixes
+* the bit-exact reference model and the bench cases made from it
+* the full RTL, with all ten SRAMs and all 75 pads
+* the self-checking testbench, whose 11 runs pass at commit 6f45090, and
+  mutants and coverage, which passed at commit 7b61f0c
+* the constraints of the ``func``, ``shift`` and ``mbist`` modes
+* the floorplan, pad ring, macro placement, power grid, scan stitching and
+  placement with setup repair (run 04), with the floorplan check in CI
+
+The clock tree is built, but its figures are preliminary and miss two limits
+at one sink (see Clock tree). These parts are open:
+
+* routing
+* the GDS with seal ring and fill
+* a whole sign-off run in every mode and corner, which includes IR drop,
+  current density, DRC and LVS, and our own layout checks on the final
+  database
+* RTL freeze, at which the outline joins the locked limits
 
 .. list-table:: Measured values
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 30 24 24 22
 
    * - Quantity
      - Limit or estimate
      - Measured
-   * - Standard cells, ``GAUSSIANS`` = 4
-     - about 31,000 (estimate)
-     - to be measured
-   * - Standard cells, ``GAUSSIANS`` = 3 and 5
+     - Run
+   * - Logic cells after synthesis, ``GAUSSIANS`` = 5
+     - about 31,000
+     - 32,702
+     - run 03
+   * - Logic cells, ``GAUSSIANS`` = 3 and 4
      - from trial synthesis
-     - to be measured
-   * - Standard-cell area
-     - 0.514 mm² (estimate)
-     - to be measured
+     - 24,285 and 27,975
+     - run 03
+   * - Standard-cell area at placement
+     - 0.514 mm² (first estimate)
+     - 606,400 um², repair buffers included
+     - run 04
    * - Utilization over the L
-     - 53% (estimate)
-     - to be measured
+     - 53% at the start
+     - 53.5%
+     - run 04
+   * - Core box and die
+     - 1,960 um and 2,680 um (first estimate)
+     - 2,000 um and 2,725.76 um
+     - run 04
+   * - Core setup at placement, slow corner, ideal clocks
+     - within 5% of 8.5 ns (0.425 ns)
+     - WNS -0.03 ns, TNS -0.43 ns
+     - run 04
    * - Planned SRAM input delay cells
-     - about 370 (estimate)
-     - to be measured
-   * - Hold-buffer share of cell area
-     - under 10%
-     - to be measured
-   * - Clock insertion delay, worst pin
-     - under 3.5 ns
-     - to be measured
-   * - Skew over flops and SRAM clock pins
-     - under 0.6 ns
-     - to be measured
-   * - SRAM clock pins ahead of the register tree
-     - 0.2 to 0.3 ns
-     - to be measured
-   * - SRAM read path slack, slow corner
-     - about 1.3 ns (estimate)
-     - to be measured
-   * - Event output setup slack, slow corner
-     - about 0.33 ns (estimate)
-     - to be measured
-   * - ``FIGURE lines_per_s``
-     - at least 45,000, 47,348 expected
-     - to be measured
-   * - ``FIGURE latency_cycles``
-     - at most 64, about 54 expected (estimate)
-     - to be measured
-   * - Static IR drop, worst rail
-     - under 2.5%
-     - to be measured
+     - about 370 (first estimate)
+     - 360
+     - run 04
    * - Scan chain length
      - a quarter of the flops
-     - to be measured
-   * - Core box and die
-     - 1,960 um and 2,680 um (estimate)
-     - to be measured
+     - 1,179 to 1,180 of 4,718 flops
+     - run 04
+   * - Hold-buffer share of cell area
+     - under 10%
+     - 0.81%, 1.66% with the planned delay cells
+     - clock tree stage (preliminary)
+   * - Clock insertion delay, worst pin
+     - under 3.5 ns
+     - 3.52 ns at the slow corner
+     - clock tree stage (preliminary)
+   * - Skew over flops and SRAM clock pins
+     - under 0.6 ns
+     - 0.65 ns at the slow corner
+     - clock tree stage (preliminary)
+   * - SRAM clock pins ahead of the register tree
+     - 0.2 to 0.3 ns
+     - 0.21 ns at the slow corner
+     - clock tree stage (preliminary)
+   * - SRAM read path slack, slow corner
+     - about 1.3 ns (estimate)
+     - not yet measured
+     -
+   * - Event output setup slack, slow corner
+     - about 0.33 ns (estimate)
+     - not yet measured
+     -
+   * - ``FIGURE lines_per_s``
+     - at least 45,000, 47,348 expected
+     - 47,348
+     - bench ``workload``, commit 6f45090
+   * - ``FIGURE latency_cycles``
+     - at most 64, 54.1 expected (estimate)
+     - 54.5
+     - bench ``latency``, commit 6f45090
+   * - Bench runs
+     - all pass
+     - 11 of 11
+     - bench, commit 6f45090
+   * - Mutants caught
+     - 26 of 30 and 14 of 20
+     - 26 of 30 and 16 of 20
+     - mutants, commit 7b61f0c
+   * - Line and branch coverage
+     - 90%
+     - passed
+     - coverage, commit 7b61f0c
+   * - Static IR drop, worst rail
+     - under 2.5%
+     - not yet run
+     -
