@@ -49,7 +49,7 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_input_delay -clock core_clk -max 4.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -max 2.0 [get_ports scan_en]
   set_input_delay -clock core_clk -min 2.0 [get_ports scan_en]
 }
 

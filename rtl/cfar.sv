@@ -159,9 +159,12 @@ module cfar (
     end
   end
 
+  // The event fields load on every decided column, not only on a detection,
+  // because the decision arrives too late for the gate's enable. They are
+  // read only with detect.
   clock_gate u_detect_gate (
     .clk(clk),
-    .enable(decision),
+    .enable(shifted && decide_line),
     .test_enable(scan_en),
     .gated_clk(detect_clk)
   );
