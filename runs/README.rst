@@ -23,7 +23,7 @@ standard cells without pads and macros.
      - DRC
      - Cell area (um2)
    * - 01
-     - :doc:`run01_trial_place`
+     - First placement of the full chip
      - placement, no setup repair
      - -2.36
      - -166.1
@@ -33,7 +33,7 @@ standard cells without pads and macros.
      - not run
      - 533,987
    * - 02
-     - :doc:`run01_trial_place`
+     - First placement of the full chip
      - placement with setup repair
      - -2.01
      - -13.7
@@ -43,7 +43,7 @@ standard cells without pads and macros.
      - not run
      - about 534,000
    * - 03
-     - :doc:`run03_gaussians`
+     - Choice of GAUSSIANS
      - synthesis for 3 and 5 Gaussians
      -
      -
@@ -53,7 +53,7 @@ standard cells without pads and macros.
      -
      -
    * - 04
-     - :doc:`run04_place_g5`
+     - Placement with five Gaussians
      - placement with setup repair, 5 Gaussians
      - -0.03
      - -0.43
@@ -62,3 +62,13 @@ standard cells without pads and macros.
      - not run
      - not run
      - 606,400
+   * - 05
+     - Capture registers at their pins
+     - placement with setup repair, capture registers by script
+     - -0.004
+     - -0.004
+     - not reported
+     - +0.088
+     - not run
+     - not run
+     - 601,628
