@@ -94,7 +94,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MANDREL_SCRIPTS)/place_repair.tcl
 export MANDREL_SCAN_CHAINS = 4
 
