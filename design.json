@@ -77,7 +77,8 @@
       "+test=crossings +seed=8",
       "+test=event_output +seed=9",
       "+test=overflow +seed=10",
-      "+test=ready +seed=11"
+      "+test=ready +seed=11",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,7 @@ module mandrel_tb;
   localparam logic [15:0] STATUS_READY = 16'h0001;
   localparam logic [15:0] STATUS_BIST_BUSY = 16'h0002;
   localparam logic [15:0] STATUS_BIST_DONE = 16'h0004;
+  localparam logic [15:0] STATUS_BIST_FAIL = 16'h0008;
   localparam logic [15:0] STATUS_TABLE_WRITE_REFUSED = 16'h0010;
   localparam logic [15:0] STATUS_EVENT_OVERFLOW = 16'h0020;
   localparam logic [15:0] STATUS_INPUT_OVERFLOW = 16'h0040;
@@ -132,6 +133,7 @@ module mandrel_tb;
   real pix_phase;
   real ring_phase;
   bit pix_clock_enable = 1'b1;
+  bit clocks_on_core = 1'b0;
   real ring_stretch = 0.0;
   real ring_last_rise = 0.0;
 
@@ -148,7 +150,14 @@ module mandrel_tb;
   // Rising edges of pix_clk lie on a grid that starts again whenever the clock restarts.
   real pix_grid = 0.0;
 
+  // In test mode the pixel and ring domains run on core_clk. The bench then drives both clock pads as
+  // copies of core_clk, which keeps its pixel and ring hosts in step with the chip.
   task automatic pix_clock_loop();
+    if (clocks_on_core)
+      forever begin
+        @(core_clk);
+        pix_clk = core_clk;
+      end
     #(pix_phase);
     pix_grid = $realtime;
     forever begin
@@ -165,6 +174,13 @@ module mandrel_tb;
 
   // A stretched low phase moves ring_clk against the other clocks. It only ever lengthens a period.
   task automatic ring_clock_loop();
+    if (clocks_on_core)
+      forever begin
+        @(core_clk);
+        ring_clk = core_clk;
+        if (ring_clk)
+          ring_last_rise = $realtime;
+      end
     #(ring_phase);
     forever begin
       ring_clk = 1'b1;
@@ -340,6 +356,7 @@ module mandrel_tb;
   } ring_record_t;
 
   bit ring_busy = 1'b0;
+  int ring_lead_edges = 0;
   bit ring_checks = 1'b0;
   int ring_reset_edges = 0;
   logic [31:0] ring_history = '0;
@@ -450,12 +467,12 @@ module mandrel_tb;
                            input logic [15:0] expected = '0, input logic [15:0] mask = '0);
     logic [31:0] command = {write, address, data};
     ring_busy = 1'b1;
-    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 31 + ring_lead_edges; bit_index >= 0; bit_index--) begin
       @(negedge ring_clk);
       while (!rst_n || ring_reset_edges > 0)
         @(negedge ring_clk);
       ring_load = 1'b0;
-      ring_din = command[bit_index];
+      ring_din = (bit_index < 32) ? command[bit_index] : 1'(next_random());
     end
     @(negedge ring_clk);
     ring_din = 1'(next_random());
@@ -498,6 +515,8 @@ module mandrel_tb;
   } sample_t;
 
   sample_t sample_queue [$];
+  real launch_latest = 5.0;
+  int pixel_shift = 0;
   real stream_not_before = 0.0;
   real first_launch_due = -1.0;
   bit start_on_ready = 1'b0;
@@ -539,7 +558,7 @@ module mandrel_tb;
         lines_finished = sample.line + 1;
       end
     end
-    #(random_real(1.0, 5.0));
+    #(random_real(1.0, launch_latest));
     pix_valid = sample.valid;
     pix_line_start = sample.start;
     pix_data = sample.data;
@@ -592,7 +611,7 @@ module mandrel_tb;
         queue_idle(gap_length);
       sample.valid = 1'b1;
       sample.start = (column == 0);
-      sample.data = case_pixels[line_offset[line] + column];
+      sample.data = case_pixels[line_offset[line] + column] >> pixel_shift;
       sample.index = line_offset[line] + column;
       sample.line = line;
       sample_queue.push_back(sample);
@@ -855,8 +874,15 @@ module mandrel_tb;
       end
     join_none
     #(low_ns);
+
+    // In test mode rst_n reaches the flops directly, so the release is put in the low phase of
+    // core_clk, away from both edges.
+    if (test_mode) begin
+      @(negedge core_clk);
+      #(core_period / 4.0);
+    end
     rst_n = 1'b1;
-    ring_reset_edges = 2;
+    ring_reset_edges = test_mode ? 0 : 2;
     fork
       enable_event_checks(reset_generation);
     join_none
@@ -1406,12 +1432,25 @@ module mandrel_tb;
   endtask
 
   // bist: march test started in mid-traffic
+  task automatic wait_bist_end(output logic [15:0] status);
+    real deadline = $realtime + 200000.0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (ready === 1'b1)
+        fail("ready is high during BIST");
+      if ($realtime > deadline) begin
+        fail("BIST did not finish within 200 us");
+        finish_run();
+      end
+    end while (status[1]);
+    note($sformatf("BIST done, STATUS %04h", status));
+  endtask
+
   task automatic run_bist();
     real load_time;
     real fall_time;
     int events_before;
     logic [15:0] status;
-    real deadline;
     int least;
     int most;
 
@@ -1447,17 +1486,7 @@ module mandrel_tb;
     ring_flush();
 
     // Wait for the end
-    deadline = $realtime + 200000.0;
-    do begin
-      read_register(ADDR_STATUS, status);
-      if (ready === 1'b1)
-        fail("ready is high during BIST");
-      if ($realtime > deadline) begin
-        fail("BIST did not finish within 200 us");
-        finish_run();
-      end
-    end while (status[1]);
-    note($sformatf("BIST done, STATUS %04h", status));
+    wait_bist_end(status);
     foreach (table_known[i])
       table_known[i] = 1'b0;
 
@@ -1477,6 +1506,17 @@ module mandrel_tb;
     wait_traffic_sent();
     record_pairs = 1'b0;
     dropped_bounds(fall_time, 1.0e12, least, most);
+
+    // Second start clears bist_done
+    write_register(ADDR_CONTROL, BIST_START);
+    check_register(ADDR_STATUS, STATUS_BIST_BUSY,
+                   STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_READY);
+    check_register(ADDR_BIST_FAIL, 16'h0000);
+    wait_bist_end(status);
+    check_register(ADDR_STATUS, STATUS_BIST_DONE);
+    check_register(ADDR_BIST_FAIL, 16'h0000);
+    check_register(ADDR_CONTROL, 16'h0000);
+    ring_flush();
 
     // Reload and detect
     write_table(1'b0);
@@ -1533,6 +1573,7 @@ module mandrel_tb;
     int cuts;
     int least;
     int most;
+    logic [31:0] first_words [$];
 
     load_case("reset_before");
     power_up();
@@ -1597,6 +1638,51 @@ module mandrel_tb;
     #(random_real(0.0, 24.0 * core_period));
     chip_reset();
     send_after_case(0, 0, 0);
+
+    // Table kept through a chip reset
+    // Pixels shifted down by 8 bits keep every widest-Gaussian mean under 128 counts, and every
+    // column then reads TABLE[0] alone. TABLE[0] is set to 0xFFFF and SCORE_FLOOR to 24 to make the
+    // faint targets score while the rounding noise does not.
+    load_case("scales");
+    pixel_shift = 8;
+    write_dark_configuration();
+    write_register(ADDR_TABLE, 16'hFFFF);
+    loaded_table[0] = 16'hFFFF;
+    table_known[0] = 1'b1;
+    ring_flush();
+    pipeline_reset(fall_time, rise_time);
+    send_dark_scene();
+    first_words = received_words;
+
+    chip_reset();
+    write_dark_configuration();
+    set_table_loaded();
+    send_dark_scene();
+    pixel_shift = 0;
+    note($sformatf("dark scene: %0d events with TABLE[0] written, %0d after the chip reset", first_words.size(),
+                   received_words.size()));
+    if (first_words.size() == 0)
+      fail("the dark scene gives no event, so it shows nothing of TABLE[0]");
+    else if (!same_words(first_words, received_words))
+      fail("events of the dark scene differ after a chip reset, which must leave the table as it was");
+  endtask
+
+  task automatic write_dark_configuration();
+    write_configuration();
+    score_floor = 16'd24;
+    write_register(ADDR_SCORE_FLOOR, score_floor);
+  endtask
+
+  task automatic send_dark_scene();
+    expect_events(EVENTS_RECORD);
+    queue_case();
+    start_at_ready();
+    wait_traffic_sent();
+    #(20000.0);
+    check_register(ADDR_LINES, 16'(case_lines_ended()));
+    check_register(ADDR_EVENTS, 16'(received_words.size()));
+    check_register(ADDR_EVENTS_LOST, 16'h0000);
+    ring_flush();
   endtask
 
   // crossings: resets swept over the cycles of a ring command and of a pixel pair crossing
@@ -1935,6 +2021,41 @@ module mandrel_tb;
       fail("STATUS.ready differs from the ready pad");
   endtask
 
+  // test_mode: every reset straight from rst_n, all domains on core_clk
+  // With table_loaded clear, ready stays low and every valid pair from the one launched on the first
+  // rising edge after rst_n rises must be dropped and counted. Launches stay within 3 ns of their edge
+  // to fit the 4.25 ns half period, and each ring command gets 256 idle edges ahead of it because the
+  // ring shifts at the core rate and a command may take 256 cycles.
+  task automatic run_test_mode();
+    int pairs;
+    launch_latest = 3.0;
+    ring_lead_edges = COMMAND_CYCLES;
+    for (int round = 0; round < 3; round++) begin
+      #(random_real(100.0, 200.0));
+      chip_reset();
+      pairs = 8 + random_below(24);
+      for (int sample = 0; sample < 2 * pairs; sample++)
+        sample_queue.push_back(junk_sample(sample == 0));
+      wait_traffic_sent();
+      core_cycles(8);
+      if (ready !== 1'b0)
+        fail("ready is high with table_loaded clear");
+      check_register(ADDR_DROPPED, 16'(pairs));
+      check_register(ADDR_STATUS, 16'h0000);
+      check_register(ADDR_CONTROL, 16'h0000);
+      check_register(ADDR_LINES, 16'h0000);
+      ring_flush();
+      note($sformatf("%0d pairs sent from the first edge after the reset", pairs));
+    end
+
+    // ready in test mode
+    set_table_loaded();
+    wait_ready();
+    check_register(ADDR_STATUS, STATUS_READY);
+    check_register(ADDR_DROPPED, 16'(pairs));
+    ring_flush();
+  endtask
+
   // Main
   initial begin
     // The chip starts from random state, so reset acts at time 0, ahead of
@@ -1961,6 +2082,8 @@ module mandrel_tb;
       "bist": watchdog_ns = 6.0e6;
       default: watchdog_ns = 5.0e6;
     endcase
+    test_mode = (test_name == "test_mode");
+    clocks_on_core = test_mode;
     fork
       core_clock_loop();
       pix_clock_loop();
@@ -1981,6 +2104,7 @@ module mandrel_tb;
       "event_output": run_event_output();
       "overflow": run_overflow();
       "ready": run_ready();
+      "test_mode": run_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
     #(1000.0);
