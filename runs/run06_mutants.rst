@@ -50,6 +50,6 @@ pads can show it. With the bench of commit 6dbd5aa the result is::
        march sets it anyway
 
 Survivors 92 and 111 break the datasheet rule that every memory enable stays
-low on each side of a BIST enable change. Only the macro's pins show that, and
-no check of this project reads them, so the rule rests on the sequencer's
-design and the unit test of the BIST sequencer alone.
+low on each side of a BIST enable change. Only the macro's pins show that,
+and no committed check of this project reads them, so that rule is left
+unchecked and rests on the sequencer's design.
