@@ -151,7 +151,7 @@ arrive after reset and before the first line start are discarded.
 * A line of fewer than 2,048 pixels is a short line, and ``SHORT_LINES``
   counts it when the next line starts.
 * A line ends at its 2,048th pixel, or for a short line when the next line
-  starts. Only then are its last 22 columns decided, so the last short line
+  starts. Only then are its last 24 columns decided, so the last short line
   before a pause is decided when the next line starts.
 
 The stated throughput holds when pixels within a line come on every edge and
@@ -180,25 +180,32 @@ a pixel for either reason, and a pair lost to a full FIFO also sets
 Detection
 ---------
 
-The chip decides every pixel of every line. The definition below is exact.
-Integer division rounds toward minus infinity (``>>`` on two's complement).
+The definition below is exact. Integer division rounds toward minus infinity
+(``>>`` on two's complement), and a line's length is counted after the cut at
+2,048 pixels.
 
 **Window.** Let line *n* be the *n*-th line since the last reset (from 0),
 and let the rows of the window be line *n*-8 (row 0) to line *n* (row 8). Row
-*r* at column *c* is the stored pixel, or the pad value ``PAD_VALUE`` when
-line *n*-8+*r* has not been written since the last reset, or when *c* is not
-less than that line's length.
+*r* at column *c* is the stored pixel of line *n*-8+*r* when *c* is less than
+that line's length, and otherwise the same line's last pixel (its column
+length-1), so a short line shows no step. A row whose line has not been
+written since the last reset reads ``PAD_VALUE``. That happens only while *n*
+< 8, so such rows never reach a decided pixel.
+
+**Decided pixels.** The window runs along the newest line, and its length *L*
+is the length of line *n*. Pixel *c* of the centre line *n*-4 is decided when
+*n* >= 8, *c* < *L* and a CFAR reference exists for *c* (see CFAR). The first
+centre line that can make events is therefore line 4 after each reset. When
+the centre line is longer than line *n*, its columns from *L* on are never
+decided, and when *L* < 19 none of its columns is, because neither CFAR side
+exists. ``CUT_LINES`` counts the centre lines that were decided only in part
+for this reason. We accept the loss because deciding the rest would hold the
+next line for up to 2,048 cycles.
 
 **Vertical binomials.** With ``GAUSSIANS`` = *N*, the chip keeps the *N*
 largest of the orders 8, 6, 4, 2 and 0. For order *k*, the vertical sum at
 column *c* is ``V_k[c] = sum over i of C(k, i) * row(4 - k/2 + i)[c]`` for *i*
 from 0 to *k*.
-
-**Window length.** The window runs along the newest line, so its length *L*
-is the length of line *n* (at most 2,048). Columns 0 to *L*-1 are decided for
-the centre line *n*-4. When the centre line is longer than line *n*, its
-columns from *L* on are not decided, and when it is shorter, its columns from
-its own length on read as the pad value.
 
 **Edge extension.** ``V_k[c]`` for *c* < 0 is ``V_k[0]``, and for *c* >= *L*
 it is ``V_k[L-1]``. Each line is thus extended with its own edge columns, so
@@ -253,19 +260,24 @@ exists when *c* >= 18. The right sum ``Rsum`` is the sum of ``score[c+3]`` to
 ``score[c+18]`` and exists when *c* + 18 <= *L* - 1. The reference is ``Lsum +
 Rsum`` when both exist, ``2 * Lsum`` or ``2 * Rsum`` when only one exists, and
 the cell is not decided when neither exists. Cells outside the line are never
-averaged. Pixel *c* is detected when all of these hold:
+averaged. A decided cell *c* passes when both of these hold:
 
 * ``score[c] > SCORE_FLOOR``
 * ``512 * score[c] > CFAR_SCALE * reference``, so with ``CFAR_SCALE`` = 64 the
   score must exceed four times the mean of the 32 reference cells
-* ``score[c] > score[c-1]`` and ``score[c] > score[c-2]``, and ``score[c] >=
-  score[c+1]`` and ``score[c] >= score[c+2]``, where a neighbour outside the
-  line counts as 0. This keeps one event for a peak along the line.
 
-**Lines that make events.** A pixel of line *m* is decided when line *m* + 4
-is processed. No event is made while line *n* < 8, so the first centre line
-that can make events is line 4 after each reset, and every row of its window
-is a written line.
+**Neighbours.** Pixel *c* is detected when it passes and no passing cell
+within two columns beats it. A passing cell *c*-1 or *c*-2 with a score of at
+least ``score[c]``, or a passing cell *c*+1 or *c*+2 with a score above
+``score[c]``, keeps *c* from being detected. Cells that do not pass and cells
+outside the line never block. This keeps one event for a peak along the
+line, the leftmost one on a tie.
+
+For example, a dark object that saturates columns 1,000 to 1,011 of a line
+scores 255 on all twelve. Columns 1,000 and 1,001 fail the CFAR, because
+nine and eight cells of 255 stand in their right references. Column 1,002
+passes and is detected, and columns 1,003 to 1,009 pass but are blocked by
+their passing left neighbours.
 
 Events
 ------
@@ -358,7 +370,7 @@ Reads of an unlisted address return 0, and writes to one are ignored.
      - ``PAD_VALUE``
      - R/W
      - 0
-     - Value of rows that are not written, 16 bits
+     - Value of rows that are not written since the last reset, 16 bits
    * - 0x0004
      - ``CFAR_SCALE``
      - R/W
@@ -405,6 +417,13 @@ Reads of an unlisted address return 0, and writes to one are ignored.
      - R
      - 0
      - Events written into the FIFO since the last reset, modulo 65,536
+   * - 0x000D
+     - ``CUT_LINES``
+     - R
+     - 0
+     - Centre lines *n*-4 decided only in part, because line *n* (*n* >= 8)
+       was shorter than line *n*-4, since the last reset, modulo 65,536. A
+       line is counted when line *n* ends.
    * - 0x1000 to 0x11FF
      - ``TABLE``
      - W
@@ -457,8 +476,8 @@ Resets
      - 2 periods of ``ring_clk`` (160 ns) with every clock running
    * - Pipeline reset
      - ``CONTROL.pipeline_reset``, or a BIST start
-     - input FIFO, line writer (line count, stored lengths, short and long
-       counts), window, filters, CFAR, event FIFO and output,
+     - input FIFO, line writer (line count, stored lengths, short, long and
+       cut counts), window, filters, CFAR, event FIFO and output,
        ``EVENTS``, ``EVENTS_LOST``, ``event_overflow``, ``input_overflow``
      - ring, configuration, ``table_loaded``, table, ``DROPPED``
      - made by the chip, 24 cycles at most plus 6 periods of ``pix_clk``

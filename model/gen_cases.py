@@ -31,6 +31,7 @@ class Target:
     contrast: float
     sigma: float
     label: str = ""
+    box: tuple = ()
 
 
 @dataclass
@@ -68,6 +69,12 @@ def make_scene(lengths, targets, seed, background=BACKGROUND):
         columns = np.arange(length, dtype=float)
         clean = np.full(length, float(background))
         for target in targets:
+            if target.box:
+                box_lines, box_columns = target.box
+                if target.line <= line < target.line + box_lines:
+                    first = int(target.column)
+                    clean[first:first + box_columns] -= target.contrast
+                continue
             dy = line - target.line
             if abs(dy) > 6 * target.sigma + 1:
                 continue
@@ -122,16 +129,17 @@ def write_case(case, table):
         "Line lengths as sent:",
         "  " + " ".join(str(length) for length in lengths),
         "",
-        "Targets (line, column, contrast, sigma):",
+        "Targets (line, column, contrast, sigma or box size):",
     ]
     for target in case.targets:
         label = f"  {target.label}" if target.label else ""
-        info.append(f"  {target.line:3d} {target.column:7.1f} {target.contrast:6.0f} {target.sigma:4.2f}{label}")
+        shape = f"box {target.box[0]} x {target.box[1]}" if target.box else f"{target.sigma:4.2f}"
+        info.append(f"  {target.line:3d} {target.column:7.1f} {target.contrast:6.0f} {shape}{label}")
     if not case.targets:
         info.append("  none")
     lines_ended, short_lines, long_lines = model.line_counts(lengths)
     info += ["", f"Counters at the end: LINES {lines_ended}, SHORT_LINES {short_lines}, LONG_LINES {long_lines}, "
-                 f"EVENTS {len(events) % 65536} when no event is lost."]
+                 f"CUT_LINES {model.cut_lines(lengths)}, EVENTS {len(events) % 65536} when no event is lost."]
     info += ["", "Events per line:"]
     for line, count in enumerate(events_per_line(events, len(case.lines))):
         info.append(f"  line {line:2d}: {count}")
@@ -216,9 +224,11 @@ def one_side_notes(lines, case):
         reference, decided = model.cfar_reference(score)
         columns = np.arange(score.size)
         one_side = (columns < model.CFAR_REACH) | (columns + model.CFAR_REACH > score.size - 1)
-        peak = decided & (score > case.score_floor) & model.local_maximum(score)
-        doubled = peak & (512 * score > case.cfar_scale * reference)
-        single = peak & (512 * score > case.cfar_scale * np.where(one_side, reference // 2, reference))
+        floor = decided & (score > case.score_floor)
+        passing = floor & (512 * score > case.cfar_scale * reference)
+        doubled = passing & ~model.neighbour_blocked(score, passing)
+        passing = floor & (512 * score > case.cfar_scale * np.where(one_side, reference // 2, reference))
+        single = passing & ~model.neighbour_blocked(score, passing)
         for column in np.flatnonzero(doubled & one_side):
             side = "2 * Rsum" if column < model.CFAR_REACH else "2 * Lsum"
             notes.append(f"  {centre:2d} {column:4d} {score[column]:3d}  {side} = {reference[column]}")
@@ -243,6 +253,9 @@ def edges():
             targets.append(Target(line, right[line], 3000, 1.0, "strong right-edge target"))
         else:
             targets.append(Target(line, right[line], 800, 1.0))
+
+    # saturated plateau
+    targets.append(Target(7, 1000, 4000, 0.0, "dark box, saturated plateau", box=(3, 12)))
     lines = make_scene([2048] * 14, targets, seed=104)
     case = Case("edges", lines, targets, score_floor=CLEAN_SCORE_FLOOR)
 
@@ -259,6 +272,13 @@ def edges():
     carried_detected = 512 * int(weak[column]) > case.cfar_scale * carried
     if not detected or carried_detected:
         raise RuntimeError("edges case no longer separates the two readings of the left edge")
+    plateau = [event for event in model.run(lines, reciprocal_table(), case.pad_value, case.cfar_scale,
+                                            case.score_floor, GAUSSIANS)
+               if 7 <= event.line <= 9 and 990 <= event.column <= 1021]
+    if not plateau:
+        raise RuntimeError("edges case makes no event on the saturated plateau")
+    notes += ["Events on the dark box (line, column, score): "
+              + ", ".join(f"({e.line}, {e.column}, {e.score})" for e in plateau)]
     notes += [f"Weak target, line 7 column {column}: score {weak[column]}, reference {reference[column]} "
               f"(2 * Rsum), event {'made' if detected else 'not made'}.",
               f"Had line 6's right-edge scores been taken as its left cells, the reference would be {carried} "
@@ -268,7 +288,7 @@ def edges():
 
 
 def malformed():
-    lengths = [2048, 2048, 1999, 2048, 2048, 1000, 2100, 2046, 2048, 1001, 2047, 2048, 2045, 2048]
+    lengths = [2048, 2048, 1999, 2048, 2048, 1000, 2100, 2046, 2048, 1001, 2047, 2048, 2045, 2048, 700, 2048]
     targets = [
         Target(1, 700, 800, 1.0, "line below 4"),
         Target(2, 1990, 800, 1.0, "line below 4, near its own end"),
@@ -281,6 +301,8 @@ def malformed():
         Target(7, 2036, 800, 1.0, "2046-pixel line, near its end"),
         Target(8, 1500, 800, 1.0),
         Target(9, 996, 800, 1.0, "1001-pixel line, near its end"),
+        Target(10, 400, 800, 1.0, "centre line of a 700-pixel newest line"),
+        Target(10, 1500, 800, 1.0, "beyond the 700-pixel newest line, not decided"),
     ]
     lines = make_scene(lengths, targets, seed=105)
     return Case("malformed", lines, targets, pad_value=24000)

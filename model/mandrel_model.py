@@ -88,6 +88,9 @@ def window_rows(stored: list[np.ndarray], newest: int, pad_value: int) -> tuple[
             continue
         pixels = stored[line][:length]
         rows[row, :pixels.size] = pixels
+
+        # A written row that ends early keeps its own last pixel
+        rows[row, pixels.size:] = pixels[-1]
     return rows, length
 
 
@@ -158,20 +161,27 @@ def cfar_reference(score: np.ndarray) -> tuple[np.ndarray, np.ndarray]:
     return reference, left_exists | right_exists
 
 
-def local_maximum(score: np.ndarray) -> np.ndarray:
-    padded = np.pad(score, 2, constant_values=0)
-    centre = padded[2:-2]
-    return ((centre > padded[1:-3]) & (centre > padded[:-4])
-            & (centre >= padded[3:-1]) & (centre >= padded[4:]))
+def cfar_pass(score: np.ndarray, cfar_scale: int, score_floor: int) -> np.ndarray:
+    reference, decided = cfar_reference(score)
+    return decided & (score > score_floor) & (512 * score > cfar_scale * reference)
+
+
+def neighbour_blocked(score: np.ndarray, passing: np.ndarray) -> np.ndarray:
+    """Cells beaten by a passing neighbour within two columns, ties going to the left."""
+    length = score.size
+    blocked = np.zeros(length, dtype=bool)
+    for offset in (1, 2):
+        left = np.zeros(length, dtype=bool)
+        left[offset:] = passing[:-offset] & (score[:-offset] >= score[offset:])
+        right = np.zeros(length, dtype=bool)
+        right[:-offset] = passing[offset:] & (score[offset:] > score[:-offset])
+        blocked |= left | right
+    return blocked
 
 
 def detections(score: np.ndarray, cfar_scale: int, score_floor: int) -> np.ndarray:
-    reference, decided = cfar_reference(score)
-    hits = (decided
-            & (score > score_floor)
-            & (512 * score > cfar_scale * reference)
-            & local_maximum(score))
-    return np.flatnonzero(hits)
+    passing = cfar_pass(score, cfar_scale, score_floor)
+    return np.flatnonzero(passing & ~neighbour_blocked(score, passing))
 
 
 # Whole scene
@@ -199,6 +209,13 @@ def line_counts(lengths: Sequence[int]) -> tuple[int, int, int]:
     short = sum(1 for length in lengths[:-1] if length < LINE_PIXELS)
     long = sum(1 for length in lengths if length > LINE_PIXELS)
     return len(lengths), short, long
+
+
+def cut_lines(lengths: Sequence[int]) -> int:
+    """CUT_LINES: centre lines n - 4 whose newest line n is shorter than they are."""
+    stored = [min(length, LINE_PIXELS) for length in lengths]
+    return sum(1 for newest in range(FIRST_EVENT_LINE, len(stored))
+               if stored[newest] < stored[newest - CENTRE_ROW])
 
 
 def run(lines, table, pad_value=0, cfar_scale=64, score_floor=16, gaussians=4) -> list[Event]:

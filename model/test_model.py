@@ -172,18 +172,49 @@ def test_cfar_compare_is_strict():
     assert 1000 in model.detections(score, 64, 16)
 
 
-def test_local_maximum_keeps_left_of_plateau():
+def passing_pair(first, second, length=64):
+    score = np.zeros(length, dtype=np.int64)
+    score[30] = first
+    score[31] = second
+    return score, score > 0
+
+
+def test_equal_neighbours_keep_the_left_one():
+    score, passing = passing_pair(50, 50)
+    assert list(np.flatnonzero(passing & ~model.neighbour_blocked(score, passing))) == [30]
+
+
+def test_higher_right_neighbour_wins():
+    score, passing = passing_pair(50, 51)
+    assert list(np.flatnonzero(passing & ~model.neighbour_blocked(score, passing))) == [31]
+
+
+def test_neighbour_that_fails_does_not_block():
+    score, passing = passing_pair(50, 200)
+    passing[31] = False
+    assert list(np.flatnonzero(passing & ~model.neighbour_blocked(score, passing))) == [30]
+
+
+def test_neighbours_reach_two_columns():
     score = np.zeros(64, dtype=np.int64)
-    score[30:32] = 50
-    assert list(np.flatnonzero(model.local_maximum(score))) == [30]
+    score[[30, 32, 33]] = [50, 60, 40]
+    passing = score > 0
+    assert list(np.flatnonzero(passing & ~model.neighbour_blocked(score, passing))) == [32]
 
 
-def test_local_maximum_outside_line_is_zero():
+def test_cells_outside_line_do_not_block():
     score = np.zeros(40, dtype=np.int64)
-    score[0] = 50
-    score[39] = 50
-    score[1] = score[38] = 20
-    assert list(np.flatnonzero(model.local_maximum(score))) == [0, 39]
+    score[[0, 1, 38, 39]] = [50, 20, 20, 50]
+    passing = score > 0
+    assert list(np.flatnonzero(passing & ~model.neighbour_blocked(score, passing))) == [0, 39]
+
+
+def test_plateau_keeps_first_passing_cell():
+    # Columns 1000 and 1001 see seven or eight plateau cells in their right
+    # reference and fail, so column 1002 is the first that passes
+    score = np.zeros(FULL, dtype=np.int64)
+    score[1000:1012] = 255
+    assert list(model.detections(score, 64, 40)) == [1002]
 
 
 def test_score_floor_is_exclusive():
@@ -210,6 +241,21 @@ def test_single_dark_spot_gives_one_event_at_centre():
     events = model.run(spot_scene(14, 7, 1000), constant_table(16384), score_floor=30)
     assert events == [model.Event(7, 1000, 0, 56)]
     assert events[0].word == 0x00EFA038
+
+
+def test_saturated_box_makes_events():
+    lines = flat_scene(14)
+    for line in (7, 8, 9):
+        lines[line][1000:1012] -= 4000
+    events = model.run(lines, gen_cases.reciprocal_table(), score_floor=40, gaussians=5)
+    assert [(e.line, e.column, e.score) for e in events] == [(7, 1002, 255), (8, 1002, 255), (9, 1002, 255)]
+
+
+def test_saturated_box_in_noise():
+    targets = [gen_cases.Target(7, 1000, 4000, 0.0, box=(3, 12))]
+    lines = gen_cases.make_scene([FULL] * 14, targets, seed=1)
+    events = model.run(lines, gen_cases.reciprocal_table(), score_floor=40, gaussians=5)
+    assert [(e.line, e.column) for e in events] == [(7, 1002), (9, 1002)]
 
 
 def test_spot_on_line_three_makes_no_event():
@@ -251,14 +297,33 @@ def test_long_line_is_cut():
     assert model.run(lines, constant_table(16384), score_floor=30) == []
 
 
-def test_short_line_rows_read_pad_value():
+def test_short_line_rows_hold_last_pixel():
     lengths = [FULL] * 5 + [1000] + [FULL] * 8
-    stored = model.stored_lines(flat_scene(14, lengths=lengths))
+    lines = flat_scene(14, lengths=lengths)
+    lines[5][999] = 1234
+    stored = model.stored_lines(lines)
     rows, length = model.window_rows(stored, 10, pad_value=7)
     assert length == FULL
-    assert np.all(rows[3, :1000] == BACKGROUND)
-    assert np.all(rows[3, 1000:] == 7)
+    assert np.all(rows[3, :999] == BACKGROUND)
+    assert np.all(rows[3, 999:] == 1234)
     assert np.all(rows[4] == BACKGROUND)
+
+
+def test_short_line_hides_no_target():
+    # A 1,000-pixel line 6 must not hide column 1,500 on the lines around it
+    lengths = [FULL] * 6 + [1000] + [FULL] * 7
+    for pad_value in (0, 24000):
+        for line in (4, 5, 7, 8):
+            lines = spot_scene(14, line, 1500, lengths=lengths)
+            events = model.run(lines, constant_table(16384), pad_value=pad_value, score_floor=30)
+            assert [(e.line, e.column) for e in events] == [(line, 1500)]
+
+
+def test_short_line_end_makes_no_step():
+    lengths = [FULL] * 6 + [1000] + [FULL] * 7
+    events = model.run(flat_scene(14, lengths=lengths), gen_cases.reciprocal_table(),
+                       pad_value=24000, score_floor=0, cfar_scale=0)
+    assert events == []
 
 
 def test_window_rows_before_first_line_read_pad_value():
@@ -273,7 +338,7 @@ def test_window_follows_newest_line_length():
     stored = model.stored_lines(flat_scene(14, lengths=lengths))
     rows, length = model.window_rows(stored, 11, pad_value=5)
     assert length == FULL
-    assert np.all(rows[4, 1000:] == 5)
+    assert np.all(rows[4, 1000:] == BACKGROUND)
     rows, length = model.window_rows(stored, 7, pad_value=5)
     assert length == 1000
     assert rows.shape == (9, 1000)
@@ -295,6 +360,14 @@ def test_short_last_line_is_refused():
 
 def test_line_counts():
     assert model.line_counts([FULL, 1000, 2100, 1999, FULL]) == (5, 2, 1)
+
+
+def test_cut_lines():
+    # Line 9 is shorter than line 5, and line 11 is shorter than the cut 2,100-pixel line 7.
+    # Line 6 is shorter than line 2, but its centre line 2 makes no events.
+    lengths = [FULL] * 6 + [1000, 2100, FULL, 1200, FULL, 2047, FULL]
+    assert model.cut_lines(lengths) == 2
+    assert model.cut_lines([FULL] * 14) == 0
 
 
 # Table

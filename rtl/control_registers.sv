@@ -38,6 +38,7 @@ module control_registers (
   input  logic [15:0] lines_count,
   input  logic [15:0] short_lines,
   input  logic [15:0] long_lines,
+  input  logic [15:0] cut_lines,
   input  logic [15:0] events_count,
   input  logic [15:0] events_lost,
   input  logic        event_overflow,
@@ -303,6 +304,7 @@ module control_registers (
       15'h000A: read_data = events_lost;
       15'h000B: read_data = {6'd0, bist_result};
       15'h000C: read_data = events_count;
+      15'h000D: read_data = cut_lines;
       default:  read_data = 16'd0;
     endcase
   end

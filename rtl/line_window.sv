@@ -1,4 +1,4 @@
-// Nine-row window: rotates the stored rows so row 0 is the oldest line and pads unwritten rows
+// Nine-row window: rotates the stored rows so row 0 is the oldest line, and fills in rows past their end
 module line_window (
   input  logic            clk,
   input  logic            rst_n,
@@ -21,13 +21,18 @@ module line_window (
   logic [7:0][15:0] rotated;
   logic             window_clk;
 
-  // rotation and padding
+  // rotation and fill
+  // A row past its own line's end repeats its last pixel, which the window register still holds
+  // because real columns of a line are never interleaved with flush columns. Only a row that is
+  // not valid at column 0 has never been written, and it keeps the pad value for the whole line.
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       if (column_rows_valid[3'(column_rotate + 3'(r))]) begin
         rotated[r] = buffer_pixel[3'(column_rotate + 3'(r))];
-      end else begin
+      end else if (column_first) begin
         rotated[r] = pad_value;
+      end else begin
+        rotated[r] = window_rows[r];
       end
     end
   end

@@ -3,7 +3,7 @@
 // into a word. Each finished word is read from all eight line buffers and then written into
 // the buffer that held the oldest line, at the same address. A sequencer then hands the window
 // one column per cycle, in step with the buffer serializers, and at each line end it adds the
-// 22 flush columns that drain the filters and the CFAR.
+// 24 flush columns that drain the filters, the CFAR and its neighbour check.
 module line_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,10 +28,11 @@ module line_writer (
   output logic [15:0] column_pixel,
   output logic [15:0] lines_count,
   output logic [15:0] short_lines,
-  output logic [15:0] long_lines
+  output logic [15:0] long_lines,
+  output logic [15:0] cut_lines
 );
 
-  localparam logic [4:0] FLUSH_COLUMNS = 5'd22;
+  localparam logic [4:0] FLUSH_COLUMNS = 5'd24;
   localparam logic [10:0] LAST_COLUMN = 11'd2047;
 
   typedef enum logic [1:0] {
@@ -96,6 +97,8 @@ module line_writer (
   logic        slot_update;
   logic [7:0][11:0] slot_length;
   logic [7:0]  slot_written;
+  logic [11:0] centre_length;
+  logic        centre_cut;
   logic        pixel_clk;
 
   // pair entry
@@ -333,6 +336,10 @@ module line_writer (
   end
 
   // column sequencer
+  // The slot about to be overwritten is written only from line 8 on, which is also the first
+  // line whose centre line can make events.
+  assign centre_length = slot_length[sequence_slot ^ 3'd4];
+  assign centre_cut = slot_written[sequence_slot] && (sequence_length < centre_length);
   assign emit_real = (sequence_real != 3'd0);
   assign emit_flush = !emit_real && (sequence_flush != 5'd0);
   assign slot_update = emit_flush && (sequence_flush == FLUSH_COLUMNS);
@@ -348,6 +355,7 @@ module line_writer (
       sequence_slot <= '0;
       slot_length <= '0;
       slot_written <= '0;
+      cut_lines <= '0;
       column_valid <= 1'b0;
       column_first <= 1'b0;
       column_flush <= 1'b0;
@@ -361,6 +369,7 @@ module line_writer (
       sequence_slot <= '0;
       slot_length <= '0;
       slot_written <= '0;
+      cut_lines <= '0;
       column_valid <= 1'b0;
       column_first <= 1'b0;
       column_flush <= 1'b0;
@@ -385,6 +394,9 @@ module line_writer (
         slot_length[sequence_slot] <= sequence_length;
         slot_written[sequence_slot] <= 1'b1;
         sequence_slot <= sequence_slot + 3'd1;
+        if (centre_cut) begin
+          cut_lines <= cut_lines + 16'd1;
+        end
       end
 
       column_valid <= emit_real || emit_flush;

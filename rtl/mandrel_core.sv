@@ -98,6 +98,7 @@ module mandrel_core #(
   logic [15:0] lines_count;
   logic [15:0] short_lines;
   logic [15:0] long_lines;
+  logic [15:0] cut_lines;
   logic [15:0] events_count;
   logic [15:0] events_lost;
   logic        event_overflow;
@@ -201,7 +202,8 @@ module mandrel_core #(
     .column_pixel     (column_pixel),
     .lines_count      (lines_count),
     .short_lines      (short_lines),
-    .long_lines       (long_lines)
+    .long_lines       (long_lines),
+    .cut_lines        (cut_lines)
   );
 
   line_buffer u_line_buffer_0 (
@@ -661,6 +663,7 @@ module mandrel_core #(
     .lines_count    (lines_count),
     .short_lines    (short_lines),
     .long_lines     (long_lines),
+    .cut_lines      (cut_lines),
     .events_count   (events_count),
     .events_lost    (events_lost),
     .event_overflow (event_overflow),

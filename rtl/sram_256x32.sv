@@ -33,8 +33,8 @@ module sram_256x32 #(
   logic        expected_reg;
   logic        bist_data_bit;
   logic [10:0] bist_control_delayed;
-  logic [3:0]  byte_mismatch;
-  logic [3:0]  byte_mismatch_reg;
+  logic [7:0] nibble_mismatch;
+  logic [7:0] nibble_mismatch_reg;
 
   // input hold delays
   hold_delay #(.WIDTH(11)) u_control_delay (
@@ -88,18 +88,18 @@ module sram_256x32 #(
 
   // solid pattern check
   // A_DOUT settles late in the cycle, so the compare is cut after one level of
-  // byte reduction and the fail flag follows a cycle later.
-  for (genvar i = 0; i < 4; i++) begin : g_byte
-    assign byte_mismatch[i] = expected_reg ? ~&dout[8*i +: 8] : |dout[8*i +: 8];
+  // nibble reduction and the fail flag follows a cycle later.
+  for (genvar i = 0; i < 8; i++) begin : g_nibble
+    assign nibble_mismatch[i] = expected_reg ? ~&dout[4*i +: 4] : |dout[4*i +: 4];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_mismatch_reg <= '0;
+      nibble_mismatch_reg <= '0;
     end else if (compare_reg) begin
-      byte_mismatch_reg <= byte_mismatch;
+      nibble_mismatch_reg <= nibble_mismatch;
     end else begin
-      byte_mismatch_reg <= '0;
+      nibble_mismatch_reg <= '0;
     end
   end
 
@@ -108,7 +108,7 @@ module sram_256x32 #(
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (|byte_mismatch_reg) begin
+    end else if (|nibble_mismatch_reg) begin
       bist_fail <= 1'b1;
     end
   end

@@ -27,6 +27,7 @@ module mandrel_tb;
   localparam logic [14:0] ADDR_EVENTS_LOST = 15'h000A;
   localparam logic [14:0] ADDR_BIST_FAIL = 15'h000B;
   localparam logic [14:0] ADDR_EVENTS = 15'h000C;
+  localparam logic [14:0] ADDR_CUT_LINES = 15'h000D;
   localparam logic [14:0] ADDR_TABLE = 15'h1000;
   localparam logic [15:0] CHIP_ID = 16'h4D46;
 
@@ -284,6 +285,17 @@ module mandrel_tb;
     return count;
   endfunction
 
+  // A centre line from line 4 on is cut when its newest line is shorter, as
+  // stored, than the centre line itself.
+  function automatic int case_cut_lines();
+    int count = 0;
+    for (int line = 8; line < case_line_count; line++)
+      if (int'(case_lengths[line]) >= LINE_PIXELS || line < case_line_count - 1)
+        if (stored_length(line) < stored_length(line - 4))
+          count++;
+    return count;
+  endfunction
+
   function automatic int case_long_lines();
     int count = 0;
     for (int line = 0; line < case_line_count; line++)
@@ -387,6 +399,7 @@ module mandrel_tb;
       ADDR_EVENTS_LOST: return "EVENTS_LOST";
       ADDR_BIST_FAIL: return "BIST_FAIL";
       ADDR_EVENTS: return "EVENTS";
+      ADDR_CUT_LINES: return "CUT_LINES";
       default: return (address >= ADDR_TABLE && address < ADDR_TABLE + 512) ?
                       $sformatf("TABLE[%0d]", address - ADDR_TABLE) : $sformatf("address %04h", address);
     endcase
@@ -1242,6 +1255,7 @@ module mandrel_tb;
     start_at_ready();
     check_all_events();
     check_case_counters(0);
+    check_register(ADDR_CUT_LINES, 16'(case_cut_lines()));
   endtask
 
   // ring: back-to-back frames during traffic, every response checked
