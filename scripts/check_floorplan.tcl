@@ -117,10 +117,9 @@ set notch_x0 [expr { [$core xMax] - [$core dx] / 3.0 }]
 set notch_y0 [expr { [$core yMax] - [$core dy] / 3.0 }]
 set notch_x1 [$core xMax]
 set notch_y1 [$core yMax]
-# The floorplan snaps the notch edges to the nearest site and row.
-set grid_tolerance [expr { 2.0 * $dbu }]
-set inner_x0 [expr { $notch_x0 + $grid_tolerance }]
-set inner_y0 [expr { $notch_y0 + $grid_tolerance }]
+# Nothing may reach into the exact third, so there is no grid tolerance.
+set inner_x0 $notch_x0
+set inner_y0 $notch_y0
 
 set intruders {}
 foreach inst [$block getInsts] {

@@ -5,7 +5,8 @@
 # placement legalizes these next to where they are put.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set placed 0
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set wanted [dict create]
 
 foreach inst [$block getInsts] {
   if { ![regexp {^u_core\.u_line_buffer_([0-7])\.captured_word\\?\[([0-9]+)\\?\]} [$inst getName] -> index bit] } {
@@ -13,25 +14,52 @@ foreach inst [$block getInsts] {
   }
   set macro [$block findInst "u_core.u_line_buffer_${index}.u_sram.u_macro"]
   set pin [[$macro findITerm "A_DOUT\[$bit\]"] getBBox]
-  set macro_box [$macro getBBox]
   set width [[$inst getMaster] getWidth]
   set x [expr { ([$pin xMin] + [$pin xMax]) / 2 - $width / 2 }]
 
-  # The end bits keep a cell's width from the macro's ends, so that
-  # legalization cannot push them out of the channel.
-  set x [expr { max($x, [$macro_box xMin] + $width) }]
-  set x [expr { min($x, [$macro_box xMax] - 2 * $width) }]
   # The pins stand 11.2 um apart and a capture flop is 16.8 um wide, so even
   # and odd bits take alternate rows.
-  set row [expr { 1 + $bit % 2 }]
-  if { [$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax] } {
-    set y [expr { [$macro_box yMin] - ($row + 1) * $row_height }]
-  } else {
-    set y [expr { [$macro_box yMax] + $row * $row_height }]
+  dict lappend wanted [list $index [expr { $bit % 2 }]] [list $x $inst $pin $macro]
+}
+
+# Within a row the flops keep their pin order, a flop's width apart and
+# inside the macro's ends, so that legalization need not move them out of
+# the channel.
+set placed 0
+dict for {key flops} $wanted {
+  lassign $key index parity
+  set flops [lsort -real -index 0 $flops]
+  set macro [lindex $flops 0 3]
+  set macro_box [$macro getBBox]
+  set width [[[lindex $flops 0 1] getMaster] getWidth]
+  set step [expr { (($width + $site_width - 1) / $site_width) * $site_width }]
+  set xs [lmap flop $flops { lindex $flop 0 }]
+
+  set limit [expr { [$macro_box xMax] - $step }]
+  for { set i [expr { [llength $xs] - 1 }] } { $i >= 0 } { incr i -1 } {
+    set x [expr { min([lindex $xs $i], $limit) }]
+    lset xs $i $x
+    set limit [expr { $x - $step }]
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr placed
+  set limit [$macro_box xMin]
+  for { set i 0 } { $i < [llength $xs] } { incr i } {
+    set x [expr { max([lindex $xs $i], $limit) }]
+    lset xs $i $x
+    set limit [expr { $x + $step }]
+  }
+
+  set row [expr { 1 + $parity }]
+  foreach flop $flops x $xs {
+    lassign $flop - inst pin
+    if { [$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax] } {
+      set y [expr { [$macro_box yMin] - ($row + 1) * $row_height }]
+    } else {
+      set y [expr { [$macro_box yMax] + $row * $row_height }]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
 }
 
 if { $placed != 8 * 64 } {

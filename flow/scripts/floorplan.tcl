@@ -8,8 +8,10 @@ set first_row [lindex [$block getRows] 0]
 set site_width [[$first_row getSite] getWidth]
 set row_height [[$first_row getSite] getHeight]
 
-set notch_x [expr { [$core xMin] + round(2.0 * [$core dx] / 3.0 / $site_width) * $site_width }]
-set notch_y [expr { [$core yMin] + round(2.0 * [$core dy] / 3.0 / $row_height) * $row_height }]
+# The edges snap outward to the site and row grid, so the notch always holds
+# the whole northeast third.
+set notch_x [expr { [$core xMin] + int(floor(2.0 * [$core dx] / 3.0 / $site_width)) * $site_width }]
+set notch_y [expr { [$core yMin] + int(floor(2.0 * [$core dy] / 3.0 / $row_height)) * $row_height }]
 
 # rows cut back
 foreach row [$block getRows] {
