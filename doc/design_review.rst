@@ -6,7 +6,12 @@ row below is a fault shown with a concrete failing case, together with the
 fix that the design adopted and the test or run that covers it. Rows R1 to
 R13 come from the review of the plan. Rows S1 to S5 are later failing cases
 in the detection arithmetic, the timing modes and the table access, whose
-fixes changed the interface or the constraints. A covering bench run is
+fixes changed the interface or the constraints. Rows T1 to T5 come from a
+second review, of the design after five Gaussians, edge extension, the
+one-sided CFAR, the neighbour rule and the new floorplan had been adopted.
+That review found no fault in the five-Gaussian arithmetic, the scale gains
+and table scaling, the edge extension of the newest line, the floorplan
+geometry or the table-write timing at the specified pixel rates. A covering bench run is
 named as the bench configuration names it, and one of our own checks by its
 make target.
 
@@ -183,6 +188,56 @@ make target.
      - The write waits for a cycle without a lookup, and the command
        completes only then. Every later lookup reads the new value.
      - ``ring`` with a table write during traffic
+   * - T1
+     - Rows of a short stored line read the pad value beyond its length, so
+       the step of S1 came back inside the window at every short line. With
+       a pad value of 24,000 and lines of 1,000 pixels, targets past column
+       1,001 on the lines around them were lost and a false event appeared
+       at the short line's end.
+     - serious
+     - A written row at or beyond its own length reads its own last pixel.
+       The pad value now reaches only rows not written since the last
+       reset, which no decided window contains.
+     - ``malformed`` with lines of 1,000, 1,001 and 700 pixels, and model
+       tests of a row beyond its length
+   * - T2
+     - The window runs along the newest line, so a newest line shorter than
+       the centre line leaves the centre line's later columns undecided, and
+       none at all below 19 pixels. Nothing showed that it happened.
+     - serious
+     - Kept, because deciding those columns would cost up to 2,048 cycles in
+       a line period of 2,611. The interface states exactly which pixels are
+       decided, and ``CUT_LINES`` counts every centre line that was cut.
+     - ``malformed`` reads ``CUT_LINES`` (3), and a model test
+   * - T3
+     - The local-maximum rule ran ahead of the CFAR, so a saturated object
+       (a 3 by 12 box of contrast 4,000) made no event: its only local
+       maximum failed the CFAR and the cells that passed were not strictly
+       above their left neighbours.
+     - serious
+     - A cell is blocked only by a neighbour within two columns that passes
+       the floor and the CFAR itself, ties to the left. This costs two
+       cycles of latency (58.0 of 64).
+     - ``scales_edges`` with the saturated box in the edges case, and model
+       tests of the neighbour rule
+   * - T4
+     - The notch edges were rounded to the nearest row, so eight cells and a
+       Metal1 rail reached 1.26 um into the exact northeast third, and the
+       check allowed 2 um.
+     - minor
+     - The notch edges snap outward, and the check uses the exact third.
+     - CI floorplan check (``notch_cells``, ``notch_rows``,
+       ``notch_straps``)
+   * - T5
+     - With ``pix_clk`` stopped, a pipeline reset never ends, a later table
+       write waits behind it, and after two more ring loads the bridge's
+       one-bit toggle aliases and returns an old response with done set.
+     - minor
+     - Open. The interface states that a pipeline reset needs ``pix_clk``
+       running and that only ``rst_n`` recovers otherwise. The bridge should
+       answer done = 0 to a load that arrives while a command is still
+       outstanding.
+     - not yet covered
 
 Checks
 ------

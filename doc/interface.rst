@@ -130,7 +130,10 @@ Clocks
 ``evt_clk`` is made from ``core_clk`` by a divider flop and leaves on its
 own pad. Each clock must run without interruption from at least two periods
 of ``ring_clk`` before ``rst_n`` is released. If ``pix_clk`` stops, the pixel
-side does not leave reset and ``ready`` stays low.
+side does not leave reset and ``ready`` stays low. A pipeline reset also needs
+``pix_clk``, because the pixel side must acknowledge it. If ``pix_clk`` stops
+during one, the core takes no further command until ``rst_n``, and ring
+responses in that time are not to be trusted.
 
 Pixel input
 -----------

@@ -139,26 +139,26 @@ for a cycle in which the normalizer makes no lookup.
 Throughput
 ----------
 
-A line of 2,048 pixels and its 22 flush columns take 2,070 core cycles. At
+A line of 2,048 pixels and its 24 flush columns take 2,072 core cycles. At
 117.5 MHz and 45,000 lines/s a line period is 117.5e6 / 45,000 = 2,611
-cycles, so the core has 541 cycles (21%) to spare per line.
+cycles, so the core has 539 cycles (21%) to spare per line.
 
 The input, not the core, sets the line rate. At the full pixel rate the
 detector sends 100 Mpixel/s, so a 2,048-pixel line takes 1,024 ``pix_clk``
 periods. With the minimum blanking of 32 periods the line period is 1,056 x
 20 ns = 21.12 us, which is 47,348 lines/s, 5.2% above the requirement. The
-core needs only 2,070 x 8.5 ns = 17.6 us of each 21.12 us.
+core needs only 2,072 x 8.5 ns = 17.6 us of each 21.12 us.
 
 The bench's ``workload`` run sends 20 lines this way and measures exactly
 47,348 lines/s (commit 6f45090). The figure comes out exact because every
 target of the case sits in column 1,024, so its events are whole line
 periods apart.
 
-The flush run is what the input FIFO has to absorb. It lasts 22 x 8.5 ns =
-187 ns, during which up to 18.7 pixels (about 10 pairs) of the next line can
+The flush run is what the input FIFO has to absorb. It lasts 24 x 8.5 ns =
+204 ns, during which up to 20.4 pixels (about 11 pairs) of the next line can
 arrive, even with no blanking at all. The FIFO holds 16 pairs. Afterwards the
 core drains the backlog at 1 - 100 / 117.6 = 0.15 pixels per cycle, in about
-125 cycles, so no pixel is lost.
+140 cycles, so no pixel is lost.
 
 Decision latency
 ----------------
@@ -166,9 +166,9 @@ Decision latency
 A pixel's decision must reach the encoder within four line periods plus 64
 core cycles of its arrival at the pads. The four line periods pay for the
 vertical reach, because the centre row is four lines older than the incoming
-row. The horizontal reach is 4 columns for the widest Gaussian, 2 guard cells
-and 16 reference cells, 22 pixels in all. At 100 Mpixel/s one pixel lasts
-1.18 core cycles.
+row. The horizontal reach is 4 columns for the widest Gaussian, 2 guard cells,
+16 reference cells and the 2 columns that the neighbour rule looks ahead, 24
+pixels in all. At 100 Mpixel/s one pixel lasts 1.18 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +181,9 @@ and 16 reference cells, 22 pixels in all. At 100 Mpixel/s one pixel lasts
      - 4.7
    * - FIFO pointer synchroniser and read
      - 3
-   * - Horizontal reach, 22 x 1.18 = 25.9, plus word completion and
+   * - Horizontal reach, 24 x 1.18 = 28.2, plus word completion and
        serializer position, up to 3.5
-     - 29.4
+     - 31.7
    * - SRAM address, access and capture
      - 2
    * - Transport register
@@ -197,20 +197,20 @@ and 16 reference cells, 22 pixels in all. At 100 Mpixel/s one pixel lasts
      - 5
    * - Cross-scale maximum
      - 1
-   * - CFAR sums, threshold and compare
-     - 2
+   * - CFAR sums, threshold and compare, neighbour rule
+     - 3
    * - Encoder into the FIFO
      - 1
    * - Total
-     - 54.1
+     - 57.4
 
-The bench's ``latency`` run measures 54.5 cycles (``FIGURE latency_cycles``,
-commit 6f45090), 0.4 above the sum, which leaves 9.5 cycles of margin against
-the 64. The figure takes the shortest encoder-to-pad delay, so it is never
-below the true latency to the encoder. The margin covers a few extra register
-stages in the lookup or CFAR path. It would not cover a wider CFAR window,
-because every reference cell added on the right adds 1.18 cycles, and nine
-more would exceed it. The budget assumes that pixels within a line come on
+The bench's ``latency`` run measures 58.0 cycles (``FIGURE latency_cycles``,
+commit 502b078), 0.6 above the sum, which
+leaves 6.0 cycles of margin against the 64. The figure takes the shortest
+encoder-to-pad delay, so it is never below the true latency to the encoder.
+The margin covers a few extra register stages in the lookup path. It would not
+cover a wider CFAR window, because every reference cell added on the right
+adds 1.18 cycles, and six more would exceed it. The budget assumes that pixels within a line come on
 every ``pix_clk`` edge and that lines are separated by at least 32 periods of
 blanking. Less blanking or a gap inside a line delays later decisions by the
 shortfall.
@@ -769,11 +769,11 @@ These parts are closed:
 * the design review and its fixes
 * the bit-exact reference model and the bench cases made from it
 * the full RTL, with all ten SRAMs and all 75 pads
-* the self-checking testbench, whose 11 runs pass at commit 6f45090, and
-  mutants and coverage, which passed at commit 7b61f0c
+* the self-checking testbench, whose 12 runs pass at commit 502b078, and
+  mutants and coverage, which passed at commit 502b078
 * the constraints of the ``func``, ``shift`` and ``mbist`` modes
 * the floorplan, pad ring, macro placement, power grid, scan stitching and
-  placement with setup repair (run 04), with the floorplan check in CI
+  placement with setup repair (runs 04 and 05), with the floorplan check in CI
 
 The clock tree is built, but its figures are preliminary and miss two limits
 at one sink (see Clock tree). These parts are open:
@@ -852,23 +852,23 @@ at one sink (see Clock tree). These parts are open:
    * - ``FIGURE lines_per_s``
      - at least 45,000, 47,348 expected
      - 47,348
-     - bench ``workload``, commit 6f45090
+     - bench ``workload``, commit 502b078
    * - ``FIGURE latency_cycles``
-     - at most 64, 54.1 expected (estimate)
-     - 54.5
-     - bench ``latency``, commit 6f45090
+     - at most 64, 57.4 expected (estimate)
+     - 58.0
+     - bench ``latency``, commit 502b078
    * - Bench runs
      - all pass
-     - 11 of 11
-     - bench, commit 6f45090
+     - 12 of 12
+     - bench, commit 502b078
    * - Mutants caught
      - 26 of 30 and 14 of 20
-     - 26 of 30 and 16 of 20
-     - mutants, commit 7b61f0c
+     - 27 of 30 and 16 of 20
+     - mutants, commit 502b078
    * - Line and branch coverage
      - 90%
      - passed
-     - coverage, commit 7b61f0c
+     - coverage, commit 502b078
    * - Static IR drop, worst rail
      - under 2.5%
      - not yet run
