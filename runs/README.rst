@@ -72,3 +72,23 @@ standard cells without pads and macros.
      - not run
      - not run
      - 601,628
+   * - 06
+     - Mutants and their survivors
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 07
+     - Placement after the second review's fixes
+     - placement with setup repair
+     - -0.019
+     - -0.019
+     - not reported
+     - +0.112
+     - not run
+     - not run
+     - 618,736
