@@ -37,10 +37,11 @@ FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
                    flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/global_place_post.tcl flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scripts/timing_summary.tcl
+CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scripts/event_drive.tcl \
+             flow/scripts/timing_summary.tcl
 GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
              flow/scripts/timing_summary.tcl
-ROUTE_INPUTS = flow/scripts/fill_cells.tcl
+ROUTE_INPUTS = flow/scripts/fill_cells.tcl flow/scripts/route_finish.tcl
 FINAL_INPUTS =
 GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/activ_fill.py
 
@@ -144,6 +145,10 @@ ci: model-test bench check fault early
 
 image: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/3_place.png \
+	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
+
+final_image: finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_IMAGE=$(REPORTS)/6_final.png LAYOUT_PIXELS=800 \
 	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
 
 clean:

@@ -102,11 +102,39 @@ export MANDREL_SCAN_CHAINS = 4
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
 # most 8 sinks.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(MANDREL_SCRIPTS)/cts_prepare.tcl
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
-export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export CLOCK_SINK_BUFFER = sg13g2_buf_4
+export CLOCK_SINK_SLEW_NS = 0.2
+export CLOCK_SINK_REACH_UM = 150
 export SRAM_CLOCK_LEAD_NS = 0.25
+export EVENT_PAD_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_BUFFER_REMOVAL = 1
+
+# global route
+# repair_antennas runs in grt_finish.tcl with a margin on the kit's ratio.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_finish.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_RATIO_MARGIN = 20
+
+# detailed route
+# ORFS's own antenna repair after routing finds the rows full of fill, so
+# route_finish.tcl does it instead.
+export PRE_DETAIL_ROUTE_TCL = $(MANDREL_SCRIPTS)/fill_cells.tcl
+export POST_DETAIL_ROUTE_TCL = $(MANDREL_SCRIPTS)/route_finish.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ROUTE_ANTENNA_ROUNDS = 4
+
+# finishing
+# The final report's IR analysis feeds the grid over every top strap, which
+# reads far better than the pads allow. Sign-off analyses the drop from the
+# pads, so the flow's own run is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

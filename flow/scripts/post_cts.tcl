@@ -1,12 +1,34 @@
 # constraints after the tree
-# Port budgets count from the mean clock arrival, which the constraints can
-# give only once the tree exists, so they are read again before the repair.
+# SDC_FILE is unset in this stage, so the constraints come by their own name.
 set ::clock_tree_built 1
 read_sdc $::env(MANDREL_SDC)
-estimate_parasitics -placement
+source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
+
+source $::env(MANDREL_SCRIPTS)/clock_balance.tcl
+read_sdc $::env(MANDREL_SDC)
+source $::env(MANDREL_SCRIPTS)/event_drive.tcl
 
 # timing repair
-repair_timing_helper
+# With both corners in one session, evt_clk's latency at its port mixes them
+# and the event outputs read slow data against a fast strobe. They are left
+# out of the repair and judged one corner at a time (clock_report.tcl).
+set event_outputs [get_ports {evt_data[*] evt_valid}]
+set_false_path -to $event_outputs
+report_clock_slack cts_before_repair
+
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+unset_path_exceptions -to $event_outputs
+
+# Slew, load and fanout are repaired here on placement parasitics. Left to the
+# global-route stage, each fix there waits for its own legalisation and
+# reroute, which took 18 minutes for about 100 nets.
+repair_design -verbose
+
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 global_connect
+
+estimate_parasitics -placement
+report_clock_slack cts

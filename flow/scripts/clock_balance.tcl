@@ -1,0 +1,455 @@
+# clock branch balancing
+# The tree builder balances each clock gate's subtree on its own and hangs
+# the gates and the SRAMs on a shallow tree of their own, so the branches of
+# one clock land up to 0.8 ns apart at the slow corner. Each branch is
+# delayed here at its root, with plain buffers so that the delay follows the
+# tree's own from corner to corner, until it meets the latest branch of its
+# clock. SRAM clock pins are aimed SRAM_CLOCK_LEAD_NS ahead of their
+# clock's registers.
+set block [ord::get_db_block]
+set lead $::env(SRAM_CLOCK_LEAD_NS)
+set delay_cell [lindex [get_lib_cells $::env(CLOCK_DELAY_BUFFER)] 0]
+set step 0.09
+set tolerance 0.04
+set passes 3
+
+proc driver_of { net } {
+  if { $net == "NULL" } {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer { inst } {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Walks up from a sink through buffers, and inverters where asked. Gives the
+# first other cell above it (NULL at a port), the pin where the walk left the
+# buffers and the number of inverters passed.
+proc walk_up { iterm through_inverters } {
+  set entry $iterm
+  set inversions 0
+  while { 1 } {
+    set driver [driver_of [$entry getNet]]
+    if { $driver == "NULL" } {
+      return [list NULL $entry $inversions]
+    }
+    set inst [$driver getInst]
+    if { [is_buffer $inst] } {
+      set entry [$inst findITerm A]
+    } elseif { $through_inverters && [string match sg13g2_inv_* [[$inst getMaster] getName]] } {
+      set entry [$inst findITerm A]
+      incr inversions
+    } else {
+      return [list $inst $entry $inversions]
+    }
+  }
+}
+
+# clock pad above a cell of the tree
+proc pad_of { inst } {
+  while { $inst != "NULL" } {
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_IOPadIn { return [$inst getName] }
+      sg13g2_slgcp_* { set input [$inst findITerm CLK] }
+      sg13g2_inv_* { set input [$inst findITerm A] }
+      sg13g2_mux2_* { set input [$inst findITerm A0] }
+      default { return unclocked }
+    }
+    set inst [lindex [walk_up $input 0] 0]
+  }
+  return unclocked
+}
+
+# Pins other than buffer inputs below a net, through buffers. The tree
+# builder's dummy loads (cells with a free output) and the scan lockup
+# latches, which go with the flops around them, are left out.
+proc leaves_below { net } {
+  global leaves_of
+  set id [$net getId]
+  if { [info exists leaves_of($id)] } {
+    return $leaves_of($id)
+  }
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set outputs [lmap pin [$inst getITerms] {
+      expr { [$pin isOutputSignal] && [$pin getNet] != "NULL" ? [$pin getNet] : [continue] }
+    }]
+    if { [llength $outputs] == 0 || [string match sg13g2_dll* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [is_buffer $inst] } {
+      lappend leaves {*}[leaves_below [lindex $outputs 0]]
+    } else {
+      lappend leaves [pin_name $iterm]
+    }
+  }
+  set leaves_of($id) $leaves
+  return $leaves
+}
+
+# The highest points of the tree below which only a branch's own pins hang.
+# A delay there moves that branch and nothing else.
+proc branch_roots { terminals } {
+  set own [dict create]
+  foreach iterm $terminals {
+    dict set own [pin_name $iterm] 1
+  }
+  set roots [dict create]
+  foreach iterm $terminals {
+    set node $iterm
+    while { 1 } {
+      set driver [driver_of [$node getNet]]
+      if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+        break
+      }
+      set foreign 0
+      foreach leaf [leaves_below [$driver getNet]] {
+        if { ![dict exists $own $leaf] } {
+          set foreign 1
+          break
+        }
+      }
+      if { $foreign } {
+        break
+      }
+      set node [[$driver getInst] findITerm A]
+    }
+    dict set roots [pin_name $node] $node
+  }
+  return [dict values $roots]
+}
+
+proc sta_pin { iterm } {
+  return [get_pins [pin_name $iterm]]
+}
+
+# Arrival at the active edge of a clock pin, counted from the edge of its
+# clock that causes it, so falling-edge flops read like rising-edge ones.
+proc insertion { pin } {
+  set clock [lindex [get_property $pin clocks] 0]
+  set arrival [get_property $pin arrival_max_rise]
+  set half [expr { [get_property $clock period] / 2.0 }]
+  if { $arrival >= $half } {
+    set arrival [expr { $arrival - $half }]
+  }
+  return $arrival
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# long sink wires
+# The tree builder leaves a few sinks on upper nets of the tree, hundreds of
+# um from their driver. Sign-off holds clock pins to 150 ps of slew at the
+# typical corner, so a sink over CLOCK_SINK_SLEW_NS at the slow corner moves
+# to the nearest leaf net below the same gate or pad that has room, or gets a
+# buffer of its own where there is none within CLOCK_SINK_REACH_UM.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+set far_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set names {A_CLK A_BIST_CLK}
+  } elseif { [string match sg13g2_*df* [$master getName]] } {
+    set names CLK
+  } else {
+    continue
+  }
+  foreach name $names {
+    set iterm [$inst findITerm $name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if { [get_property [sta_pin $iterm] slew_max_rise] > $::env(CLOCK_SINK_SLEW_NS) } {
+      lappend far_sinks $iterm
+    } elseif { $driver != "NULL" && [is_buffer [$driver getInst]] && ![$master isBlock] } {
+      lassign [walk_up $iterm 1] source entry inversions
+      dict set leaves [$net getId] [list $net [$source getName] [expr { $inversions % 2 }]]
+    }
+  }
+}
+set moved 0
+set repowered 0
+set lonely {}
+foreach iterm $far_sinks {
+  lassign [walk_up $iterm 1] source entry inversions
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance [expr { $::env(CLOCK_SINK_REACH_UM) * $dbu }]
+  dict for {id leaf} $leaves {
+    lassign $leaf net leaf_source parity
+    if { $leaf_source != [$source getName] || $parity != $inversions % 2 || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best != "NULL" } {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  } else {
+    lappend lonely [list $iterm $x $y]
+  }
+}
+
+# Pins moved by hand leave the estimator's parasitics stale, and
+# insert_buffer then stops with EST-0104, so they are estimated again first.
+estimate_parasitics -placement
+foreach entry $lonely {
+  lassign $entry iterm x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells $::env(CLOCK_SINK_BUFFER)] 0] -load_pins [sta_pin $iterm] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name clock_sink_$repowered -net_name clock_sink_net_$repowered
+  incr repowered
+}
+utl::info FLW 954 "[llength $far_sinks] clock sinks on long wires: $moved moved to a leaf net, $repowered given a buffer"
+
+# branches
+# A branch is the set of flops below one clock gate, the flops hung directly
+# on a pad's or a clock mux's tree (those behind an inverter apart), or the
+# two clock pins of one SRAM. Its terminals are where it meets the rest of
+# the tree.
+set branches [dict create]
+set muxes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set pins {}
+    foreach name {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $name]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend pins $iterm
+      }
+    }
+    if { [llength $pins] > 0 } {
+      set source [lindex [walk_up [lindex $pins 0] 0] 0]
+      dict set branches [$inst getName] [dict create kind sram pad [pad_of $source] \
+        terminals $pins sinks $pins]
+    }
+    continue
+  }
+  if { ![string match sg13g2_*df* [$master getName]] } {
+    continue
+  }
+  set sink [$inst findITerm CLK]
+  lassign [walk_up $sink 1] source entry inversions
+  if { $source == "NULL" } {
+    continue
+  }
+  if { [string match sg13g2_mux2_* [[$source getMaster] getName]] } {
+    dict set muxes [$source getName] [pad_of $source]
+  }
+  if { [string match sg13g2_slgcp_* [[$source getMaster] getName]] } {
+    set key [$source getName]
+    set terminal [$source findITerm CLK]
+  } else {
+    set key "[pad_of $source] [expr { $inversions % 2 ? "inverted" : "direct" }]"
+    set terminal $sink
+    if { $inversions } {
+      set terminal [[lindex [walk_up $sink 0] 0] findITerm A]
+    }
+  }
+  if { ![dict exists $branches $key] } {
+    dict set branches $key [dict create kind registers pad [pad_of $source] terminals {} sinks {}]
+  }
+  dict with branches $key {
+    lappend sinks $sink
+    if { $terminal ni $terminals } {
+      lappend terminals $terminal
+    }
+  }
+}
+dict for {key branch} $branches {
+  dict set branches $key roots [branch_roots [dict get $branch terminals]]
+}
+
+proc measure { branches } {
+  estimate_parasitics -placement
+  dict for {key branch} $branches {
+    dict set branches $key arrival [mean [lmap iterm [dict get $branch sinks] { insertion [sta_pin $iterm] }]]
+  }
+  return $branches
+}
+
+# Targets come from the uncorrected tree, without derates, and stay fixed.
+unset_timing_derate
+set branches [measure $branches]
+
+dict for {key branch} $branches {
+  dict set branches $key start [dict get $branch arrival]
+}
+set targets [dict create]
+dict for {key branch} $branches {
+  if { [dict get $branch kind] == "registers" } {
+    set pad [dict get $branch pad]
+    set arrival [dict get $branch arrival]
+    if { ![dict exists $targets $pad] || $arrival > [dict get $targets $pad] } {
+      dict set targets $pad $arrival
+    }
+  }
+}
+dict for {pad target} $targets {
+  utl::info FLW 950 [format "%s: latest branch at %.3f ns" $pad $target]
+}
+
+# In shift the pixel and ring domains run from core_clk through the A1 input
+# of their clock mux. A1 is aimed so that their flops then land where the
+# core flops do: the core target less the domain's own delay behind its mux,
+# which is read on A0 here, since the flow times the functional mode.
+set count 0
+set added [dict create]
+foreach stage {registers muxes} {
+  if { $stage == "muxes" } {
+    set keys {}
+    dict for {name pad} $muxes {
+      set mux [$block findInst $name]
+      set select [$mux findITerm A1]
+      set behind [expr { [dict get $targets $pad] - [insertion [sta_pin [$mux findITerm A0]]] }]
+      set key "$name A1"
+      lassign [walk_up $select 0] source
+      dict set branches $key [dict create kind mux pad [pad_of $source] terminals [list $select] \
+        sinks [list $select] target [expr { [dict get $targets [pad_of $source]] - $behind }]]
+      lappend keys $key
+    }
+    set branches [measure $branches]
+    foreach key $keys {
+      dict set branches $key start [dict get $branches $key arrival]
+    }
+
+    # An A1 that arrives too late moves up its own path of the tree to the
+    # lowest point still early enough, and is delayed from there.
+    foreach key $keys {
+      set branch [dict get $branches $key]
+      set select [lindex [dict get $branch sinks] 0]
+      if { [dict get $branch arrival] <= [dict get $branch target] + $tolerance } {
+        continue
+      }
+      set node $select
+      set tap NULL
+      while { 1 } {
+        set driver [driver_of [$node getNet]]
+        if { $driver == "NULL" } {
+          break
+        }
+        if { [insertion [sta_pin $driver]] <= [dict get $branch target] - $step } {
+          set tap [$driver getNet]
+          break
+        }
+        if { ![is_buffer [$driver getInst]] } {
+          break
+        }
+        set node [[$driver getInst] findITerm A]
+      }
+      if { $tap != "NULL" } {
+        utl::info FLW 953 "[lindex $key 0]/A1 moved to [$tap getName]"
+        $select disconnect
+        $select connect $tap
+      }
+    }
+    foreach key $keys {
+      dict set branches $key roots [branch_roots [dict get $branches $key terminals]]
+    }
+    set branches [measure $branches]
+  } else {
+    set keys [dict keys $branches]
+  }
+
+  for { set pass 0 } { $pass <= $passes } { incr pass } {
+    set changes 0
+    foreach key $keys {
+      set branch [dict get $branches $key]
+      if { [dict exists $branch target] } {
+        set target [dict get $branch target]
+      } else {
+        set target [dict get $targets [dict get $branch pad]]
+      }
+      if { [dict get $branch kind] == "sram" } {
+        set target [expr { $target - $lead }]
+      }
+      set miss [expr { [dict get $branch arrival] - $target }]
+      dict set branches $key miss $miss
+      if { $pass == $passes || abs($miss) <= $tolerance } {
+        continue
+      }
+      set buffers [expr { $miss < 0 ? int(round(-$miss / $step)) : -int(round($miss / $step)) }]
+      if { $buffers > 0 } {
+        # The two pins of an SRAM share one chain, every other root gets its own.
+        set groups [expr { [dict get $branch kind] == "sram" ? [list [dict get $branch roots]] \
+          : [lmap root [dict get $branch roots] { list $root }] }]
+        foreach group $groups {
+          lassign [[lindex $group 0] getAvgXY] found x y
+          set location [list [expr { $x / double([$block getDbUnitsPerMicron]) }] \
+            [expr { $y / double([$block getDbUnitsPerMicron]) }]]
+          set pins [lmap iterm $group { sta_pin $iterm }]
+          for { set i 0 } { $i < $buffers } { incr i } {
+            incr count
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins -load_pins_on_diff_nets \
+              -location $location -buffer_name clock_delay_$count -net_name clock_delay_net_$count
+            dict lappend added [list $key [pin_name [lindex $group 0]]] \
+              [[[driver_of [[lindex $group 0] getNet]] getInst] getName]
+          }
+        }
+        incr changes
+      } elseif { $buffers < 0 } {
+        # remove_buffers with no name, or one that matches nothing, strips every
+        # buffer of the design, the clock tree too.
+        set names {}
+        foreach chain [dict keys $added] {
+          if { [lindex $chain 0] == $key } {
+            set chain_names [dict get $added $chain]
+            lappend names {*}[lrange $chain_names end-[expr { -$buffers - 1 }] end]
+            dict set added $chain [lrange $chain_names 0 end-[expr { -$buffers }]]
+          }
+        }
+        set names [lmap name $names { expr { [$block findInst $name] == "NULL" ? [continue] : $name } }]
+        if { [llength $names] > 0 } {
+          remove_buffers {*}$names
+          incr changes
+        }
+      }
+    }
+    if { $changes == 0 } {
+      break
+    }
+    set branches [measure $branches]
+  }
+}
+
+# summary
+dict for {key branch} $branches {
+  set inserted 0
+  foreach chain [dict keys $added] {
+    if { [lindex $chain 0] == $key } {
+      incr inserted [llength [dict get $added $chain]]
+    }
+  }
+  utl::info FLW 951 [format "%-60s %-12s %5d sinks %3d roots  %.3f to %.3f ns  %+.3f ns  %d delay buffers" \
+    $key [dict get $branch pad] [llength [dict get $branch sinks]] [llength [dict get $branch roots]] \
+    [dict get $branch start] [dict get $branch arrival] [dict get $branch miss] $inserted]
+}
+utl::info FLW 952 "$count clock delay buffers inserted"
