@@ -31,7 +31,8 @@ checks ran on the same database and GDS.
    * - sdc, constrained, exceptions
      - pass
    * - power, ir
-     - pass, static drop 0.21% on VDD and 0.20% on VSS
+     - pass, 33.4 mW on the workload, static drop 0.21% on VDD and 0.20% on
+       VSS
    * - lvs
      - pass, 27 of 27 items
    * - slack
@@ -46,6 +47,12 @@ checks ran on the same database and GDS.
      - fail, one net (ratio 336.7 against 200)
    * - routing
      - fail, ``top_layer``: 47 nets above Metal5
+   * - drc
+     - fail, 3 of 14 items: the metal fill. The own Metal1 fill has 9,720
+       shapes wider than the 5 um of M1Fil.a2, and Metal1 to Metal5 and
+       TopMetal2 miss their density minimums (M2.j to M5.j global 35%,
+       MxFil.h 25% in some 800 um windows, TM2.c 25%); 980 markers where a
+       bond pad meets its I/O cell are the kit's and not counted
    * - own clock report (``make clock-report``)
      - pass: core_clk insertion 2.29 to 2.74 ns and skew 0.525 ns over flops
        and SRAM pins at the slow corner, SRAM pins 0.16 ns ahead of the
