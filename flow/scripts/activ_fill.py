@@ -1,4 +1,5 @@
-# Activ and GatPoly fill in tiles, Metal1 fill over the filler cells
+# Own fill: Activ and GatPoly in tiles, Metal1 over the filler cells,
+# Metal2 to Metal5 between the wires
 
 import klayout.db as db
 
@@ -72,11 +73,48 @@ for instance in top.each_inst():
 runs.merge()
 bars = db.Region()
 for run in runs.each():
-    box = run.bbox()
-    if box.width() > microns(1.0 + 2 * FILLER_END):
-        bars.insert(box.enlarged(-microns(FILLER_END), 0))
+    run_box = run.bbox()
+    if run_box.width() > microns(1.0 + 2 * FILLER_END):
+        bars.insert(run_box.enlarged(-microns(FILLER_END), 0))
 top.shapes(layout.layer(8, 22)).insert(bars)
 print(f"Metal1 over filler cells {bars.area() * dbu * dbu / 1e6:.3f} mm2")
+
+# Metal2 to Metal5 between the wires
+# The kit's metal fill keeps 1.5 to 2 um from every wire, so in the spine,
+# where the routing is dense, coverage stays under MnFil.h. Squares of 1 um,
+# 0.42 um from the wires and from each other (MnFil.b, MnFil.c), go in
+# first, and the kit's fill takes the open ground after them. Macros and pads
+# are left alone, which also keeps their metal out of the flat region work.
+SQUARE = 1.0
+SPACE = 0.42
+BLOCK = 10
+big_cells = set()
+blocked = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name in design_cells and instance.bbox().area() > microns(20.0) ** 2:
+        big_cells.add(instance.cell_index)
+        blocked.insert(instance.bbox())
+blocked.merge()
+open_area = db.Region(interior).sized(-microns(SEAL_MARGIN)) - blocked.sized(microns(1.0))
+
+pitch = SQUARE + SPACE
+for layer_number in (10, 30, 50, 67):
+    layer = layout.layer(layer_number, 0)
+    shapes = top.begin_shapes_rec(layer)
+    shapes.unselect_cells(list(big_cells))
+    wires = db.Region(shapes).merged().sized(microns(SPACE))
+    free = open_area - wires
+    tile = layout.create_cell(f"mandrel_metal{layer_number}_square")
+    tile.shapes(layout.layer(layer_number, 22)).insert(
+        box((SPACE / 2, SPACE / 2, SPACE / 2 + SQUARE, SPACE / 2 + SQUARE)))
+    patch = layout.create_cell(f"mandrel_metal{layer_number}_block")
+    patch.insert(db.CellInstArray(tile.cell_index(), db.Trans(), db.Vector(microns(pitch), 0),
+                                  db.Vector(0, microns(pitch)), BLOCK, BLOCK))
+    rest = db.Region()
+    top.fill_region(free, patch.cell_index(), db.Box(0, 0, microns(pitch * BLOCK), microns(pitch * BLOCK)),
+                    None, rest, db.Vector(), None)
+    top.fill_region(rest, tile.cell_index(), db.Box(0, 0, microns(pitch), microns(pitch)), None)
+    print(f"Metal {layer_number}: open area {free.area() * dbu * dbu / 1e6:.3f} mm2")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
