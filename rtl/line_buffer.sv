@@ -10,7 +10,7 @@ module line_buffer (
   input  logic [63:0] din,
   input  logic        capture,
   input  logic        shift,
-  input  logic [1:0]  select,
+  input  logic        select_restart,
   output logic [15:0] pixel,
   input  logic        bist_enable,
   input  logic        bist_men,
@@ -27,6 +27,7 @@ module line_buffer (
   logic [63:0] captured_word;
   logic        capture_clk;
   logic        shift_clk;
+  logic [1:0]  select;
 
   // The shared write bus is delayed once in the line writer, so no delay here.
   sram_512x64 #(.DIN_DELAY(1'b0)) u_sram (
@@ -67,6 +68,18 @@ module line_buffer (
   end
 
   // serializer
+  // Each buffer counts its own word select, in step with the line writer's column count, so
+  // that the select does not travel from the line writer to all eight channels.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+    end else if (select_restart) begin
+      select <= '0;
+    end else if (shift) begin
+      select <= select + 2'd1;
+    end
+  end
+
   clock_gate u_shift_gate (
     .clk(clk),
     .enable(shift),

@@ -19,7 +19,7 @@ module line_writer (
   output logic [63:0] buffer_din,
   output logic        buffer_capture,
   output logic        buffer_shift,
-  output logic [1:0]  buffer_select,
+  output logic        buffer_select_restart,
   output logic        column_valid,
   output logic        column_first,
   output logic        column_flush,
@@ -344,7 +344,8 @@ module line_writer (
   assign emit_flush = !emit_real && (sequence_flush != 5'd0);
   assign slot_update = emit_flush && (sequence_flush == FLUSH_COLUMNS);
   assign buffer_shift = emit_real;
-  assign buffer_select = sequence_column[1:0];
+  // The buffers' own select counters restart wherever sequence_column restarts at a word start.
+  assign buffer_select_restart = pipe_clear || job_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -169,7 +169,7 @@ module mandrel_core #(
   logic [63:0]      buffer_din;
   logic             buffer_capture;
   logic             buffer_shift;
-  logic [1:0]       buffer_select;
+  logic             buffer_select_restart;
   logic [7:0][15:0] buffer_pixel;
   logic             column_valid;
   logic             column_first;
@@ -193,7 +193,7 @@ module mandrel_core #(
     .buffer_din       (buffer_din),
     .buffer_capture   (buffer_capture),
     .buffer_shift     (buffer_shift),
-    .buffer_select    (buffer_select),
+    .buffer_select_restart(buffer_select_restart),
     .column_valid     (column_valid),
     .column_first     (column_first),
     .column_flush     (column_flush),
@@ -217,7 +217,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[0]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -241,7 +241,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[1]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -265,7 +265,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[2]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -289,7 +289,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[3]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -313,7 +313,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[4]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -337,7 +337,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[5]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -361,7 +361,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[6]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
@@ -385,7 +385,7 @@ module mandrel_core #(
     .din         (buffer_din),
     .capture     (buffer_capture),
     .shift       (buffer_shift),
-    .select      (buffer_select),
+    .select_restart(buffer_select_restart),
     .pixel       (buffer_pixel[7]),
     .bist_enable (bist_enable),
     .bist_men    (bist_men),
