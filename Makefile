@@ -42,8 +42,9 @@ CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scrip
 GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
              flow/scripts/timing_summary.tcl
 ROUTE_INPUTS = flow/scripts/fill_cells.tcl flow/scripts/route_finish.tcl
+ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/fastroute.tcl flow/scripts/timing_summary.tcl
 FINAL_INPUTS =
-GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/activ_fill.py
+GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/layout_fill.py
 
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) and $(5) the config
 # headings that open this stage's settings and the next stage's, $(6) result
@@ -64,7 +65,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final finish clocks ci check fault early bench model-test image clean
+.PHONY: synth floorplan place cts grt route eco final finish clocks ci check fault early bench model-test image final_image clean \
+        signoff final-check scan-shift-final
 
 # The settings above the floorplan heading (design, kit, sources and
 # synthesis) all belong to synthesis.
@@ -84,14 +86,21 @@ grt: cts
 	$(call run_stage,grt,cts,$(GRT_INPUTS),# global route,# detailed route,$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# finishing,$(RESULTS)/5_route.odb,\
+	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# eco,$(RESULTS)/5_route.odb,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# ECO on the routed database (eco_extract.tcl, eco.tcl), which writes 6_1_fill.odb in place
+# of ORFS's density fill step, since the kit needs no fill cells there.
+eco: route
+	$(call run_stage,eco,route,$(ECO_INPUTS),# eco,# finishing,$(RESULTS)/6_1_fill.odb,\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # ORFS's final report writes 6_final.odb, .def, .v and .spef, and its GDS
 # merge the design with the kit's cells as 6_1_merged.gds.
-final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),# finishing,,$(RESULTS)/6_1_merged.gds,\
-	  $(ORFS) do-finish do-klayout_tech do-klayout do-klayout_wrap do-gds-merged)
+final: eco
+	$(call run_stage,final,eco,$(FINAL_INPUTS),# finishing,,$(RESULTS)/6_1_merged.gds,\
+	  $(ORFS) do-6_final.sdc do-6_report elapsed do-klayout_tech do-klayout do-klayout_wrap do-gds-merged)
 
 # seal ring and fill, in the design's own top cell
 finish: final
@@ -133,6 +142,32 @@ fault: place
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
+
+# sign-off
+# The whole chain from the sources to the GDS, then signoff with every check
+# in all modes, then the project's own checks on the same results and on
+# their planted faults. Each runs even where one before it failed, and the
+# target fails if any did. signoff's figures go to runs/signoff.csv.
+OWN_CHECKS = xsim clocks em tm2 final-check scan-shift-final
+OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault fault
+
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# floorplan targets and scan chains on the final database
+final-check: finish
+	$(ORFS) vars
+	CHECK_DB=$(RESULTS)/6_final.odb CHECK_VARS=$(WORK_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan_final.log
+
+scan-shift-final: finish
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb
 
 # Each partial run gets its own folder, because a run empties its folder.
 bench:

@@ -534,8 +534,13 @@ The standard cells fill about 27% of the 2.259 mm² of the L outside the
 macros, and the rest is left for halos, channels and routing.
 
 **Macro columns.** The line buffers stand in two columns of two facing
-pairs, the west column at x = 0 and the east one against the east edge of
-the core, both on the south edge. In a pair the lower macro is mirrored (pins
+pairs, both on the south edge of the core, the west column 19.68 um from the
+core's west edge and the east one 19.68 um from its east edge. The macros
+block Metal2 to Metal4, so the strip between a column and the core edge is
+kept free of cells as a vertical routing channel for the pads beside the
+columns and for nets that pass round a column's top. With the columns flush
+with the edges, global routing overflowed in the pad ring beside them (run
+09). In a pair the lower macro is mirrored (pins
 up) and the upper one is not (pins down). The channel between the pin edges
 is 110 um, which comes to 111.06 um once the upper macro is snapped to a row.
 It holds both capture registers, the serializers, the BIST collars and the
@@ -552,15 +557,19 @@ of the channel. Detailed placement then only legalizes them where they are
 put. The placement check in CI fails if any capture register lies outside
 its pair channel.
 
-**Spine.** Between the columns the spine is 430.40 um wide, 350.40 um inside
-the macro halos. The reciprocal-sigma table sits at the top of the spine,
-pins down, with its top level with the column tops. The event FIFO macro is
-416.64 um wide and would need 496.64 um with its halos, so it stands rotated
-(118.78 um wide, 416.64 um tall) with its pins to the west, toward the
-encoder and the event pads. It is centred at the south end of the spine on
-the south edge of the core, and it leaves passages of about 75 um on either
-side to the mouths of the two lower pair channels. The spine then offers
-about 0.19 mm² of placeable area.
+**Spine.** Between the columns the spine is 391.04 um wide, 311.04 um inside
+the macro halos. The reciprocal-sigma table stands on the column tops above
+the spine, pins down toward it. Beside the column tops it would leave the
+spine two passages of 77 um for every net between the south end of the spine
+and the datapath above, since Metal2 and Metal4 cannot cross a macro, and the
+top row of macros is where global routing overflowed in runs 09 and 11. Above
+the columns the nets pass round it in the band below the notch. The event FIFO
+macro is 416.64 um wide and would need 496.64 um with its halos, so it stands
+rotated (118.78 um wide, 416.64 um tall) with its pins to the west, toward the
+encoder and the event pads. It is centred at the south end of the spine on the
+south edge of the core, and it leaves passages of about 56 um on either side
+to the mouths of the two lower pair channels. The spine then offers about 0.22
+mm² of placeable area.
 
 **Datapath.** At 53.5% the window, the Gaussian bank, the normalizer and the
 CFAR do not fit in the spine. In run 04 they fill the top-left arm and the
@@ -579,7 +588,7 @@ about 1 mm along the core edge. The line writer, ring bridge, registers and
 BIST sequencer share the top-left arm (1,333.33 x 666.67 um, 0.889 mm²) with
 the datapath.
 
-.. list-table:: Macro placement (run 04, lower-left corner of the placed
+.. list-table:: Macro placement (run 10, lower-left corner of the placed
    macro in core coordinates)
    :header-rows: 1
    :widths: 46 14 14 26
@@ -589,40 +598,40 @@ the datapath.
      - y (um)
      - Orientation
    * - ``u_line_buffer_0/u_sram/u_macro``
-     - 0
+     - 19.68
      - 0
      - MX (pins up)
    * - ``u_line_buffer_1/u_sram/u_macro``
-     - 0
+     - 19.68
      - 302.40
      - R0 (pins down)
    * - ``u_line_buffer_2/u_sram/u_macro``
-     - 0
+     - 19.68
      - 514.08
      - MX (pins up)
    * - ``u_line_buffer_3/u_sram/u_macro``
-     - 0
+     - 19.68
      - 816.48
      - R0 (pins down)
    * - ``u_line_buffer_4/u_sram/u_macro``
-     - 1,214.88
+     - 1,195.20
      - 0
      - MX (pins up)
    * - ``u_line_buffer_5/u_sram/u_macro``
-     - 1,214.88
+     - 1,195.20
      - 302.40
      - R0 (pins down)
    * - ``u_line_buffer_6/u_sram/u_macro``
-     - 1,214.88
+     - 1,195.20
      - 514.08
      - MX (pins up)
    * - ``u_line_buffer_7/u_sram/u_macro``
-     - 1,214.88
+     - 1,195.20
      - 816.48
      - R0 (pins down)
    * - ``u_noise_normalizer/u_sigma_table/u_sram/u_macro``
      - 881.28
-     - 816.48
+     - 1,009.26
      - R0 (pins down)
    * - ``u_event_fifo/u_sram/u_macro``
      - 939.84

@@ -117,7 +117,9 @@ export SKIP_BUFFER_REMOVAL = 1
 
 # global route
 # repair_antennas runs in grt_finish.tcl with a margin on the kit's ratio.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+# A few gcells of overflow are left to the detailed router, whose violations
+# sign-off counts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_finish.tcl
 export SKIP_ANTENNA_REPAIR = 1
@@ -131,6 +133,11 @@ export POST_DETAIL_ROUTE_TCL = $(MANDREL_SCRIPTS)/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_ANTENNA_ROUNDS = 4
+
+# eco
+# Hold at the fast corner is repaired on extracted parasitics here, where the
+# figures are close to sign-off's, so a small margin is enough.
+export ECO_HOLD_MARGIN = 0.02
 
 # finishing
 # The final report's IR analysis feeds the grid over every top strap, which

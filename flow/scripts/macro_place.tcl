@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set pair_channel 110.0
 set back_gap 20.0
 set halo 40.0
+set edge_gap 20.0
 
 proc microns { value } {
   return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
@@ -63,8 +64,12 @@ set line_buffers [lsort -integer -index 0 $line_buffers]
 set buffer_master [[lindex $line_buffers 0 1] getMaster]
 set buffer_width [$buffer_master getWidth]
 set buffer_height [$buffer_master getHeight]
-set west_x [$core xMin]
-set east_x [site_below [expr { [$core xMax] - $buffer_width }]]
+# The columns stand off the core's west and east edges. The macros block
+# Metal2 to Metal4, so the pixel and test pads beside the columns and the
+# nets that pass round a column's ends need a vertical channel inside the
+# core. Flush with the edges, global route overflowed in the ring beside them.
+set west_x [site_below [expr { [$core xMin] + [microns $edge_gap] }]]
+set east_x [site_below [expr { [$core xMax] - $buffer_width - [microns $edge_gap] }]]
 set spine_x0 [expr { $west_x + $buffer_width }]
 set spine_x1 $east_x
 
@@ -108,6 +113,11 @@ foreach x [list $west_x $east_x] {
       }
     }
   }
+  if { $x == $west_x } {
+    keep_out [$core xMin] [$core yMin] $x $column_top
+  } else {
+    keep_out $x1 [$core yMin] [$core xMax] $column_top
+  }
   set gap_y0 [expr { [lindex $pair_y 0 1] + $buffer_height }]
   set gap_y1 [lindex $pair_y 1 0]
   keep_out $x $gap_y0 $x1 $gap_y1
@@ -118,16 +128,21 @@ foreach x [list $west_x $east_x] {
   }
 }
 
-# reciprocal-sigma table, top of the spine, pins down
+# reciprocal-sigma table, above the top of the spine, pins down
+# Beside the column tops the table would leave the spine two passages of
+# 77 um for every net between the south end of the spine and the datapath
+# above, and Metal2 and Metal4 cannot cross a macro. Standing on the column
+# tops it leaves the whole spine open, and the nets pass round it in the
+# band below the notch.
 set table [lindex $sigma_table 0]
 set table_width [[$table getMaster] getWidth]
 set table_height [[$table getMaster] getHeight]
 set spine_centre [expr { ($spine_x0 + $spine_x1) / 2 }]
 set table_x [site_below [expr { $spine_centre - $table_width / 2 }]]
-set table_y [expr { $column_top - $table_height }]
+set table_y [row_above $column_top]
 place_sram $table $table_x $table_y R0
 keep_out [expr { $table_x - $halo_dbu }] [expr { $table_y - $halo_dbu }] \
-  [expr { $table_x + $table_width + $halo_dbu }] [expr { $column_top + $halo_dbu }]
+  [expr { $table_x + $table_width + $halo_dbu }] [expr { $table_y + $table_height + $halo_dbu }]
 
 # event FIFO, south end of the spine
 # Where the spine is too narrow for it, the FIFO stands rotated with its pins

@@ -2,11 +2,6 @@
 source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
 estimate_parasitics -placement
 
-# Before the tree evt_clk is ideal at its own pad, so the event outputs miss
-# the clock pad's delay that their data carries and read about 5 ns short.
-# They are cut from this session only, or repair spends itself on them.
-set_false_path -to [get_ports {evt_data[*] evt_valid}]
-
 report_clock_slack place_before_repair
 
 # Hold waits for the propagated clocks after the tree. Buffer removal would

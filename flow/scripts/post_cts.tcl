@@ -11,7 +11,7 @@ source $::env(MANDREL_SCRIPTS)/event_drive.tcl
 # timing repair
 # With both corners in one session, evt_clk's latency at its port mixes them
 # and the event outputs read slow data against a fast strobe. They are left
-# out of the repair and judged one corner at a time (clock_report.tcl).
+# out of the repair and judged one corner at a time (event_timing.tcl).
 set event_outputs [get_ports {evt_data[*] evt_valid}]
 set_false_path -to $event_outputs
 report_clock_slack cts_before_repair

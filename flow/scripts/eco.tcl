@@ -1,0 +1,123 @@
+# ECO on the routed database
+# We extract the routed chip, repair what is still short at either corner,
+# and route again only the nets that the repairs touched. Cells that were
+# there before stay where they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(MANDREL_SDC)
+source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
+source $::env(MANDREL_SCRIPTS)/fastroute.tcl
+set block [ord::get_db_block]
+
+# parasitics, from eco_extract.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# With both corners in one session, evt_clk's latency at its port mixes them,
+# as in the earlier stages, so the event outputs stay out of the repair.
+set event_outputs [get_ports {evt_data[*] evt_valid}]
+set_false_path -to $event_outputs
+report_clock_slack eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Each net's pins and their places, to find the nets that the repair changes.
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set before [net_pins $block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed_before $name] && [dict get $placed_before $name] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps the wires of every net whose pins stayed as they were.
+set after [net_pins $block]
+set rerouted 0
+dict for {name terms} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] != $terms } {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $placed_before [$inst getName]] } {
+    incr added
+  }
+}
+utl::info FLW 960 "$added cells added, $rerouted nets to route again"
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again, so they get diodes and are
+# routed once more, as after the first detailed route.
+set rounds 0
+while { [check_antennas] > 0 && $rounds < $::env(ROUTE_ANTENNA_ROUNDS) } {
+  remove_fillers
+  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -iterations 3
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# result, extracted again once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+report_clock_slack eco_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
