@@ -533,21 +533,23 @@ snapped outline (run 04).
 The standard cells fill about 27% of the 2.259 mm² of the L outside the
 macros, and the rest is left for halos, channels and routing.
 
-**Macro columns.** The line buffers stand in two columns of two facing
-pairs, both on the south edge of the core, the west column 19.68 um from the
-core's west edge and the east one 19.68 um from its east edge. The macros
-block Metal2 to Metal4, so the strip between a column and the core edge is
-kept free of cells as a vertical routing channel for the pads beside the
-columns and for nets that pass round a column's top. With the columns flush
-with the edges, global routing overflowed in the pad ring beside them (run
-09). In a pair the lower macro is mirrored (pins
-up) and the upper one is not (pins down). The channel between the pin edges
-is 110 um, which comes to 111.06 um once the upper macro is snapped to a row.
-It holds both capture registers, the serializers, the BIST collars and the
-SRAM input delay cells. A channel offers 784.48 x 111.06 = 87,124 um² for
-about 17,000 um² of logic (estimate). The two pairs of a column stand back to
-back, 20.34 um apart. A column is then 4 x 191.34 + 20.34 + 2 x 111.06 =
-1,007.82 um tall, and it clears the notch by about 326 um.
+**Macro columns.** The line buffers stand in two columns of two facing pairs,
+both on the south edge of the core, the west column 19.68 um from the core's
+west edge and the east one 19.68 um from its east edge. The macros block
+Metal2 to Metal4, so the strip between a column and the core edge is kept
+clear of cells in global placement as a vertical routing channel for the pads
+beside the columns and for nets that pass round a column's top. Its blockage
+is soft, because the tree builder merges each group of touching hard blockages
+and macros into its bounding box, and a hard strip would have closed the pair
+channels to clock buffers. With the columns flush with the edges, global
+routing overflowed in the pad ring beside them (run 09). In a pair the lower
+macro is mirrored (pins up) and the upper one is not (pins down). The channel
+between the pin edges is 110 um, which comes to 111.06 um once the upper macro
+is snapped to a row. It holds both capture registers, the serializers, the
+BIST collars and the SRAM input delay cells. A channel offers 784.48 x 111.06
+= 87,124 um² for about 17,000 um² of logic (estimate). The two pairs of a
+column stand back to back, 20.34 um apart. A column is then 4 x 191.34 + 20.34
++ 2 x 111.06 = 1,007.82 um tall, and it clears the notch by about 326 um.
 
 **Capture registers.** The 512 capture registers are placed by script after
 global placement and before detailed placement, each right beside its own
@@ -640,7 +642,8 @@ the datapath.
 
 **Halos and blockages.** The macros keep a 40 um halo toward the spine and
 above the column tops, and the table and the FIFO keep one on every side
-that faces logic. The columns and the FIFO stand on the south edge of the
+that faces logic, 20 um on the table's sides so that it stays apart from the
+columns' halos. The columns and the FIFO stand on the south edge of the
 core, so nothing is placed below them. The pin edges inside a pair channel
 get no halo, and the channels get no blockage, because their logic must sit
 at the pins. The 20.34 um gaps between the backs of macros get placement

@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
@@ -95,18 +96,9 @@ global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna rule again, so they get diodes and are
-# routed once more, as after the first detailed route.
-set rounds 0
-while { [check_antennas] > 0 && $rounds < $::env(ROUTE_ANTENNA_ROUNDS) } {
-  remove_fillers
-  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -iterations 3
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  detailed_route {*}$route_args
-  incr rounds
-}
+# Rerouted nets can break the antenna rule again.
+source $::env(MANDREL_SCRIPTS)/antenna_rounds.tcl
+antenna_rounds $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -37,6 +37,17 @@ proc keep_out { x0 y0 x1 y1 } {
   }
 }
 
+# The tree builder merges touching hard blockages and macros and keeps only
+# the bounding box of each group, so a hard blockage that joined a column's
+# macros would close its pair channels to clock buffers. A keep-out that only
+# needs to hold the global placer off is soft.
+proc soft_keep_out { x0 y0 x1 y1 } {
+  if { $x1 > $x0 && $y1 > $y0 } {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+    $blockage setSoft
+  }
+}
+
 # macros by kind
 set line_buffers {}
 set sigma_table {}
@@ -114,9 +125,9 @@ foreach x [list $west_x $east_x] {
     }
   }
   if { $x == $west_x } {
-    keep_out [$core xMin] [$core yMin] $x $column_top
+    soft_keep_out [$core xMin] [$core yMin] $x $column_top
   } else {
-    keep_out $x1 [$core yMin] [$core xMax] $column_top
+    soft_keep_out $x1 [$core yMin] [$core xMax] $column_top
   }
   set gap_y0 [expr { [lindex $pair_y 0 1] + $buffer_height }]
   set gap_y1 [lindex $pair_y 1 0]
@@ -141,8 +152,11 @@ set spine_centre [expr { ($spine_x0 + $spine_x1) / 2 }]
 set table_x [site_below [expr { $spine_centre - $table_width / 2 }]]
 set table_y [row_above $column_top]
 place_sram $table $table_x $table_y R0
-keep_out [expr { $table_x - $halo_dbu }] [expr { $table_y - $halo_dbu }] \
-  [expr { $table_x + $table_width + $halo_dbu }] [expr { $table_y + $table_height + $halo_dbu }]
+# Its side halos are half as wide, so that they stay clear of the columns'
+# halos and the tree builder does not merge the table with both columns.
+set side_halo [expr { $halo_dbu / 2 }]
+keep_out [expr { $table_x - $side_halo }] [expr { $table_y - $halo_dbu }] \
+  [expr { $table_x + $table_width + $side_halo }] [expr { $table_y + $table_height + $halo_dbu }]
 
 # event FIFO, south end of the spine
 # Where the spine is too narrow for it, the FIFO stands rotated with its pins

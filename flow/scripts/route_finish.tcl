@@ -1,14 +1,3 @@
-# antenna repair after routing
-# The rows were filled before routing, so the fill makes way for the diodes
-# and comes back before the router mends the nets that changed.
-set rounds 0
-while { [check_antennas] > 0 && $rounds < $::env(ROUTE_ANTENNA_ROUNDS) } {
-  remove_fillers
-  repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -iterations 3
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  detailed_route {*}$::all_args
-  incr rounds
-}
+source $::env(MANDREL_SCRIPTS)/antenna_rounds.tcl
+antenna_rounds $::all_args
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
