@@ -289,9 +289,12 @@ An event is the 32-bit word ``{line[10:0], column[10:0], scale[1:0],
 score[7:0]}``, where ``line`` is the centre line number since the last reset
 modulo 2,048. Events leave in raster order, by line and then by column.
 
-The encoder writes each event into a 256-entry FIFO. An event that finds the
-FIFO full is dropped, ``EVENTS_LOST`` counts it, and ``STATUS.event_overflow``
-and the ``overflow`` pad are set. Events already in the FIFO are kept.
+The encoder writes each event into a FIFO of 256 places in the event SRAM.
+Beside them the output holds the next event in a register and the event that
+it is sending, so up to 258 events can be between the encoder and the pads.
+An event that finds the 256 places taken is dropped, ``EVENTS_LOST`` counts
+it, and ``STATUS.event_overflow`` and the ``overflow`` pad are set. Events
+already in the FIFO are kept.
 
 ``evt_clk`` is ``core_clk`` divided by 2, 17.0 ns at 117.6 MHz. ``evt_data``
 and ``evt_valid`` change only on the ``core_clk`` edge at which ``evt_clk``
@@ -300,8 +303,11 @@ An event is four bytes on four consecutive ``evt_clk`` periods with
 ``evt_valid`` high, most significant byte first. ``evt_valid`` is low for at
 least one ``evt_clk`` period after each event, so the receiver frames on its
 rising edge. An event cut short by a reset ends with ``evt_valid`` low, and
-the receiver discards it. The output sends at most one event every five
-``evt_clk`` periods (85 ns).
+the receiver discards it. While the FIFO holds further events, they leave
+back to back, one every five ``evt_clk`` periods (85 ns): four bytes, then
+exactly one period with ``evt_valid`` low. The output therefore drains the
+FIFO at 11.76 million events per second, and a burst that outruns this fills
+the FIFO and loses events as described above.
 
 From the rising ``core_clk`` edge at which the encoder writes an event into
 an empty FIFO with the output idle, the first byte appears at ``evt_data`` on

@@ -528,6 +528,7 @@ module mandrel_tb;
   } sample_t;
 
   sample_t sample_queue [$];
+  bit regular_traffic = 1'b0;
   real launch_latest = 5.0;
   int pixel_shift = 0;
   real stream_not_before = 0.0;
@@ -639,6 +640,7 @@ module mandrel_tb;
   task automatic queue_case();
     lines_started = 0;
     lines_finished = 0;
+    regular_traffic = 1'b1;
     for (int line = 0; line < case_line_count; line++) begin
       if (line > 0) begin
         queue_even();
@@ -744,6 +746,39 @@ module mandrel_tb;
   int event_mismatches = 0;
   real last_reset_time = -1.0e9;
 
+  // Queued events
+  // A decision reaches the encoder within four line periods plus 64 cycles of its pixel, for lines sent
+  // whole with the normal blanking. An event due at the encoder before the previous event's first byte
+  // waited in the FIFO while that event was sent, so it must start five evt_clk periods after it.
+  // Short lines end only at the next line start, so they give no bound.
+  localparam int DECISION_CYCLES = 64;
+  localparam int EVENT_CYCLES = 10;
+
+  int queued_events = 0;
+
+  function automatic real decision_due(logic [31:0] word);
+    int newest = int'(word[31:21]) + 4;
+    int column = int'(word[20:10]);
+    if (!regular_traffic || newest >= case_line_count || int'(case_lengths[newest]) < LINE_PIXELS)
+      return -1.0;
+    return pixel_launch_time[line_offset[newest] + column] + launch_latest + real'(DECISION_CYCLES) * core_period;
+  endfunction
+
+  function automatic void check_queued_start(int index);
+    real due;
+    real spacing;
+    if (index == 0 || received_times[index - 1] <= last_reset_time)
+      return;
+    due = decision_due(received_words[index]);
+    if (due < 0.0 || due > received_times[index - 1])
+      return;
+    queued_events++;
+    spacing = received_times[index] - received_times[index - 1];
+    if (spacing < real'(EVENT_CYCLES) * core_period - 0.01 || spacing > real'(EVENT_CYCLES) * core_period + 0.01)
+      fail($sformatf("event %0d %s was due at the encoder at %0.3f ns and waited, but started %0.3f ns after the one before, expected %0.3f ns",
+                     index, event_text(received_words[index]), due, spacing, real'(EVENT_CYCLES) * core_period));
+  endfunction
+
   always @(received_count) begin
     case (event_mode)
       EVENTS_IGNORE: ;
@@ -762,6 +797,8 @@ module mandrel_tb;
             if (event_mismatches <= 5)
               fail($sformatf("case %s: event %0d is %s, expected %s", case_name, index, event_text(received_word),
                              event_text(case_events[index])));
+          end else begin
+            check_queued_start(index);
           end
         end
       end
@@ -778,6 +815,7 @@ module mandrel_tb;
     received_words.delete();
     received_times.delete();
     event_mismatches = 0;
+    queued_events = 0;
     event_mode = mode;
   endtask
 
@@ -825,6 +863,10 @@ module mandrel_tb;
   always @(posedge ready) ready_rise_time = $realtime;
 
   always @(negedge ready) ready_fall_time = $realtime;
+
+  real overflow_rise_time = -1.0;
+
+  always @(posedge overflow) overflow_rise_time = $realtime;
 
   always @(posedge core_clk) begin
     if (x_checks && $isunknown({ready, overflow, evt_valid, evt_clk, ring_dout}))
@@ -994,6 +1036,7 @@ module mandrel_tb;
     check_register(ADDR_LINES, 16'(case_lines_ended()));
     check_register(ADDR_SHORT_LINES, 16'(case_short_lines()));
     check_register(ADDR_LONG_LINES, 16'(case_long_lines()));
+    check_register(ADDR_CUT_LINES, 16'(case_cut_lines()));
     if (dropped >= 0)
       check_register(ADDR_DROPPED, 16'(dropped));
     if (!overflowed) begin
@@ -1255,7 +1298,6 @@ module mandrel_tb;
     start_at_ready();
     check_all_events();
     check_case_counters(0);
-    check_register(ADDR_CUT_LINES, 16'(case_cut_lines()));
   endtask
 
   // ring: back-to-back frames during traffic, every response checked
@@ -1833,7 +1875,10 @@ module mandrel_tb;
     start_at_ready();
     check_all_events();
     check_case_counters(0);
-    note($sformatf("shortest gap between events %0d evt_clk periods", shortest_gap));
+    note($sformatf("shortest gap between events %0d evt_clk periods, %0d queued events", shortest_gap,
+                   queued_events));
+    if (queued_events == 0)
+      fail("bench: no event of the burst waited in the FIFO");
     if (received_words.size() != case_event_count) begin
       fail("event output run needs every event of the first full pass");
       return;
@@ -1841,7 +1886,9 @@ module mandrel_tb;
     foreach (received_words[i])
       event_offset[i] = received_times[i] - line_start_time[received_words[i][31:21] + 4];
 
-    // Pipeline reset aimed at the third byte of a late event
+    // Pipeline reset aimed at the second byte of a late event
+    // A ready fall up to about 5 cycles after the first byte still cuts the event, so we aim at
+    // 2.5 cycles, the middle of that window, to leave a cycle or two of aim error either way.
     target = (case_event_count * 3) / 4;
     pipeline_reset(fall_time, rise_time);
     expect_events(EVENTS_EXACT);
@@ -1850,7 +1897,7 @@ module mandrel_tb;
     wait_lines_started(1);
     cuts = cut_count;
     pipeline_reset_at(line_start_time[0] + real'(case_events[target][31:21] + 4) * line_period + event_offset[target]
-                      + 5.0 * core_period, fall_time, rise_time);
+                      + 2.5 * core_period, fall_time, rise_time);
     #(3000.0);
     if (!received_is_prefix())
       fail("events before the pipeline reset are not the expected ones");
@@ -1871,6 +1918,7 @@ module mandrel_tb;
   // overflow: event FIFO full, then input FIFO full
   task automatic run_overflow();
     int cursor = 0;
+    int following = 0;
     logic [15:0] events_written;
     logic [15:0] events_lost;
     logic [15:0] status;
@@ -1900,6 +1948,28 @@ module mandrel_tb;
         break;
       end
       cursor++;
+      check_queued_start(i);
+    end
+    note($sformatf("%0d queued events", queued_events));
+
+    // Drain of the full FIFO
+    // The overflow pad settles within 17 ns of the drop that found 256 events in the FIFO. We allow for
+    // one event started in that time and one more for the event being sent, and the 254 after the rise
+    // must all leave back to back.
+    while (following < received_times.size() && received_times[following] <= overflow_rise_time)
+      following++;
+    if (overflow_rise_time > 0.0 && received_times.size() - following < 254)
+      fail($sformatf("%0d events arrived after overflow rose at %0.3f ns, at least 254 expected",
+                     received_times.size() - following, overflow_rise_time));
+    for (int i = following + 1; overflow_rise_time > 0.0 && i < following + 254 && i < received_times.size(); i++)
+    begin
+      real spacing = received_times[i] - received_times[i - 1];
+      if (spacing < real'(EVENT_CYCLES) * core_period - 0.01 || spacing > real'(EVENT_CYCLES) * core_period + 0.01)
+      begin
+        fail($sformatf("event %0d started %0.3f ns after the one before, while the FIFO that overflowed at %0.3f ns drained",
+                       i, spacing, overflow_rise_time));
+        break;
+      end
     end
     read_register(ADDR_EVENTS, events_written);
     read_register(ADDR_EVENTS_LOST, events_lost);
@@ -2121,6 +2191,10 @@ module mandrel_tb;
       "test_mode": run_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
+
+    // A response leaves only with the next frame, so the last command of a run is checked here.
+    if (ring_checks)
+      ring_flush();
     #(1000.0);
     finish_run();
   end
