@@ -163,7 +163,7 @@ signoff: finish
 # floorplan targets and scan chains on the final database
 final-check: finish
 	$(ORFS) vars
-	CHECK_DB=$(RESULTS)/6_final.odb CHECK_VARS=$(WORK_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl \
+	CHECK_DB=$(RESULTS)/6_final.odb CHECK_STAGE=final CHECK_VARS=$(WORK_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan_final.log
 
 scan-shift-final: finish

@@ -182,9 +182,16 @@ set l_area [expr { [um [$core dx]] * [um [$core dy]] * (1.0 - 1.0 / 9.0) }]
 set utilisation [expr { 100.0 * ($cell_area + $macro_area) / $l_area }]
 set target 53.0
 set tolerance 3.0
-result [expr { abs($utilisation - $target) <= $tolerance }] utilisation [format \
-  "%.1f%% over the L (cells %.0f um2, macros %.0f um2, L %.0f um2), target %.0f +- %.0f" \
-  $utilisation $cell_area $macro_area $l_area $target $tolerance]
+set measured [format "%.1f%% over the L (cells %.0f um2, macros %.0f um2, L %.0f um2)" \
+  $utilisation $cell_area $macro_area $l_area]
+# The 53% is the starting utilisation. The tree, the repairs and the diodes
+# add cells after placement, so a final database is only reported.
+if { [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) == "final" } {
+  puts "INFO utilisation: $measured, not judged on the final database (the target is the starting utilisation)"
+} else {
+  result [expr { abs($utilisation - $target) <= $tolerance }] utilisation \
+    [format "%s, target %.0f +- %.0f" $measured $target $tolerance]
+}
 
 # pad sides
 proc pad_side { inst } {
@@ -485,7 +492,8 @@ proc scan_sinks { net } {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if { [string match sg13g2_buf_* $master] } {
+      # Hold repair puts delay cells on scan links, as well as buffers.
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
         lappend nets [[$inst findITerm X] getNet]
       } elseif { $pin == "SCD" || ($pin == "D" && [string match sg13g2_dllrq* $master])
                  || ($pin == "c2p" && [string match pad_scan_out_* [$inst getName]]) } {

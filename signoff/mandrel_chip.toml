@@ -83,8 +83,8 @@ reason = "ready, a level, into the pixel side's accept decision"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pixel_capture.dropped_gray", "u_core.u_pixel_capture.dropped_count_reg[15]"]
-reason = "DROPPED count, Gray coded, into core_clk. Synthesis merges its top bit with the binary count's."
+from = ["u_core.u_pixel_capture.dropped_gray"]
+reason = "DROPPED count, Gray coded, into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
