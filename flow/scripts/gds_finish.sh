@@ -13,19 +13,21 @@ export KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 kit_scripts=$KLAYOUT_PATH/tech/scripts
 
 # die outline from the final DEF
-read -r die_x die_y < <(awk '/^DIEAREA/ { print ($7 - $3) / 1000.0, ($8 - $4) / 1000.0; exit }' "$work/6_final.def")
+read -r die_x die_y < <(awk '/^UNITS DISTANCE MICRONS/ { units = $4 }
+  /^DIEAREA/ { print ($7 - $3) / units, ($8 - $4) / units; exit }' "$work/6_final.def")
 echo "die ${die_x} x ${die_y} um"
 
 # seal ring
 klayout -n sg13g2 -zz -r "$kit_scripts/sealring.py" \
   -rd input="$merged" -rd width="$die_x" -rd height="$die_y" -rd output="$work/6_2_sealed.gds"
 
-# front-end fill and Metal1 over the filler cells
+# own fill
 # The kit's filler runs flat over the whole die in its Activ and GatPoly
-# step, which does not end in reasonable time at this size, so those two
-# layers are filled in tiles here. It comes first, so that the kit's metal
-# fill keeps its distance from the Metal1 bars.
-klayout -n sg13g2 -zz -r "$here/activ_fill.py" \
+# step, which does not end in reasonable time at this size, and its fixed
+# metal squares leave the gaps between dense wires nearly empty. Activ,
+# GatPoly and a close metal fill go in here first, and the kit's fill then
+# keeps its distance from them.
+klayout -n sg13g2 -zz -r "$here/layout_fill.py" \
   -rd input="$work/6_2_sealed.gds" -rd reference="$merged" -rd output="$work/6_3_front_fill.gds"
 
 # metal fill, only inside the seal ring
