@@ -42,7 +42,7 @@ CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scrip
 GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
              flow/scripts/timing_summary.tcl
 ROUTE_INPUTS = flow/scripts/fill_cells.tcl flow/scripts/route_finish.tcl flow/scripts/antenna_rounds.tcl
-ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl flow/scripts/fastroute.tcl flow/scripts/timing_summary.tcl
+ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl flow/scripts/clock_balance.tcl flow/scripts/fastroute.tcl flow/scripts/timing_summary.tcl
 FINAL_INPUTS =
 GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/layout_fill.py
 
@@ -89,12 +89,19 @@ route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# eco,$(RESULTS)/5_route.odb,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# ECO on the routed database (eco_extract.tcl, eco.tcl), which writes 6_1_fill.odb in place
-# of ORFS's density fill step, since the kit needs no fill cells there.
+# ECO on the routed database (eco_extract.tcl, eco.tcl) in two rounds. The
+# first balances the clock branches on the extracted tree and repairs, the
+# second repairs what the first round's new wires and diodes brought. It
+# writes 6_1_fill.odb in place of ORFS's density fill step, since the kit
+# needs no fill cells there. Each round ends with the extraction that the
+# next one reads.
+eco_round = ECO_IN=$(1) ECO_OUT=$(2) $(ORFS) ECO_BALANCE_CLOCKS=$(3) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(2)
+
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),# eco,# finishing,$(RESULTS)/6_1_fill.odb,\
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  ECO_IN=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(call eco_round,5_route,5_4_eco,1) && $(call eco_round,5_4_eco,6_1_fill,0))
 
 # ORFS's final report writes 6_final.odb, .def, .v and .spef, and its GDS
 # merge the design with the kit's cells as 6_1_merged.gds.
@@ -170,8 +177,9 @@ scan-shift-final: finish
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb
 
 # Each partial run gets its own folder, because a run empties its folder.
+# From the RTL freeze on, coverage runs with the bench.
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 model-test:
 	python3 -m pytest -q model/test_model.py

@@ -154,13 +154,26 @@ proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
+# The same balancing serves the routed database in the ECO, with
+# ::balance_routed set. The ECO's extracted parasitics then stand, and the
+# long sink wires are left as routed.
+if { ![info exists ::balance_routed] } {
+  set ::balance_routed 0
+}
+
+proc refresh_parasitics { } {
+  if { !$::balance_routed } {
+    estimate_parasitics -placement
+  }
+}
+
 # long sink wires
 # The tree builder leaves a few sinks on upper nets of the tree, hundreds of
 # um from their driver. Sign-off holds clock pins to 150 ps of slew at the
 # typical corner, so a sink over CLOCK_SINK_SLEW_NS at the slow corner moves
 # to the nearest leaf net below the same gate or pad that has room, or gets a
 # buffer of its own where there is none within CLOCK_SINK_REACH_UM.
-estimate_parasitics -placement
+refresh_parasitics
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 set far_sinks {}
@@ -180,7 +193,7 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     set driver [driver_of $net]
-    if { [get_property [sta_pin $iterm] slew_max_rise] > $::env(CLOCK_SINK_SLEW_NS) } {
+    if { !$::balance_routed && [get_property [sta_pin $iterm] slew_max_rise] > $::env(CLOCK_SINK_SLEW_NS) } {
       lappend far_sinks $iterm
     } elseif { $driver != "NULL" && [is_buffer [$driver getInst]] && ![$master isBlock] } {
       lassign [walk_up $iterm 1] source entry inversions
@@ -219,7 +232,7 @@ foreach iterm $far_sinks {
 
 # Pins moved by hand leave the estimator's parasitics stale, and
 # insert_buffer then stops with EST-0104, so they are estimated again first.
-estimate_parasitics -placement
+refresh_parasitics
 foreach entry $lonely {
   lassign $entry iterm x y
   insert_buffer -buffer_cell [lindex [get_lib_cells $::env(CLOCK_SINK_BUFFER)] 0] -load_pins [sta_pin $iterm] \
@@ -289,7 +302,7 @@ dict for {key branch} $branches {
 }
 
 proc measure { branches } {
-  estimate_parasitics -placement
+  refresh_parasitics
   dict for {key branch} $branches {
     dict set branches $key arrival [mean [lmap iterm [dict get $branch sinks] { insertion [sta_pin $iterm] }]]
   }

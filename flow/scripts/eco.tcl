@@ -1,9 +1,9 @@
-# ECO on the routed database
-# We extract the routed chip, repair what is still short at either corner,
-# and route again only the nets that the repairs touched. Cells that were
-# there before stay where they are.
+# ECO on the routed database, one round from ECO_IN to ECO_OUT
+# We read the routed chip's extraction, repair what is still short at either
+# corner, and route again only the nets that the repairs touched. Cells that
+# were there before stay where they are.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 set ::clock_tree_built 1
 read_sdc $::env(MANDREL_SDC)
 source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
@@ -12,14 +12,14 @@ set block [ord::get_db_block]
 
 # parasitics, from eco_extract.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN).spef
 }
 
 # With both corners in one session, evt_clk's latency at its port mixes them,
 # as in the earlier stages, so the event outputs stay out of the repair.
 set event_outputs [get_ports {evt_data[*] evt_valid}]
 set_false_path -to $event_outputs
-report_clock_slack eco_before
+report_clock_slack $::env(ECO_OUT)_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Each net's pins and their places, to find the nets that the repair changes.
@@ -48,6 +48,19 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+
+# clock branches
+# The clock-tree stage balanced the branches on estimated wires, and the
+# routed tree differs by branch: in run 12 the largest gated branch came out
+# 0.5 ns ahead of the others. The first round balances the branches again on
+# the extracted tree. A second balancing on top of it only raised the whole
+# tree (run 13), so the second round leaves the clocks alone.
+if { $::env(ECO_BALANCE_CLOCKS) } {
+  set ::balance_routed 1
+  source $::env(MANDREL_SCRIPTS)/clock_balance.tcl
+  read_sdc $::env(MANDREL_SDC)
+  set_false_path -to $event_outputs
+}
 
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
@@ -93,23 +106,23 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again.
 source $::env(MANDREL_SCRIPTS)/antenna_rounds.tcl
 antenna_rounds $route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN).sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
 
 # result, extracted again once the database is written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
 }
-report_clock_slack eco_after
+report_clock_slack $::env(ECO_OUT)_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
