@@ -89,19 +89,18 @@ route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# eco,$(RESULTS)/5_route.odb,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# ECO on the routed database (eco_extract.tcl, eco.tcl) in two rounds. The
-# first balances the clock branches on the extracted tree and repairs, the
-# second repairs what the first round's new wires and diodes brought. It
-# writes 6_1_fill.odb in place of ORFS's density fill step, since the kit
-# needs no fill cells there. Each round ends with the extraction that the
-# next one reads.
+# ECO on the routed database (eco_extract.tcl, eco.tcl), one round that
+# balances the clock branches on the extracted tree and repairs. It writes
+# 6_1_fill.odb in place of ORFS's density fill step, since the kit needs no
+# fill cells there. A second round made setup worse in runs 13 and 14, most
+# likely because the repairs judge the nets that they make without wires.
 eco_round = ECO_IN=$(1) ECO_OUT=$(2) $(ORFS) ECO_BALANCE_CLOCKS=$(3) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(2)
 
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),# eco,# finishing,$(RESULTS)/6_1_fill.odb,\
 	  ECO_IN=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(call eco_round,5_route,5_4_eco,1) && $(call eco_round,5_4_eco,6_1_fill,0))
+	  $(call eco_round,5_route,6_1_fill,1))
 
 # ORFS's final report writes 6_final.odb, .def, .v and .spef, and its GDS
 # merge the design with the kit's cells as 6_1_merged.gds.

@@ -52,9 +52,9 @@ global_route -start_incremental
 # clock branches
 # The clock-tree stage balanced the branches on estimated wires, and the
 # routed tree differs by branch: in run 12 the largest gated branch came out
-# 0.5 ns ahead of the others. The first round balances the branches again on
-# the extracted tree. A second balancing on top of it only raised the whole
-# tree (run 13), so the second round leaves the clocks alone.
+# 0.5 ns ahead of the others. The branches are balanced again on the
+# extracted tree. A second balancing on top of it only raised the whole tree
+# (run 13).
 if { $::env(ECO_BALANCE_CLOCKS) } {
   set ::balance_routed 1
   source $::env(MANDREL_SCRIPTS)/clock_balance.tcl
