@@ -328,37 +328,47 @@ branch of its clock. The SRAM clock pins are aimed 0.25 ns ahead of the
 registers, and the ``A1`` inputs of the two clock muxes are aimed so that the
 ``shift`` branches land at the core insertion.
 
-The first figures below come from the clock tree stage with placement
-parasitics. They are preliminary, because the tree is not routed and this is
-not the signed-off run. Both misses come from one sink that the tree builder
-left on an upper net far from its driver, and the fix for it is being made.
+Balanced on estimated wires, the tree does not stay balanced once it is
+routed. In run 12 the estimate at the clock-tree stage put the latest branch
+at 3.49 ns, while the extracted routed tree reached at most 3.20 ns, and the
+largest gated branch (the normalizer's 384 partial products) came out 0.5 ns
+ahead of the others, because its long subtree wires were estimated too slow.
+Skew was then 0.836 ns at the slow corner. The ECO therefore runs the same
+balancing again on the extracted tree, inside the incremental global route,
+so that its delay buffers are routed with the other changed nets (runs 13
+and 15). It does so once, because balancing a second time on top of it only
+raised the whole tree.
 
-.. list-table:: Clock tree, slow corner (preliminary, before routing)
+.. list-table:: Clock tree, routed and extracted (run 15, ``make clocks``)
    :header-rows: 1
-   :widths: 52 22 26
+   :widths: 40 20 20 20
 
    * - Figure
-     - Limit or aim
-     - Clock tree stage
-   * - SRAM clock pins ahead of the register mean
-     - 0.2 to 0.3 ns
-     - 0.21 ns
-   * - ``core_clk`` skew over flops and SRAM clock pins
-     - under 0.6 ns
-     - 0.65 ns (one sink)
-   * - ``core_clk`` insertion delay, worst pin
-     - under 3.5 ns
-     - 3.52 ns (same sink)
-   * - Hold buffers, share of cell area
-     - under 10%
-     - 0.81%, or 1.66% with the 360 planned SRAM delay cells
-   * - ``pix_clk`` and ``ring_clk`` branches in ``shift``, against the core
-       insertion
-     - at the core insertion
-     - within 0.05 ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion, worst flop or SRAM pin (limit 3.5 ns)
+     - 3.410 ns
+     - 2.300 ns
+     - 1.675 ns
+   * - ``core_clk`` skew over flops and SRAM pins (limit 0.6 ns)
+     - 0.572 ns
+     - 0.445 ns
+     - 0.369 ns
+   * - SRAM clock pins ahead of the register mean (aim 0.2 to 0.3 ns)
+     - 0.245 ns
+     - 0.185 ns
+     - 0.142 ns
+   * - Hold buffers and planned delay cells, share of cell area (limit 10%)
+     - 2.39%
+     -
+     -
 
-The typical and fast corners, the routed tree and the clock-pin slew are not
-measured yet.
+In ``shift`` the ``pix_clk`` and ``ring_clk`` flops land at 3.134 to 3.244
+ns and 2.989 to 3.035 ns at the slow corner, inside the core tree's range.
+The SRAM pins lead by less than 0.2 ns at the typical and fast corners,
+because the lead is set at the slow corner and shrinks with the delays at the
+faster corners.
 
 SRAM inputs
 -----------
@@ -771,8 +781,32 @@ minus order 6.
 Status
 ------
 
-The chip is placed but not routed, and it is not signed off. The limits are
-the specification's and are not relaxed.
+The RTL is frozen at commit a24b423, the last change to ``rtl/``, which gave
+each line buffer its own serializer select after the routed trial's worst
+path (run 08). From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and CI also runs coverage.
+
+The chip has been built from the sources to a GDS with seal ring and fill,
+and whole sign-off runs have been made in ``func``, ``shift`` and ``mbist``
+at the slow, typical and fast corners (runs 12 and 15). It is not signed
+off. The limits are the specification's and are not relaxed.
+
+.. list-table:: Outline at RTL freeze (runs 12 and 15, um)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Box
+     - Lower left
+     - Upper right
+   * - Die
+     - (0, 0)
+     - (2,725.76, 2,725.76)
+   * - Core box
+     - (362.88, 362.88)
+     - (2,362.56, 2,362.50)
+   * - Notch, kept empty
+     - (1,695.84, 1,693.44)
+     - (2,362.56, 2,362.50)
 
 These parts are closed:
 
@@ -780,22 +814,31 @@ These parts are closed:
   chosen by trial synthesis (run 03)
 * the design review and its fixes
 * the bit-exact reference model and the bench cases made from it
-* the full RTL, with all ten SRAMs and all 75 pads
-* the self-checking testbench, whose 12 runs pass at commit 502b078, and
-  mutants and coverage, which passed at commit 502b078
+* the full RTL, with all ten SRAMs and all 75 pads, frozen as above
+* the self-checking testbench (12 runs), coverage and mutants, which pass in
+  run 12, and the netlist simulations from random starts
 * the constraints of the ``func``, ``shift`` and ``mbist`` modes
-* the floorplan, pad ring, macro placement, power grid, scan stitching and
-  placement with setup repair (runs 04 and 05), with the floorplan check in CI
+* the floorplan, pad ring, macro placement, power grid, scan stitching,
+  placement, clock tree, routing, ECO, seal ring and fill, with no global
+  route overflow and no router violation
+* in the whole sign-off run: equivalence of the netlists with each other and
+  with the RTL, crossings, LVS, DRC with seal ring and fill (run 15),
+  antennas, the power grid, IR drop, placement, macros, the constraints and
+  port budgets, and the project's clock report, current density, TopMetal2
+  spacing, scan shift, four-state reset and floorplan checks
 
-The clock tree is built, but its figures are preliminary and miss two limits
-at one sink (see Clock tree). These parts are open:
+These parts are open, each with its figure in ``signoff/pending``:
 
-* routing
-* the GDS with seal ring and fill
-* a whole sign-off run in every mode and corner, which includes IR drop,
-  current density, DRC and LVS, and our own layout checks on the final
-  database
-* RTL freeze, at which the outline joins the locked limits
+* setup in ``func`` and ``mbist`` at the slow corner (-0.511 ns in run 15,
+  through buffers that the ECO sized for nets it could not yet see routed),
+  hold at the fast corner (-0.024 ns), and hold and removal in ``shift`` on
+  ``scan_in`` and ``rst_n``, which the flow's ``func`` constraints do not show
+  to its repairs
+* slew, capacitance and clock-buffer fanout misses, and 13 clock pins over
+  150 ps of slew at the typical corner
+* ``routing`` ``top_layer``, which counts the signal pads' bond connections
+  on TopMetal2, a limit that misstates the requirements
+* review case T5 (a pipeline reset with ``pix_clk`` stopped)
 
 .. list-table:: Measured values
    :header-rows: 1
@@ -807,81 +850,69 @@ at one sink (see Clock tree). These parts are open:
      - Run
    * - Logic cells after synthesis, ``GAUSSIANS`` = 5
      - about 31,000
-     - 32,702
-     - run 03
+     - 32,866
+     - run 12
    * - Logic cells, ``GAUSSIANS`` = 3 and 4
      - from trial synthesis
      - 24,285 and 27,975
      - run 03
-   * - Standard-cell area at placement
+   * - Standard-cell area, final
      - 0.514 mm² (first estimate)
-     - 606,400 um², repair buffers included
-     - run 04
+     - 720,587 um²
+     - run 15
    * - Utilization over the L
      - 53% at the start
-     - 53.5%
-     - run 04
-   * - Core box and die
-     - 1,960 um and 2,680 um (first estimate)
-     - 2,000 um and 2,725.76 um
-     - run 04
-   * - Core setup at placement, slow corner, ideal clocks
-     - within 5% of 8.5 ns (0.425 ns)
-     - WNS -0.03 ns, TNS -0.43 ns
-     - run 04
+     - 53.9% at placement, 56.7% final
+     - runs 12 and 15
+   * - Core setup slack, slow corner, routed
+     - 0 or better
+     - -0.511 ns (run 12: -0.675 ns)
+     - run 15
+   * - Hold and removal slack, every mode and corner
+     - 0 or better
+     - -0.874 ns (``shift``, slow), -0.024 ns (``func``, fast)
+     - run 15
+   * - SRAM read path slack to the capture registers, slow corner
+     - about 1.3 ns (estimate)
+     - 0.858 ns
+     - run 15
+   * - Event output setup slack, slow corner
+     - about 0.33 ns (estimate)
+     - 0.576 ns
+     - run 15
    * - Planned SRAM input delay cells
      - about 370 (first estimate)
      - 360
-     - run 04
+     - run 12
    * - Scan chain length
      - a quarter of the flops
-     - 1,179 to 1,180 of 4,718 flops
-     - run 04
-   * - Hold-buffer share of cell area
-     - under 10%
-     - 0.81%, 1.66% with the planned delay cells
-     - clock tree stage (preliminary)
-   * - Clock insertion delay, worst pin
-     - under 3.5 ns
-     - 3.52 ns at the slow corner
-     - clock tree stage (preliminary)
-   * - Skew over flops and SRAM clock pins
-     - under 0.6 ns
-     - 0.65 ns at the slow corner
-     - clock tree stage (preliminary)
-   * - SRAM clock pins ahead of the register tree
-     - 0.2 to 0.3 ns
-     - 0.21 ns at the slow corner
-     - clock tree stage (preliminary)
-   * - SRAM read path slack, slow corner
-     - about 1.3 ns (estimate)
-     - not yet measured
-     -
-   * - Event output setup slack, slow corner
-     - about 0.33 ns (estimate)
-     - not yet measured
-     -
+     - 1,223 to 1,224 of 4,894 flops
+     - run 12
+   * - Clock insertion, skew, hold-buffer share
+     - 3.5 ns, 0.6 ns, 10%
+     - 3.410 ns, 0.572 ns, 2.39% (slow corner)
+     - run 15, ``make clocks``
    * - ``FIGURE lines_per_s``
      - at least 45,000, 47,348 expected
      - 47,348
-     - bench ``workload``, commit 502b078
+     - bench ``workload``, run 12
    * - ``FIGURE latency_cycles``
      - at most 64, 57.4 expected (estimate)
      - 58.0
-     - bench ``latency``, commit 502b078
-   * - Bench runs
-     - all pass
-     - 12 of 12
-     - bench, commit 502b078
+     - bench ``latency``, run 12
    * - Mutants caught
-     - 26 of 30 and 14 of 20
-     - 27 of 30 and 16 of 20
-     - mutants, commit 502b078
+     - 85% and 70%
+     - 27 of 30 and 18 of 20
+     - run 12
    * - Line and branch coverage
      - 90%
-     - passed
-     - coverage, commit 502b078
+     - 99.25% and 98.75%
+     - run 12
+   * - Workload power, typical corner
+     - none
+     - 34.4 mW
+     - run 12
    * - Static IR drop, worst rail
      - under 2.5%
-     - not yet run
-     -
+     - 0.235%
+     - run 12

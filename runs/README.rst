@@ -92,3 +92,83 @@ standard cells without pads and macros.
      - not run
      - not run
      - 618,736
+   * - 08
+     - First routed trial and first sign-off run
+     - GDS of earlier sources (1f42240), signoff timing, layout, decks
+     - -2.217
+     - not reported
+     - in signoff
+     - -0.039 (``shift``)
+     - 0
+     - fill density and width rules
+     - 686,155 after the tree
+   * - 09
+     - Clock tree and global route of the current sources
+     - global route, failed
+     - -0.017
+     - not reported
+     - not reported
+     - +0.008
+     - 5
+     - not run
+     - not reported
+   * - 10
+     - Mutants on the current line buffers
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - Clock tree estimated on Metal4
+     - global route, stopped
+     - -0.035
+     - -0.137
+     - not reported
+     - +0.018
+     - 4,655 at iteration 25
+     - not run
+     - not reported
+   * - 12
+     - First whole chip to GDS, first whole sign-off
+     - GDS with seal ring and fill, signoff in all modes
+     - -0.675
+     - -5.151
+     - +0.580
+     - -0.412 (``shift``)
+     - 0
+     - 40 (off-grid no-fill shapes)
+     - 718,101
+   * - 13
+     - Clock branches balanced again on the routed tree
+     - ECO, two rounds with balancing, stopped before the GDS
+     - -1.403 (round 2)
+     - -10.059
+     - not reported
+     - -0.012
+     - 0
+     - not run
+     - not reported
+   * - 14
+     - A second ECO round without balancing
+     - ECO round 2 on run 13's round 1, stopped before the GDS
+     - -1.516
+     - -11.072
+     - not reported
+     - +0.017
+     - 0
+     - not run
+     - not reported
+   * - 15
+     - Routed clock balancing and the second whole sign-off
+     - GDS with seal ring and fill, signoff in all modes
+     - -0.511
+     - -3.363
+     - +0.576
+     - -0.874 (``shift``)
+     - 0
+     - 0
+     - 720,587
