@@ -37,12 +37,13 @@ FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
                    flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/global_place_post.tcl flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl flow/scripts/event_drive.tcl \
-             flow/scripts/timing_summary.tcl
+CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
+             flow/scripts/modes.tcl flow/scripts/event_drive.tcl flow/scripts/timing_summary.tcl
 GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
              flow/scripts/timing_summary.tcl
 ROUTE_INPUTS = flow/scripts/fill_cells.tcl flow/scripts/route_finish.tcl flow/scripts/antenna_rounds.tcl
-ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl flow/scripts/clock_balance.tcl flow/scripts/fastroute.tcl flow/scripts/timing_summary.tcl
+ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl flow/scripts/clock_balance.tcl \
+             flow/scripts/modes.tcl flow/scripts/fastroute.tcl flow/scripts/timing_summary.tcl
 FINAL_INPUTS =
 GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/layout_fill.py
 
@@ -65,7 +66,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final finish clocks ci check fault early bench model-test image final_image clean \
+.PHONY: synth floorplan place cts grt route eco final finish clocks pads ci check fault early bench model-test image final_image clean \
         signoff final-check scan-shift-final
 
 # The settings above the floorplan heading (design, kit, sources and
@@ -113,13 +114,34 @@ finish: final
 	$(call run_stage,finish,final,$(GDS_INPUTS),# finishing,,$(RESULTS)/6_final.gds,\
 	  flow/scripts/gds_finish.sh $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds)
 
-# clock insertion, skew and hold-buffer share of the latest database
+# clock insertion, skew, slew and hold-buffer share of the latest database,
+# and doc/clock_report.rst from them, written even where a figure misses
 CLOCK_DB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
+# The generated documents name the run, given in the environment as
+# RUN_NAME, since a variable on make's command line enters the stage keys.
+RUN_NAME ?= latest build
+CLOCK_RUN ?= $(RUN_NAME)
+CLOCK_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
 
 clocks:
-	CLOCK_DB=$(CLOCK_DB) CLOCK_WORK=$(REPORTS)/clocks CLOCK_THREADS=$(NUM_CORES) \
+	status=0; \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_WORK=$(REPORTS)/clocks CLOCK_THREADS=4 CLOCK_JOBS=2 \
 	  $(if $(wildcard $(RESULTS)/6_final.spef),CLOCK_SPEF=$(RESULTS)/6_final.spef) \
-	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	CLOCK_RUN='$(CLOCK_RUN)' CLOCK_COMMIT='$(CLOCK_COMMIT)' \
+	  python3 scripts/clock_doc.py $(REPORTS)/clocks/clock_report.csv doc/clock_report.rst || status=1; \
+	exit $$status
+
+# pad list, bond table and board timing of the final database
+PADS_DB ?= $(RESULTS)/6_final.odb
+PADS_RUN ?= $(RUN_NAME)
+PADS_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+PADS_OUT ?= doc/pads.rst
+
+pads: finish
+	PADS_DB=$(PADS_DB) PADS_SPEF=$(basename $(PADS_DB)).spef PADS_RUN="$(PADS_RUN)" PADS_COMMIT=$(PADS_COMMIT) \
+	  PADS_WORK=$(REPORTS)/pads PADS_THREADS=2 PADS_OUT=$(abspath $(PADS_OUT)) \
+	  openroad -python -no_splash -exit scripts/pad_table.py 2>&1 | grep -v 'ORD-0039'
 
 # Checks
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -154,8 +176,8 @@ early: place
 # in all modes, then the project's own checks on the same results and on
 # their planted faults. Each runs even where one before it failed, and the
 # target fails if any did. signoff's figures go to runs/signoff.csv.
-OWN_CHECKS = xsim clocks em tm2 final-check scan-shift-final
-OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault fault
+OWN_CHECKS = xsim clocks pads em tm2 layers final-check scan-shift-final
+OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault pads-fault handoff-fault fault
 
 signoff: finish
 	status=0; \
@@ -198,3 +220,6 @@ clean:
 
 # Own checks beside signoff
 include scripts/checks.mk
+
+# hand-off views of the final database
+include scripts/handoff.mk

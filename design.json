@@ -77,7 +77,7 @@
       "+test=crossings +seed=8",
       "+test=event_output +seed=9",
       "+test=overflow +seed=10",
-      "+test=ready +seed=11",
+      "+test=ready,ring_busy +seed=11",
       "+test=test_mode +seed=12"
     ]
   },

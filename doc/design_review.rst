@@ -233,11 +233,13 @@ make target.
        write waits behind it, and after two more ring loads the bridge's
        one-bit toggle aliases and returns an old response with done set.
      - minor
-     - Open. The interface states that a pipeline reset needs ``pix_clk``
-       running and that only ``rst_n`` recovers otherwise. The bridge should
-       answer done = 0 to a load that arrives while a command is still
-       outstanding.
-     - not yet covered
+     - Fixed. A load edge that finds a command outstanding is refused. Its
+       command is discarded, its response is all zeros, and the command
+       toggle stays, so no number of loads can make it alias. The interface
+       states this, and that a pipeline reset needs ``pix_clk`` running and
+       ends when it runs again.
+     - ``ring_busy``, chained after ``ready`` in the bench run
+       ``ready,ring_busy``
 
 Checks
 ------
@@ -292,6 +294,12 @@ review found no fault.
    * - ``ready``
      - Stopped ``pix_clk``, ``ready`` timing and the acceptance window
      - RTL
+   * - ``ring_busy``
+     - Pipeline reset with ``pix_clk`` stopped, a table write behind it and
+       four refused loads, then recovery and the written table in use. It
+       runs after ``ready`` in one bench run, since the bench has at most
+       twelve runs.
+     - RTL
    * - ``make xsim``
      - No control output unknown after reset and during the first lines,
        in a four-state simulation (Icarus)
@@ -299,9 +307,20 @@ review found no fault.
    * - ``make scan-shift``
      - A shift through every scan chain
      - placed database
-   * - ``make clock-report``
-     - Insertion, skew and hold-buffer share per clock, mode and corner
-     - clock tree database
+   * - ``make clocks``
+     - Insertion, skew, clock-pin slew and hold-buffer share per clock, mode
+       and corner, and the SRAM clock pins by instance
+     - final database
+   * - ``make layers``
+     - Every signal and clock wire on Metal2 to Metal5, only pad pins above
+     - final database
+   * - ``make fill``
+     - No fill shape inside a pad cell or an SRAM outline
+     - final GDS
+   * - ``make pads``
+     - Pad list, bond table and board timing, generated and held to the
+       pad ring
+     - final database
    * - ``make em``
      - Current density of the power grid
      - final database and sign-off IR results

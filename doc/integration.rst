@@ -1,198 +1,97 @@
 Mandrel-MFD integration notes
 =============================
 
-Mandrel-MFD is delivered as a full chip on a die of 2,725.76 um square (a
-2,000 um core box with the pad ring, as placed in run 04), with 75 bonded
-pads in an 80-lead QFN. The outline is fixed at RTL freeze. A scanner uses
-four chips side by side, each with its own pixel input and event output, and
-one register ring through all four. What the chip does at its pads and
-registers is defined in *Mandrel-MFD interface*. These notes give what the
-board and the package need on top of it.
+Mandrel-MFD is delivered as a full chip with 75 bonded pads in an 80-lead
+QFN. A scanner uses four chips side by side, each with its own pixel input
+and event output, and one register ring through all four. What the chip does
+at its pads and registers is defined in *Mandrel-MFD interface*. The pad
+list, the bond table and the board timing are in *Mandrel-MFD pad list and
+board timing*, which ``make pads`` generates from the final database. These
+notes add what the board, the host software and the tester need to bring the
+chip up, calibrate it and test it.
 
 Supplies
 --------
 
-The core runs from 1.2 V on ``VDD`` and ``VSS`` (eight pads each), and the
-pad ring from 3.3 V on ``IOVDD`` and ``IOVSS`` (six pads each). Every signal
-pad works at 3.3 V CMOS levels. All 28 supply pads must be bonded and
-decoupled, because the IR-drop budget assumes that the current is fed at
-every pad. The ten event pads (16 mA outputs into 10 pF) switch together, so
-the two I/O pairs beside them on the south side need their decoupling close
-to the package.
+The core runs from 1.2 V on ``VDD`` and ``VSS``, and the pad ring from 3.3 V
+on ``IOVDD`` and ``IOVSS``. Every signal pad works at 3.3 V CMOS levels.
+Every supply pad must be bonded and decoupled, because the chip's IR-drop
+analysis feeds the current at every pad. The ten event pads (16 mA outputs
+into 10 pF) switch together, so the two I/O pairs beside them on the south
+side need their decoupling close to the package.
 
 Pad list
 --------
 
-Pads are numbered counter-clockwise in top view, starting at the north end of
-the west side, and lead numbers follow the same rule with 20 leads a side.
-The east side has 17 pads and the north side 18, so leads 58 to 62 at the
-northeast corner are left unconnected. The flow places the pads of each side
-in this order: west from pad 20 up to pad 1 (south to north), south from 21
-to 40 (west to east), east from 41 to 57 (south to north), and north from 75
-down to 58 (west to east). On the west and south sides the pad cells are
+The pad ring script places the pads in an order chosen for the floorplan.
+``pix_clk`` is in the middle of the west side with the west core ``VDD`` pad
+below it, so the clock has a quiet neighbour. ``evt_clk`` is in the middle
+of the south side and of the event pads, with an I/O pair on each side of
+the event group. ``core_clk`` is the westmost pad of the north side, next to
+a core pair. The I/O pairs of the north and east sides sit on the stretches
+that face the empty northeast corner of the core, which leaves the other
+stretches for signals and core supply. Every core pair has its ``VDD`` and
+``VSS`` pads next to each other. On the west and south sides the pads are
 spread evenly between the corner cells. On the north and east sides the pads
 from the first I/O supply pad on are spread over the stretch that faces the
-empty northeast corner of the core, and the others evenly over the rest.
+notch, and the others evenly over the rest.
 
-The order follows a few rules. ``pix_clk`` is in the middle of the west side
-with the west core ``VDD`` pad below it, so the clock has a quiet neighbour.
-``evt_clk`` is in the middle of the south side and of the event pads, with an
-I/O pair on each side of the event group. ``core_clk`` is the westmost pad of
-the north side, next to a core pair. The I/O pairs of the north and east
-sides sit on the stretches that face the empty northeast corner of the core,
-which leaves the other stretches for signals and core supply. Every core pair
-has its ``VDD`` and ``VSS`` pads next to each other.
-
-===  ====  =====  ==================  ==============  ===================
-Pad  Lead  Side   Instance            Port            Cell
-===  ====  =====  ==================  ==============  ===================
-1    1     west   pad_pix_data_15     pix_data[15]    sg13g2_IOPadIn
-2    2     west   pad_pix_data_14     pix_data[14]    sg13g2_IOPadIn
-3    3     west   pad_pix_data_13     pix_data[13]    sg13g2_IOPadIn
-4    4     west   pad_pix_data_12     pix_data[12]    sg13g2_IOPadIn
-5    5     west   pad_pix_data_11     pix_data[11]    sg13g2_IOPadIn
-6    6     west   pad_pix_data_10     pix_data[10]    sg13g2_IOPadIn
-7    7     west   pad_pix_data_9      pix_data[9]     sg13g2_IOPadIn
-8    8     west   pad_pix_line_start  pix_line_start  sg13g2_IOPadIn
-9    9     west   pad_pix_valid       pix_valid       sg13g2_IOPadIn
-10   10    west   pad_pix_clk         pix_clk         sg13g2_IOPadIn
-11   11    west   pad_vdd_w0          VDD             sg13g2_IOPadVdd
-12   12    west   pad_pix_data_8      pix_data[8]     sg13g2_IOPadIn
-13   13    west   pad_pix_data_7      pix_data[7]     sg13g2_IOPadIn
-14   14    west   pad_pix_data_6      pix_data[6]     sg13g2_IOPadIn
-15   15    west   pad_pix_data_5      pix_data[5]     sg13g2_IOPadIn
-16   16    west   pad_pix_data_4      pix_data[4]     sg13g2_IOPadIn
-17   17    west   pad_pix_data_3      pix_data[3]     sg13g2_IOPadIn
-18   18    west   pad_pix_data_2      pix_data[2]     sg13g2_IOPadIn
-19   19    west   pad_pix_data_1      pix_data[1]     sg13g2_IOPadIn
-20   20    west   pad_pix_data_0      pix_data[0]     sg13g2_IOPadIn
-21   21    south  pad_vdd_s0          VDD             sg13g2_IOPadVdd
-22   22    south  pad_vss_s0          VSS             sg13g2_IOPadVss
-23   23    south  pad_iovdd_s0        IOVDD           sg13g2_IOPadIOVdd
-24   24    south  pad_iovss_s0        IOVSS           sg13g2_IOPadIOVss
-25   25    south  pad_evt_valid       evt_valid       sg13g2_IOPadOut16mA
-26   26    south  pad_evt_data_7      evt_data[7]     sg13g2_IOPadOut16mA
-27   27    south  pad_evt_data_6      evt_data[6]     sg13g2_IOPadOut16mA
-28   28    south  pad_evt_data_5      evt_data[5]     sg13g2_IOPadOut16mA
-29   29    south  pad_evt_data_4      evt_data[4]     sg13g2_IOPadOut16mA
-30   30    south  pad_evt_clk         evt_clk         sg13g2_IOPadOut16mA
-31   31    south  pad_evt_data_3      evt_data[3]     sg13g2_IOPadOut16mA
-32   32    south  pad_evt_data_2      evt_data[2]     sg13g2_IOPadOut16mA
-33   33    south  pad_evt_data_1      evt_data[1]     sg13g2_IOPadOut16mA
-34   34    south  pad_evt_data_0      evt_data[0]     sg13g2_IOPadOut16mA
-35   35    south  pad_iovss_s1        IOVSS           sg13g2_IOPadIOVss
-36   36    south  pad_iovdd_s1        IOVDD           sg13g2_IOPadIOVdd
-37   37    south  pad_vss_s1          VSS             sg13g2_IOPadVss
-38   38    south  pad_vdd_s1          VDD             sg13g2_IOPadVdd
-39   39    south  pad_vss_s2          VSS             sg13g2_IOPadVss
-40   40    south  pad_vdd_s2          VDD             sg13g2_IOPadVdd
-41   41    east   pad_vss_e0          VSS             sg13g2_IOPadVss
-42   42    east   pad_vdd_e0          VDD             sg13g2_IOPadVdd
-43   43    east   pad_scan_in_0       scan_in[0]      sg13g2_IOPadIn
-44   44    east   pad_scan_out_0      scan_out[0]     sg13g2_IOPadOut4mA
-45   45    east   pad_scan_in_1       scan_in[1]      sg13g2_IOPadIn
-46   46    east   pad_scan_out_1      scan_out[1]     sg13g2_IOPadOut4mA
-47   47    east   pad_vss_e1          VSS             sg13g2_IOPadVss
-48   48    east   pad_scan_in_2       scan_in[2]      sg13g2_IOPadIn
-49   49    east   pad_scan_out_2      scan_out[2]     sg13g2_IOPadOut4mA
-50   50    east   pad_scan_in_3       scan_in[3]      sg13g2_IOPadIn
-51   51    east   pad_scan_out_3      scan_out[3]     sg13g2_IOPadOut4mA
-52   52    east   pad_test_mode       test_mode       sg13g2_IOPadIn
-53   53    east   pad_scan_en         scan_en         sg13g2_IOPadIn
-54   54    east   pad_iovdd_e0        IOVDD           sg13g2_IOPadIOVdd
-55   55    east   pad_iovss_e0        IOVSS           sg13g2_IOPadIOVss
-56   56    east   pad_iovdd_e1        IOVDD           sg13g2_IOPadIOVdd
-57   57    east   pad_iovss_e1        IOVSS           sg13g2_IOPadIOVss
-58   63    north  pad_iovss_n1        IOVSS           sg13g2_IOPadIOVss
-59   64    north  pad_iovdd_n1        IOVDD           sg13g2_IOPadIOVdd
-60   65    north  pad_vdd_n2          VDD             sg13g2_IOPadVdd
-61   66    north  pad_vss_n2          VSS             sg13g2_IOPadVss
-62   67    north  pad_iovss_n0        IOVSS           sg13g2_IOPadIOVss
-63   68    north  pad_iovdd_n0        IOVDD           sg13g2_IOPadIOVdd
-64   69    north  pad_ring_dout       ring_dout       sg13g2_IOPadOut4mA
-65   70    north  pad_ring_load       ring_load       sg13g2_IOPadIn
-66   71    north  pad_ring_din        ring_din        sg13g2_IOPadIn
-67   72    north  pad_ring_clk        ring_clk        sg13g2_IOPadIn
-68   73    north  pad_vdd_n1          VDD             sg13g2_IOPadVdd
-69   74    north  pad_vss_n1          VSS             sg13g2_IOPadVss
-70   75    north  pad_overflow        overflow        sg13g2_IOPadOut4mA
-71   76    north  pad_ready           ready           sg13g2_IOPadOut4mA
-72   77    north  pad_rst_n           rst_n           sg13g2_IOPadIn
-73   78    north  pad_vdd_n0          VDD             sg13g2_IOPadVdd
-74   79    north  pad_vss_n0          VSS             sg13g2_IOPadVss
-75   80    north  pad_core_clk        core_clk        sg13g2_IOPadIn
-===  ====  =====  ==================  ==============  ===================
+Leads are numbered counter-clockwise in top view from the north end of the
+west side, 20 a side, and the pads of each side take consecutive leads in
+the same order. The east side has 17 pads and the north side 18. The leads
+that they leave free stand at the northeast corner, next to the stretches
+that face the notch, so leads 58 to 62 are not connected. Every pad has one
+bond wire, and no lead carries a second bond. ``scripts/pad_table.py``
+applies this rule to the pads as the database places them, and it fails if a
+side holds more than 20 pads or leaves a lead free away from the northeast
+corner. The bond table that it writes is in *Mandrel-MFD pad list and board
+timing*.
 
 Board timing
 ------------
 
-The chip is timed against these assumptions at its pads. Every output is
-timed into 10 pF, and a larger board load needs a new check.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Signal
-     - Reference
-     - Assumption
-   * - ``core_clk``
-     - (clock)
-     - 117.5 MHz in use (the chip is timed at 8.5 ns), 25 MHz in scan shift
-   * - ``pix_clk``
-     - (clock)
-     - 50 MHz from the detector, running from before ``rst_n`` is released
-   * - ``pix_data[15:0]``, ``pix_valid``, ``pix_line_start``
-     - each edge of ``pix_clk``
-     - change 1.0 ns at least and 5.0 ns at most after the edge, including
-       the board skew to ``pix_clk``
-   * - ``evt_data[7:0]``, ``evt_valid``
-     - rising edge of ``evt_clk`` at the receiver
-     - the receiver needs at most 7.5 ns of setup and 1.5 ns of hold,
-       board skew included. The chip changes them where ``evt_clk`` falls.
-   * - ``ring_clk``
-     - (clock)
-     - 12.5 MHz at most, shared by the four chips
-   * - ``ring_din``, ``ring_load``
-     - rising edge of ``ring_clk`` at the chip
-     - change 0 ns at least and 36 ns at most after the edge
-   * - ``ring_dout``
-     - rising edge of ``ring_clk``
-     - the board and the next chip need at most 40 ns. The chip changes it
-       about 4 to 11 ns after the edge (estimate, fast to slow corner).
-   * - ``rst_n``
-     - asynchronous
-     - low for at least 160 ns with every clock running
-   * - ``ready``, ``overflow``
-     - asynchronous status
-     - levels with no timing relation to a board clock, read through a
-       synchroniser. Lines may start 60 ns after ``ready`` rises.
-   * - ``test_mode``, ``scan_en``
-     - static
-     - tied low in use
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - ``core_clk``
-     - tester only. ``scan_in`` may be tied low, and ``scan_out`` left open.
-   * - Data, control and scan inputs in test (``test_mode`` high)
-     - rising edge of ``core_clk`` at the chip, 40 ns period
-     - changes 2 ns at least and 10 ns at most after the edge
-   * - Every output in test (``test_mode`` high)
-     - rising edge of ``core_clk`` at the chip
-     - strobed 4 ns before the next edge, with no hold after it
-
-Every clock must run without interruption for at least two ``ring_clk``
-periods before ``rst_n`` is released. A stopped ``pix_clk`` keeps the pixel
-side in reset, and ``ready`` then stays low, so the detector must not wait
-for ``ready`` before it starts its clock. Acceptance of pixels lags ``ready``
-by up to three rising edges of ``pix_clk`` at either end, as described in
-*Mandrel-MFD interface*, section Ready and accept.
+The board timing assumptions, and the event and ring outputs as the routed
+chip drives them, are tabled in *Mandrel-MFD pad list and board timing*,
+sections Board timing and Event output at the pads. The receiver samples
+``evt_data`` and ``evt_valid`` on the rising edge of ``evt_clk``, and the
+chip changes them half an ``evt_clk`` period away from it, so data and clock
+traces should match in length to keep the margins that the table gives.
 
 Since ``ring_din`` may change as early as the ``ring_clk`` edge at the
 receiving chip, the clock must not reach a chip later than its upstream
-neighbour by more than the neighbour's earliest output change, less the
-flight time. Routing ``ring_clk`` from the last chip of the chain back toward
-the first gives every receiver its edge first, which keeps that margin. The
-setup side has more than 40 ns to spare.
+neighbour by more than the neighbour's earliest ``ring_dout`` change, less
+the flight time. Routing ``ring_clk`` from the last chip of the chain back
+toward the first gives every receiver its edge first, which keeps that
+margin. On the setup side the board has the 36 ns input budget, less the
+chip's latest ``ring_dout`` change, for flight time and clock skew.
+
+Power-up and reset
+------------------
+
+#. Hold ``rst_n`` low, with ``test_mode`` and ``scan_en`` low, while both
+   supplies come up.
+#. Start ``core_clk``, ``pix_clk`` and ``ring_clk``, and keep ``rst_n`` low
+   for the chip reset's minimum length with every clock running.
+#. Release ``rst_n``. ``pix_clk`` must keep running, because the pixel side
+   leaves reset on its own clock and ``ready`` stays low until it has.
+#. Read ``ID`` (0x4D46) from every chip to check the chain. The responses
+   come back while the next frame is shifted in.
+#. Write ``PAD_VALUE``, ``CFAR_SCALE`` and ``SCORE_FLOOR`` where the reset
+   values do not suit.
+#. Load the reciprocal-sigma table (see Table calibration).
+#. Write ``CONTROL`` = 0x0001 to set ``table_loaded``.
+#. Wait for ``ready``, and start the first line at least 60 ns after it
+   rises.
+
+A chip reset keeps the table contents but clears ``table_loaded``, so after
+a reset with the supplies kept on the host can skip step 6. Every write to
+``CONTROL`` also writes ``table_loaded`` from bit 0, so a pipeline reset
+that keeps the table in use is a write of 0x0003, and a write of 0x0002
+leaves ``ready`` low until ``table_loaded`` is set again. A pipeline reset
+needs ``pix_clk`` as well, because the pixel side must acknowledge it, so the
+detector keeps its clock running until ``STATUS.pipeline_reset_busy`` is
+clear. What the chip does when ``pix_clk`` stops during one is given in
+*Mandrel-MFD interface*, section Clocks.
 
 Register ring
 -------------
@@ -209,60 +108,386 @@ do gets a read of ``ID``.
 Each chip loads the response to its previous command on the load edge, so
 the 128 bits that come back while the next frame is shifted in are the
 responses to the last frame, chip 3 first. To collect the result of the last
-command, the host sends one more frame. With 129 edges per frame every
-response is done.
+command, the host sends one more frame. With 129 edges per frame and
+``pix_clk`` running every response is done. How a chip answers a load edge
+that finds its last command still outstanding is defined in *Mandrel-MFD
+interface*, section Register ring.
 
-Power-up and table load
------------------------
+Table calibration
+-----------------
 
-#. Hold ``rst_n`` low, with ``test_mode`` and ``scan_en`` low, while both
-   supplies come up.
-#. Start ``core_clk``, ``pix_clk`` and ``ring_clk``, and keep ``rst_n`` low
-   for at least two ``ring_clk`` periods of running clocks.
-#. Release ``rst_n``.
-#. Read ``ID`` from every chip (0x4D46) to check the chain.
-#. Write ``PAD_VALUE``, ``CFAR_SCALE`` and ``SCORE_FLOOR`` where the reset
-   values do not suit.
-#. Write the 512 reciprocal-sigma entries to addresses 0x1000 to 0x11FF.
-   One frame carries one entry for each chip, so all four tables load
-   together in 512 frames, 512 x 129 x 80 ns = 5.3 ms at 12.5 MHz.
-#. Set ``CONTROL.table_loaded``.
-#. Wait for ``ready``, then start the first line.
+The reciprocal-sigma table holds 512 entries of 16 bits, one for each band
+of local brightness. The host computes each entry from the detector's noise
+(quantum plus read noise, from its calibration) at the mean that the entry's
+address stands for, with the rule of *Mandrel-MFD interface*, section
+Detection, and with the n_0 of the chip's five Gaussians that *Mandrel-MFD
+specification*, section Data flow, gives. Every chip of the scanner gets the
+table of its own detector segment.
 
-A chip reset keeps the table contents but clears ``table_loaded``, so the
-host can skip the table write and go straight to setting the bit. A memory
-BIST overwrites the table, and the table must be written again after it.
-The table can also be rewritten during traffic, entry by entry.
+Entry *A* is written to address 0x1000 + *A*. One frame carries one entry
+for each chip, so all four tables load together in 512 frames, 512 x 129 x
+80 ns = 5.3 ms at 12.5 MHz, and one more frame collects the last responses.
+The table cannot be read back (its reads return 0), so the host keeps its own
+copy and checks the ``done`` bit of every write's response. A write is
+refused while memory BIST runs, which sets ``STATUS.table_write_refused``
+until a ``clear_sticky``.
+
+The table can also be rewritten during traffic, entry by entry. A write
+waits for a cycle in which the normalizer makes no lookup, which comes
+within 256 cycles at the specified pixel rates, and every later lookup reads
+the new value. Pixels in the pipeline at that moment may be decided with
+either value.
+
+Memory BIST
+-----------
+
+Memory BIST runs a March C- test of all ten macros through their BIST ports,
+started over the ring. It discards the traffic and overwrites the table.
+
+#. Write ``CONTROL`` = 0x0004 (``bist_start``). The chip applies a pipeline
+   reset, waits until the pipeline and the event output are idle, clears
+   ``table_loaded`` and runs the march. ``ready`` is low from the command
+   on, and pixels that arrive meanwhile are dropped and counted.
+#. Read ``STATUS`` until ``bist_busy`` is clear. The march takes about
+   5,200 cycles (44 us), so a few frames are enough.
+#. Read ``STATUS.bist_fail`` and ``BIST_FAIL``.
+#. Load the table again and set ``table_loaded``, because the march has
+   overwritten it. ``ready`` then rises as after power-up.
+
+.. list-table:: BIST results
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``STATUS`` (0x0002)
+     - 1 ``bist_busy``
+     - The pipeline reset or the march is running
+   * - ``STATUS``
+     - 2 ``bist_done``
+     - The last BIST has ended, cleared by the next ``bist_start``
+   * - ``STATUS``
+     - 3 ``bist_fail``
+     - At least one macro failed the last BIST
+   * - ``STATUS``
+     - 4 ``table_write_refused``
+     - A table write came during BIST and was refused
+   * - ``BIST_FAIL`` (0x000B)
+     - 0 to 7
+     - Line buffers 0 to 7, ``u_core.u_line_buffer_N.u_sram.u_macro``
+   * - ``BIST_FAIL``
+     - 8
+     - Reciprocal-sigma table,
+       ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
+   * - ``BIST_FAIL``
+     - 9
+     - Event FIFO, ``u_core.u_event_fifo.u_sram.u_macro``
+
+Scan test
+---------
+
+The chip has full scan with four chains. Chain *N* runs from ``scan_in[N]``
+to ``scan_out[N]``, and every chain shifts on ``core_clk`` in test mode.
+
+.. list-table:: Scan chains of run 15 (``make scan-shift-final``)
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Chain
+     - Scan flops
+     - Lockup latches
+     - Notes
+   * - 0
+     - 1,223
+     - 1
+     - Starts in the ring domain
+   * - 1
+     - 1,224
+     - 0
+     -
+   * - 2
+     - 1,223
+     - 0
+     -
+   * - 3
+     - 1,224
+     - 1
+     - Ends on the 18 falling-edge capture flops of the pixel input, so
+       ``scan_out[3]`` changes after the falling edge of ``core_clk``
+
+The lockup latches sit where a chain changes clock domain (see
+*Mandrel-MFD specification*, section Test) and add no shift cycle. A full
+load therefore takes 1,224 shift cycles, 49.0 us at 25 MHz, and the tester
+pads chains 0 and 2 with one leading bit. The SRAM macros are not on the
+chains.
+
+#. With ``core_clk`` stopped and ``rst_n`` low, set ``test_mode`` high and
+   keep it high for the whole test. It switches the ``pix_clk`` and
+   ``ring_clk`` domains onto ``core_clk``, so those two pads are held low.
+#. Start ``core_clk`` at 25 MHz and release ``rst_n`` as described below.
+#. Shift with ``scan_en`` high, and capture with ``scan_en`` low for one
+   cycle.
+
+The tester's timing of every other input and the strobe of every output
+are given in *Mandrel-MFD pad list and board timing*, section Board timing.
+
+**Reset in test mode.** In test mode every reset synchroniser passes
+``rst_n`` straight to its flops, so the edges of ``rst_n`` are timed against
+``core_clk`` like a data input. The tester changes ``rst_n`` as it changes
+every other input, between 2 and 10 ns after a rising edge of ``core_clk``
+at the chip. It holds ``rst_n`` low for at least one whole period, and high
+throughout every shift. Release must then meet recovery at the next rising
+edge and removal at the same edge, which reaches the flops over 3 ns after
+the pin at the slow corner. The flow repairs removal and hold under the
+``shift`` constraints for exactly this window (*Mandrel-MFD specification*,
+section Resets). Run 15, whose flow repaired under ``func`` only, missed
+removal by 0.874 ns at the slow corner.
+
+What was run
+------------
+
+Everything in these notes was simulated or timed on the RTL, the netlists or
+the routed database. Nothing has been measured on silicon or on a board.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Item
+     - Run
+     - Not covered
+   * - Power-up, resets, ``ready`` and acceptance
+     - Bench runs ``ready``, ``resets`` and ``test_mode`` on the RTL and on
+       the netlists in run 15's sign-off
+     - The order in which the two supplies come up
+   * - Register ring
+     - Bench run ``ring``, one chip with back-to-back frames
+     - A chain of four chips, and ``ring_clk`` distribution on a board
+   * - Table load and rewrite in traffic
+     - Every bench case writes the table entries it uses through the ring,
+       and ``ring`` zeroes and restores entries during traffic
+     - Tables from a real detector's calibration
+   * - Memory BIST
+     - Bench run ``bist``, started in mid-traffic, with the macros'
+       behavioural models
+     - A failing macro. Each ``BIST_FAIL`` bit is checked only at 0, and its
+       assignment above is read from the RTL.
+   * - Scan
+     - Shift through all four chains of the final netlist (run 15,
+       ``make scan-shift-final``), and ``signoff`` timing in ``shift``
+     - Capture patterns, which this project does not generate. The ``shift``
+       hold and removal misses of run 15 stay open in ``signoff/pending``.
+   * - Board timing
+     - ``scripts/pad_table.py`` on run 15's database, slow and fast corners,
+       with the extracted parasitics and the 10 pF loads of the constraints
+     - The typical corner, the package and the board traces, and the noise
+       of the ten event pads switching together
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Figures marked
-(estimate) in these notes are replaced by the sign-off figures before
-hand-off.
+``make handoff`` writes the views of the chip into ``build/handoff`` from
+the flow's final database (``6_final.odb`` and ``6_final.gds``) and then
+reads each of them back as its user would. The folder is never committed.
+With the results of another build, ``make handoff RESULTS=folder`` takes
+them as they are and does not run the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 34
+   :widths: 34 40 26
 
-   * - View
+   * - File
      - Contents
      - Use
-   * - GDS
-     - The full chip with pad ring, bond pads, seal ring and fill
+   * - ``mandrel_chip.gds``
+     - The flow's final GDS, copied, with pad ring, bond pads, seal ring and
+       fill
      - Mask data, bond diagram
-   * - LEF
-     - Abstract of ``mandrel_chip``, die outline and bond pads
+   * - ``mandrel_chip.lef``
+     - Abstract of the die, 2,725.76 um square, with its bond pads as pins
      - Package and system integration
-   * - Liberty
-     - Timing model of ``mandrel_chip`` at the slow, typical and fast corners
+   * - ``mandrel_chip_slow_1p08V_125C.lib``,
+       ``mandrel_chip_typ_1p20V_25C.lib``,
+       ``mandrel_chip_fast_1p32V_m40C.lib``
+     - Timing models of the ``func`` mode at the three corners
      - Board and system timing
-   * - Netlist
-     - Final gate-level Verilog of ``mandrel_chip``, pad cells included
-     - Gate-level simulation, equivalence
-   * - SPEF
-     - Parasitics extracted from the routed chip, per corner
+   * - ``mandrel_chip.v``, ``mandrel_chip_pwr.v``
+     - Final netlist, without and with supply pins
+     - Gate-level simulation, equivalence, power
+   * - ``mandrel_chip.spef``
+     - Parasitics of the routed chip, one set for every corner
      - Timing of the netlist
-   * - SDC
-     - Constraints for the ``func``, ``shift`` and ``mbist`` modes
+   * - ``mandrel_chip_func.sdc``, ``mandrel_chip_shift.sdc``,
+       ``mandrel_chip_mbist.sdc``
+     - Constraints of the three modes, resolved
      - Timing of the netlist with the SPEF
+
+The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, so
+every layer from Metal1 to TopMetal2 is covered by one obstruction, and the
+pins sit on top of it. The pad ring places each port on its bond pad, a
+70 um square on TopMetal2, 70 um in from the die edge. That gives 47 signal
+pins and the supply pins ``VDD`` and ``VSS`` with eight pads each and
+``IOVDD`` and ``IOVSS`` with six each.
+
+Each timing model is written by ``write_timing_model`` on the final
+database and the SPEF, in an OpenROAD run of its own that loads only that
+corner's cell, pad and SRAM libraries. With several corners loaded in one
+run the fast model takes the slow corner's clock-to-output, which would
+hide hold misses on the board. The models are made from the ``func``
+constraints, ``mandrel_chip_func.sdc``, less three things, and the result is
+kept as ``build/handoff/work/func_model.sdc``:
+
+* ``set_driving_cell`` is dropped, because ``write_timing_model`` counts the
+  clock port's driving cell into every arc.
+* ``set_load`` is dropped too. The tool sets port loads aside anyway, and
+  each output's tables run over its pad's own load range (1 to 15 pF for the
+  16 mA pads, 1 to 10 pF for the 4 mA pads).
+* ``evt_clk`` is dropped with everything that names it, because a generated
+  clock defined on an output port gives that port an arc from itself. The
+  port then comes out as an output clocked by ``core_clk``, like the event
+  data, so its skew to ``evt_data`` can be read from the two arcs.
+
+The models carry no derate, since the tool sets derates aside, so the board
+applies its own. ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and
+get no arcs. The clock inputs carry their insertion delay as clock tree
+path arcs.
+
+Both netlists are written by ``write_verilog`` from the final database.
+Fill cells, bond pads, pad fillers and corner cells are left out, as in the
+flow's own netlist, while the antenna diodes stay in, unlike there, because
+the SPEF connects them. The kit's Verilog models have no supply ports, so
+``mandrel_chip_pwr.v`` serves tools that take the supplies from Liberty or
+LEF, and gate-level simulation uses ``mandrel_chip.v``. The kit's antenna
+diode has supply pins in its LEF but none in its Liberty view, so a timer
+warns on each of its supply connections in ``mandrel_chip_pwr.v``.
+
+The platform's OpenRCX rules hold a single process corner (one density
+model), so only one SPEF is written, by ``extract_parasitics`` with those
+rules, and it serves all three corners. On run 15 it is the flow's own final
+extraction but for the date line. The step stops if the rules ever hold
+more than one corner. Sign-off extracts its own parasitics for each corner,
+so slacks read on this SPEF differ from its figures. Run 15's ``func``
+netlist read at the slow corner shows -0.379 ns of setup slack, where
+sign-off reports -0.511 ns.
+
+The constraint files cannot be handed on as they stand. ``func.sdc`` tests
+whether the clock tree is built (``::clock_tree_built``) and whether
+sign-off reads it (the environment variable ``SIGNOFF_MODE``),
+``shift.sdc`` tests the first, and ``mbist.sdc`` sources ``func.sdc``. Each
+mode is therefore read once on the final database with the tree built and
+``SIGNOFF_MODE`` set, as sign-off reads it, and written back by
+``write_sdc``. The copies have propagated clocks, no estimated ``evt_clk``
+latency, and ``scan_en`` held at 0 in ``func`` and ``mbist``. Times are in
+ns and capacitances in pF, the units of the kit's Liberty. The written
+reasons for the exceptions stay in ``constraints/``.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-read`` runs the reads below, and ``make handoff`` ends with
+it. Every read fails on its own checks and also on any warning or error of
+the tool. The last column gives run 15's final database, read with two
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - View, read by
+     - What must hold
+     - Run 15
+   * - LEF and Liberty, OpenROAD. A wrapper ``mandrel_board``, written from
+       the netlist's port list, instantiates ``mandrel_chip`` and is linked
+       against the technology LEF, the abstract and the three models, one
+       corner each.
+     - Every port of the netlist is a pin with a shape on TopMetal2, no pin
+       is extra and every supply has pads. Each model holds every port with
+       its direction, a setup check or clock tree path on every input and a
+       clock-to-output arc on every output. Each clock-to-output at 10 pF
+       falls from slow to typical to fast.
+     - 47 signal pins, supplies with 8, 8, 6 and 6 pads, 107 arc sets in
+       each model, delays as in the table below
+   * - Netlist, SPEF and SDC, OpenROAD with the kit's LEF and slow-corner
+       Liberty, one run per mode
+     - Every instance has a Liberty cell. After ``read_spef``,
+       ``report_parasitic_annotation`` leaves unannotated only the drivers
+       of nets that join a port to its pad pin, where the bond pad covers
+       the pin and there is no wire, and the clock tree's dummy loads,
+       which drive no net. No driver is partly annotated. The mode's SDC
+       defines its clocks.
+     - 44,102 instances, 43,620 nets, 543 drivers unannotated (47 port
+       nets, 496 dummy loads), none partly. Four clocks in ``func`` and
+       ``mbist``, ``core_clk`` alone in ``shift``.
+   * - Netlist with supply pins, OpenROAD
+     - The same instances as the netlist without them, the four supply
+       ports, and a supply connection on every instance
+     - 44,102 instances, all connected
+   * - GDS, KLayout (``klayout.db`` in ``$PYTHON_EXE``)
+     - One top cell, ``mandrel_chip``, whose box equals the abstract's
+       outline, and drawn metal of the pin's layer under every pin of the
+       abstract
+     - Box (0, 0) to (2,725.76, 2,725.76), 75 pin rectangles all on
+       TopMetal2
+
+The models give these clock-to-output delays at the 10 pF board load, each
+from the clock pad with the clocks propagated (run 15, latest edge of
+either direction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Output
+     - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``evt_clk``
+     - ``core_clk``
+     - 8.44
+     - 5.30
+     - 3.70
+   * - ``evt_data[0]``
+     - ``core_clk``
+     - 8.02
+     - 5.05
+     - 3.56
+   * - ``evt_valid``
+     - ``core_clk``
+     - 7.96
+     - 5.00
+     - 3.52
+   * - ``ring_dout``
+     - ``ring_clk``
+     - 11.33
+     - 7.15
+     - 4.89
+   * - ``ready``
+     - ``core_clk``
+     - 13.55
+     - 8.60
+     - 5.90
+   * - ``overflow``
+     - ``core_clk``
+     - 12.99
+     - 8.23
+     - 5.68
+   * - ``scan_out[0]``
+     - ``core_clk``
+     - 14.33
+     - 9.12
+     - 6.23
+
+``make handoff-fault`` shows each read failing once on a bad copy of a
+view. The abstract without the pin ``evt_valid`` fails ``lef_pins``, a fast
+model with its timing groups removed fails ``lib_fast_1p32V_m40C``, the SPEF
+cut off at a net halfway through leaves 21,674 more drivers unannotated and
+fails ``parasitics``, and the abstract with ``evt_valid`` moved 100 um off
+its bond pad fails ``gds_pins``.
+
+On run 15 the views took about 63 s and the reads about 42 s, with two
+threads. Timing models of the ``shift`` and ``mbist`` modes and a SPEF per
+corner are not built, for the reasons above. The netlist with supply pins
+is read only by OpenROAD, which links it against Liberty, and is not
+simulated.

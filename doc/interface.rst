@@ -132,8 +132,11 @@ own pad. Each clock must run without interruption from at least two periods
 of ``ring_clk`` before ``rst_n`` is released. If ``pix_clk`` stops, the pixel
 side does not leave reset and ``ready`` stays low. A pipeline reset also needs
 ``pix_clk``, because the pixel side must acknowledge it. If ``pix_clk`` stops
-during one, the core takes no further command until ``rst_n``, and ring
-responses in that time are not to be trusted.
+during one, the pipeline reset ends only when ``pix_clk`` runs again, or at
+``rst_n``. Meanwhile commands other than a table write are served as usual,
+so ``STATUS.pipeline_reset_busy`` can be polled. A table write waits until
+the pipeline reset has ended, and the ring refuses every command after it
+until it completes (see Register ring).
 
 Pixel input
 -----------
@@ -330,13 +333,58 @@ The host shifts 32 bits a chip, most significant bit first, then raises
 ``ring_load`` for one edge. Load edges must be at least 32 edges per chip
 plus one apart, which is 33 edges for one chip and 129 for the scanner's
 chain of four. The command frame is ``{write, address[14:0], data[15:0]}``. The
-response frame is ``{done, address[14:0], data[15:0]}`` of the previous
-command: ``done`` is 1 when that command completed before the load edge,
-``data`` is the read data of a read and the written data of a write. When
-``done`` is 0 the rest of the frame is 0, and the command still completes.
-A command completes within 256 cycles at any pixel rate that the
-specification allows, so with 33 or more ``ring_clk`` periods per frame every
-response is done.
+response frame is ``{done, address[14:0], data[15:0]}`` of the last command
+that the chip took. ``done`` is 1 when that command completed before the load
+edge, and ``data`` is the read data of a read and the written data of a
+write. When ``done`` is 0 the rest of the frame is 0. The first load edge
+after reset has no command before it, so it loads all zeros and takes its
+command. A command completes within 256 cycles at any pixel rate that the
+specification allows, so with 33 or more ``ring_clk`` periods per frame and
+``pix_clk`` running every response is done.
+
+A load edge that finds the last command still outstanding is refused. The
+chip discards the command in the frame, loads a response of all zeros, and
+goes on with the outstanding command, which still completes. Apart from the
+first load edge after reset, a response with ``done`` = 0 therefore means
+that the command loaded with it was discarded, and the host sends that
+command again in a later frame. Completion reaches the ring through a
+two-stage synchroniser, so a load edge up to three ``ring_clk`` periods after
+the command completes may still be refused. Refused loads never change which
+command a response describes, however many of them arrive. The first load
+edge that finds the command complete loads its response with ``done`` = 1 and
+takes its own command as usual.
+
+For example, a table write ``W`` that waits behind a pipeline reset with
+``pix_clk`` stopped, followed by reads ``A``, ``B`` and ``C``, gives the
+responses below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load edge
+     - Command in the frame
+     - Response loaded
+     - Command taken
+   * - 1
+     - ``W``
+     - the command before ``W``, done
+     - yes
+   * - 2 (``W`` waiting)
+     - ``A``
+     - all zeros
+     - no
+   * - 3 (``W`` waiting)
+     - ``B``
+     - all zeros
+     - no
+   * - 4 (after ``pix_clk`` restarts and ``W`` completes)
+     - ``C``
+     - ``W``, done, with the written data
+     - yes
+   * - 5
+     - ``A`` again
+     - ``C``, done, with its read data
+     - yes
 
 While the ring domain is in reset, the shift register is held at 0 and
 ``ring_load`` is ignored. While only the core domain is in reset, a load edge
@@ -460,6 +508,8 @@ Where requests meet
   order is free.
 * **Ring command against traffic.** No command stalls the pipeline or loses a
   pixel, except a pipeline reset or a BIST start.
+* **Ring load against an outstanding command.** The load is refused, as under
+  Register ring.
 * **Pipeline reset against traffic.** Pixels in the pipeline and events in
   the FIFO are discarded, an event being sent is cut short, and samples that
   arrive before acceptance resumes are dropped and counted.

@@ -133,8 +133,12 @@ SRAM to the byte serializer and the forwarded clock.
 
 **Register ring.** Each chip holds a 32-bit shift register on ``ring_clk``.
 Commands cross into ``core_clk`` and responses cross back, and the shift
-register changes only by shifting or on the load edge. A table write waits
-for a cycle in which the normalizer makes no lookup.
+register changes only by shifting or on the load edge. Each direction is a
+one-bit toggle through a two-stage synchroniser beside a held word. A load
+edge that finds the last command still outstanding is refused, so the
+command toggle moves once per completed command and can never come back to
+a value that matches an old response. A table write waits for a cycle in
+which the normalizer makes no lookup.
 
 Throughput
 ----------
@@ -734,6 +738,15 @@ wrappers pass ``rst_n`` straight to the flops. What each reset clears, its
 minimum length and the ``ready`` timing are defined in *Mandrel-MFD
 interface*, section Resets.
 
+In test mode the tester drives ``rst_n`` as it drives every other input,
+changing it between 2 and 10 ns after a rising edge of ``core_clk`` at the
+pins. The ``shift`` constraints
+time exactly that: release against the next edge as recovery, and against
+the same edge as removal, which every flop reset by ``rst_n`` must meet once
+the clock tree is built. The flow repairs removal and hold under those
+constraints as well as under ``func``, since the ``func`` constraints keep
+the synchronisers in the path and show neither.
+
 Sizing parameter
 ----------------
 
@@ -781,10 +794,13 @@ minus order 6.
 Status
 ------
 
-The RTL is frozen at commit a24b423, the last change to ``rtl/``, which gave
-each line buffer its own serializer select after the routed trial's worst
-path (run 08). From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, and CI also runs coverage.
+The RTL was frozen at commit a24b423, which gave each line buffer its own
+serializer select after the routed trial's worst path (run 08). From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and CI also runs coverage. One change has followed, for review case
+T5: the ring bridge refuses a load that arrives while a command is still
+outstanding, which the bench test ``ring_busy`` shows failing on the frozen
+RTL.
 
 The chip has been built from the sources to a GDS with seal ring and fill,
 and whole sign-off runs have been made in ``func``, ``shift`` and ``mbist``

@@ -107,6 +107,7 @@ export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 export CLOCK_SINK_BUFFER = sg13g2_buf_4
 export CLOCK_SINK_SLEW_NS = 0.2
 export CLOCK_SINK_REACH_UM = 150
@@ -135,9 +136,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_ANTENNA_ROUNDS = 4
 
 # eco
-# Hold at the fast corner is repaired on extracted parasitics here, where the
-# figures are close to sign-off's, so a small margin is enough.
-export ECO_HOLD_MARGIN = 0.02
+# The ECO repairs on extracted parasitics, where the flow's figures come
+# within a few tens of ps of sign-off's. Run 15 left hold 24 ps short at
+# sign-off with a margin of 20 ps, so both margins cover that difference
+# with room.
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.10
 
 # finishing
 # The final report's IR analysis feeds the grid over every top strap, which

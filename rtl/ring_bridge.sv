@@ -4,9 +4,10 @@
 // which the core picks up through a synchroniser. The core keeps the command
 // valid until control_registers reports it done, then stores the response and
 // returns the toggle value it served. The ring side counts the previous command
-// as done once that value is back, and loads zeros otherwise. After its own
-// reset the core first adopts the ring's toggle, so it never replays an old
-// command.
+// as done once that value is back, and loads zeros otherwise. A load that finds
+// the previous command still outstanding is refused, so the toggle moves only
+// once per completed command. After its own reset the core first adopts the
+// ring's toggle, so it never replays an old command.
 
 module ring_bridge (
   input  logic        ring_clk,
@@ -34,6 +35,8 @@ module ring_bridge (
   logic        ring_alive_reg;
   logic        done_toggle_sync;
   logic        previous_done;
+  logic        outstanding;
+  logic        command_taken;
 
   // core side
   logic        core_alive_reg;
@@ -46,13 +49,18 @@ module ring_bridge (
   logic [30:0] response_hold_reg;
   logic        done_toggle_reg;
 
+  // A refused load must leave the toggle alone. Two flips while the core is
+  // busy would let the old done toggle match again and load a stale response
+  // with done set.
+  assign command_taken = command_load && !outstanding;
+
   // held command
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       command_hold_reg   <= '0;
       command_toggle_reg <= 1'b0;
       issued_reg         <= 1'b0;
-    end else if (command_load) begin
+    end else if (command_taken) begin
       command_hold_reg   <= command;
       command_toggle_reg <= ~command_toggle_reg;
       issued_reg         <= 1'b1;
@@ -85,6 +93,7 @@ module ring_bridge (
 
   // response frame
   assign previous_done = issued_reg && done_toggle_sync == command_toggle_reg;
+  assign outstanding   = issued_reg && done_toggle_sync != command_toggle_reg;
   assign response      = previous_done ? {1'b1, response_hold_reg} : '0;
 
   // command into the core

@@ -8,9 +8,9 @@ revised fill (commit b408d7a), 8 threads. The ECO round itself ran with 6
 threads, in a copy of run 12's build, with the scripts that commit ed9de67
 puts in the ``eco`` stage. ``signoff run --record`` then ran every check in
 ``func``, ``shift`` and ``mbist`` at every corner, from a second checkout
-of the project. That checkout had no ``../shared`` beside it, so ``lock``
-compared nothing in this run; the limits file is the committed one, which
-run 12 and CI compared.
+of the project. That checkout had no reference copy of the locked limits
+beside it, so ``lock`` compared nothing in this run; the limits file is the
+committed one, which run 12 and CI compared.
 
 .. image:: images/route_15.png
    :width: 400

@@ -20,9 +20,11 @@ CHECK_PYTHON_OPENROAD = openroad -python -no_splash -exit
 
 SCAN_DB ?= $(RESULTS)/3_place.odb
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 EM_DB ?= $(RESULTS)/6_final.odb
 EM_IR_DIR ?= build/signoff/mandrel_chip/ir
 TM2_GDS ?= $(RESULTS)/6_final.gds
+LAYERS_DB ?= $(RESULTS)/6_final.odb
 
 # The planted faults need only the placed database, whatever stage the
 # real checks are at.
@@ -30,7 +32,8 @@ FAULT_DB ?= $(RESULTS)/3_place.odb
 
 XSIM_SOURCES := tests/xsim/xsim_tb.sv $(wildcard rtl/*.sv) $(wildcard tests/cases/latency/*)
 
-.PHONY: xsim scan-shift clock-report em tm2 xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault
+.PHONY: pads-fault xsim scan-shift clock-report em tm2 layers xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault \
+        layers-fault
 
 # four-state reset
 xsim: scripts/xsim_reset.sh $(XSIM_SOURCES)
@@ -84,24 +87,40 @@ scan-shift-fault: scripts/scan_shift.sh tests/scan/scan_tb.sv tests/scan/scan_ch
 # clock tree
 clock-report: scripts/clock_report.tcl $(CLOCK_DB)
 	@mkdir -p $(CHECK_WORK)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/clock_report.tcl \
-	  | tee $(CHECK_WORK)/clock_report.log
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK=$(CHECK_WORK)/clocks CLOCK_THREADS=$(CHECK_THREADS) \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl | tee $(CHECK_WORK)/clock_report.log
 
-# Limits lowered below any tree must fail every section and the hold share.
-clock-report-fault: scripts/clock_report.tcl $(CLOCK_DB)
+# Limits lowered below any tree must fail every section on insertion and
+# skew, every typical section on slew, the slow core_clk sections of func and
+# mbist on how far the SRAM pins are ahead, and the hold share. The document must show every
+# section failing, and a report without its mbist sections must not give one.
+clock-report-fault: scripts/clock_report.tcl scripts/clock_doc.py $(CLOCK_DB)
 	rm -rf $(CHECK_WORK)/clocks_fault
 	mkdir -p $(CHECK_WORK)/clocks_fault
 	log=$(CHECK_WORK)/clocks_fault/clock_report.log; \
-	if CLOCK_DB=$(CLOCK_DB) CLOCK_WORK=$(CHECK_WORK)/clocks_fault CLOCK_THREADS=$(CHECK_THREADS) \
-	   CLOCK_INSERTION_LIMIT=0.2 CLOCK_SKEW_LIMIT=0.0 CLOCK_HOLD_LIMIT=0.0 \
+	if CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK=$(CHECK_WORK)/clocks_fault CLOCK_THREADS=$(CHECK_THREADS) \
+	   CLOCK_INSERTION_LIMIT=0.2 CLOCK_SKEW_LIMIT=0.0 CLOCK_HOLD_LIMIT=0.0 CLOCK_SLEW_LIMIT=0 \
+	   CLOCK_AHEAD_MIN=1.0 CLOCK_AHEAD_MAX=1.0 \
 	   $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log; then \
 	  echo "clock report passed with lowered limits"; exit 1; \
 	fi; \
-	sections=$$(grep -c '^\(func\|shift\) ' $$log); \
-	misses=$$(grep -c '^\(func\|shift\) .* FAIL insertion .* skew ' $$log); \
-	echo "$$misses of $$sections sections fail insertion and skew"; \
-	test $$sections -gt 0 && test $$misses -eq $$sections; \
+	sections=$$(grep -c '^\(func\|shift\|mbist\) ' $$log || true); \
+	misses=$$(grep -c '^\(func\|shift\|mbist\) .* FAIL insertion .* skew ' $$log || true); \
+	slews=$$(grep -c '^\(func\|shift\|mbist\) *typical .* FAIL .* slew ' $$log || true); \
+	aims=$$(grep -c '^\(func\|mbist\) *slow *core_clk .* FAIL .* ahead ' $$log || true); \
+	echo "$$misses of $$sections sections fail insertion and skew, $$slews slew and $$aims the SRAM aim"; \
+	test $$sections -eq 36 && test $$misses -eq 36 && test $$slews -eq 12 && test $$aims -eq 2; \
 	grep "^hold buffers .*: FAIL" $$log
+	csv=$(CHECK_WORK)/clocks_fault/clock_report.csv; \
+	doc=$(CHECK_WORK)/clocks_fault/clock_report.rst; \
+	CLOCK_RUN=fault CLOCK_COMMIT=fault python3 scripts/clock_doc.py $$csv $$doc; \
+	failed=$$(grep -c '^     - FAIL (insertion, skew' $$doc || true); \
+	echo "$$failed sections fail in the document"; \
+	test $$failed -eq 36; \
+	grep -v '^mbist,' $$csv > $(CHECK_WORK)/clocks_fault/no_mbist.csv; \
+	if python3 scripts/clock_doc.py $(CHECK_WORK)/clocks_fault/no_mbist.csv $(CHECK_WORK)/clocks_fault/no_mbist.rst; then \
+	  echo "clock document written from a report without mbist"; exit 1; \
+	fi
 
 # current density
 em: scripts/em_check.py
@@ -142,5 +161,94 @@ tm2-fault: scripts/tm2_spacing.py tests/tm2/bad_gds.py
 	grep -q "TM2 FAIL: 2 TM2.bR violations" $$log; \
 	grep -q "apart at (0.000, 6.000) to (60.000, 9.000)" $$log; \
 	grep -q "apart at (400.000, 6.000) to (460.000, 9.000)" $$log
+
+# signal routing layers
+layers: scripts/routing_layers.tcl flow/config.mk
+	@mkdir -p $(CHECK_WORK)
+	LAYERS_DB=$(LAYERS_DB) LAYERS_CONFIG=flow/config.mk $(CHECK_OPENROAD) scripts/routing_layers.tcl \
+	  | tee $(CHECK_WORK)/layers.log
+
+# A TopMetal1 wire with its two vias, added to one signal net of a copy of the
+# database, must make that net the only offender. A missing database must fail
+# as well.
+layers-fault: scripts/routing_layers.tcl tests/layers/plant_wire.tcl flow/config.mk
+	rm -rf $(CHECK_WORK)/layers_fault
+	mkdir -p $(CHECK_WORK)/layers_fault
+	LAYERS_DB=$(LAYERS_DB) LAYERS_FAULT_DB=$(CHECK_WORK)/layers_fault/layers_fault.odb \
+	  LAYERS_FAULT_NET=$(CHECK_WORK)/layers_fault/net.txt \
+	  $(CHECK_OPENROAD) tests/layers/plant_wire.tcl > $(CHECK_WORK)/layers_fault/plant.log
+	log=$(CHECK_WORK)/layers_fault/layers.log; \
+	if LAYERS_DB=$(CHECK_WORK)/layers_fault/layers_fault.odb LAYERS_CONFIG=flow/config.mk \
+	   $(CHECK_OPENROAD) scripts/routing_layers.tcl > $$log; then \
+	  echo "layer check passed with a TopMetal1 wire"; exit 1; \
+	fi; \
+	grep "^planted" $(CHECK_WORK)/layers_fault/plant.log; \
+	grep "^  net \|^LAYERS" $$log; \
+	net=$$(cat $(CHECK_WORK)/layers_fault/net.txt); \
+	test -n "$$net"; \
+	test "$$(sed -n 's/^  net \([^:]*\): .*/\1/p' $$log | sort -u)" = "$$net"; \
+	grep -qF "  net $$net: wire on TopMetal1 " $$log; \
+	grep -q "^LAYERS FAIL: 3 shapes on 1 net outside" $$log
+	log=$(CHECK_WORK)/layers_fault/missing.log; \
+	if LAYERS_DB=$(CHECK_WORK)/layers_fault/missing.odb LAYERS_CONFIG=flow/config.mk \
+	   $(CHECK_OPENROAD) scripts/routing_layers.tcl > $$log; then \
+	  echo "layer check passed without a database"; exit 1; \
+	fi; \
+	grep "^LAYERS FAIL: missing database" $$log
+
+# fill kept out of the pad ring and the SRAMs
+FILL_GDS ?= $(RESULTS)/6_final.gds
+FILL_SRAMS ?= 10
+FILL_PADS ?= 75
+
+.PHONY: fill fill-fault
+
+fill: scripts/fill_check.py $(FILL_GDS)
+	@mkdir -p $(CHECK_WORK)
+	$(PYTHON_EXE) scripts/fill_check.py $(FILL_GDS) --srams $(FILL_SRAMS) --pads $(FILL_PADS) \
+	  | tee $(CHECK_WORK)/fill.log
+
+# One Metal3 fill square inside the SRAM of a small layout must be the only
+# count, beside squares that touch the outline from outside and a Metal5
+# square over the SRAM, which is allowed. The same layout without its SRAM
+# must fail for want of an outline.
+fill-fault: scripts/fill_check.py tests/fill/bad_gds.py
+	rm -rf $(CHECK_WORK)/fill_fault
+	mkdir -p $(CHECK_WORK)/fill_fault
+	$(PYTHON_EXE) tests/fill/bad_gds.py $(CHECK_WORK)/fill_fault/planted.gds $(CHECK_WORK)/fill_fault/no_sram.gds
+	log=$(CHECK_WORK)/fill_fault/planted.log; \
+	if $(PYTHON_EXE) scripts/fill_check.py $(CHECK_WORK)/fill_fault/planted.gds --top FILL_FAULT \
+	   --srams 1 --pads 1 > $$log; then \
+	  echo "fill check passed with a fill square inside an SRAM"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q "^FILL Metal3 30/22: 0 in pad ring, 1 in SRAMs$$" $$log; \
+	grep -q "^FILL Metal5 67/22: 0 in pad ring, 0 in SRAMs (1 allowed, no Metal5 in the macros)$$" $$log; \
+	test "$$(grep -c '^FILL .*: 0 in pad ring, 0 in SRAMs$$' $$log)" -eq 2; \
+	grep -q "^FILL FAIL: 1 fill shape inside" $$log
+	log=$(CHECK_WORK)/fill_fault/no_sram.log; \
+	if $(PYTHON_EXE) scripts/fill_check.py $(CHECK_WORK)/fill_fault/no_sram.gds --top FILL_FAULT \
+	   --srams 1 --pads 1 > $$log; then \
+	  echo "fill check passed without an SRAM"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q "^FILL FAIL: found 0 SRAM instances, expected 1" $$log
+
+# A bond pad moved off its pad cell and a lost line of the board timing
+# report must each fail the pad table, for its own reason.
+PADS_DB ?= $(RESULTS)/6_final.odb
+
+pads-fault: scripts/pad_table.py scripts/board_timing.tcl $(PADS_DB)
+	rm -rf $(CHECK_WORK)/pads_fault
+	mkdir -p $(CHECK_WORK)/pads_fault
+	for fault in bondpad timing; do \
+	  if PADS_FAULT=$$fault PADS_DB=$(PADS_DB) PADS_SPEF=$(basename $(PADS_DB)).spef PADS_RUN=fault PADS_COMMIT=fault \
+	     PADS_WORK=$(CHECK_WORK)/pads_fault/$$fault PADS_OUT=$(abspath $(CHECK_WORK))/pads_fault/$$fault.rst \
+	     $(CHECK_PYTHON_OPENROAD) scripts/pad_table.py > $(CHECK_WORK)/pads_fault/$$fault.log 2>&1; then \
+	    echo "pad table passed with fault $$fault"; exit 1; \
+	  fi; \
+	done
+	grep "^PADS FAIL: bond pad .* abuts 0 pad cells" $(CHECK_WORK)/pads_fault/bondpad.log
+	grep "^PADS FAIL: slow corner: no figures for evt_valid" $(CHECK_WORK)/pads_fault/timing.log
 
 .DEFAULT_GOAL := $(checks_default_goal)

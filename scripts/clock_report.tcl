@@ -5,21 +5,37 @@ proc fail { message } {
   exit 1
 }
 
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
 if { ![info exists ::env(CLOCK_DB)] } {
   fail "CLOCK_DB is not set"
 }
-set root [file normalize [file join [file dirname [info script]] ..]]
+set script [file normalize [info script]]
+set root [file normalize [file join [file dirname $script] ..]]
 set database [file normalize $::env(CLOCK_DB)]
-set work [file normalize [expr { [info exists ::env(CLOCK_WORK)] ? $::env(CLOCK_WORK) : "$root/build/checks/clocks" }]]
-set threads [expr { [info exists ::env(CLOCK_THREADS)] ? $::env(CLOCK_THREADS) : 4 }]
-set kit [expr { [info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk" }]/ihp-sg13g2/libs.ref
+set work [file normalize [setting CLOCK_WORK $root/build/checks/clocks]]
+set threads [setting CLOCK_THREADS 4]
+set jobs [setting CLOCK_JOBS 2]
+set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 
-# limits, in ns and percent of standard-cell area
-set insertion_limit [expr { [info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5 }]
-set skew_limit [expr { [info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6 }]
-set hold_limit [expr { [info exists ::env(CLOCK_HOLD_LIMIT)] ? $::env(CLOCK_HOLD_LIMIT) : 10.0 }]
+# limits
+# Insertion and skew in ns, the hold share in percent of standard-cell area.
+# Clock-pin slew is held at the typical corner, in ps. The SRAM clock pins are
+# aimed ahead of the register mean, which the 8.5 ns read needs at the slow
+# corner, so that aim is judged there in func and mbist only.
+set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.5]
+set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
+set hold_limit [setting CLOCK_HOLD_LIMIT 10]
+set slew_limit [setting CLOCK_SLEW_LIMIT 150]
+set ahead_min [setting CLOCK_AHEAD_MIN 0.2]
+set ahead_max [setting CLOCK_AHEAD_MAX 0.3]
 
-set modes {func shift}
+set modes {func shift mbist}
 set corners {slow typical fast}
 set clocks {core_clk pix_clk ring_clk evt_clk}
 
@@ -120,13 +136,64 @@ proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
-# The first session measures the hold buffers, runs one session for each
-# mode and corner, and writes the table.
+# The database keeps the backslashes of escaped names (write_data\[33\]),
+# which the table drops.
+proc csv_line { fields } {
+  set quoted {}
+  foreach field $fields {
+    set field [string map [list "\\\[" "\[" "\\\]" "\]"] $field]
+    if { [regexp {[",]} $field] } {
+      set field "\"[string map {\" \"\"} $field]\""
+    }
+    lappend quoted $field
+  }
+  return [join $quoted ,]
+}
+
+proc record { mode corner clock item figure value {unit ""} {low ""} {high ""} {verdict ""} {note ""} } {
+  lappend ::csv [csv_line [list $mode $corner $clock $item $figure $value $unit $low $high $verdict $note]]
+}
+
+# jobs
+# Every job's output goes to its own log. A job that exits with an error
+# still counts as stopped, even if it wrote its rows.
+proc start_job { mode corner } {
+  global work threads script spef
+  set ::env(SIGNOFF_MODE) $mode
+  set ::env(CLOCK_CORNER) $corner
+  set ::env(CLOCK_ROWS) $work/rows_${mode}_$corner.tcl
+  set ::env(CLOCK_PARASITICS) $spef
+  set log [open $work/job_${mode}_$corner.log w]
+  set channel [open |[list openroad -no_init -no_splash -threads $threads -exit $script 2>@1] r]
+  fconfigure $channel -blocking 0
+  fileevent $channel readable [list job_output $channel $log $mode $corner]
+  incr ::running
+}
+
+proc job_output { channel log mode corner } {
+  puts -nonewline $log [read $channel]
+  if { ![eof $channel] } {
+    return
+  }
+  fconfigure $channel -blocking 1
+  if { [catch { close $channel } message] } {
+    set ::stopped($mode,$corner) [lindex [split $message \n] end]
+  }
+  close $log
+  incr ::running -1
+  set ::job_done 1
+}
+
+# The first call measures the hold buffers, runs one OpenROAD job for each mode
+# and corner, and judges and writes the results.
 if { ![info exists ::env(CLOCK_CORNER)] } {
   file mkdir $work
+  set csv_file $work/clock_report.csv
+  file delete $csv_file $work/clock_report.txt {*}[glob -nocomplain $work/rows_*.tcl]
   if { ![file exists $database] } {
     fail "missing input $database"
   }
+  set started [clock seconds]
   read_db $database
   set block [ord::get_db_block]
 
@@ -159,10 +226,12 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
   }
 
   # parasitics
-  # A routed database is extracted once here, and every session reads the result.
+  # A routed database is extracted once here, and every job reads the result.
   set spef ""
-  if { [info exists ::env(CLOCK_SPEF)] } {
+  set parasitics "estimated from placement"
+  if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
     set spef [file normalize $::env(CLOCK_SPEF)]
+    set parasitics [file tail $spef]
   } else {
     set routed 0
     foreach net [$block getNets] {
@@ -173,6 +242,7 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     }
     if { $routed } {
       set spef $work/extracted.spef
+      set parasitics "extracted from the routed database"
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
       write_spef $spef
@@ -182,69 +252,167 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     fail "missing input $spef"
   }
 
-  # Each mode and corner gets a session of its own, because a session with
-  # several corners loaded mixes their clock latencies.
-  set rows {}
+  # jobs
+  # Each mode and corner gets an OpenROAD process of its own, because one with
+  # several corners loaded mixes their clock latencies. At most CLOCK_JOBS run
+  # at once.
+  set queue {}
   foreach mode $modes {
     foreach corner $corners {
-      set rows_file $work/rows_${mode}_$corner.tcl
-      file delete $rows_file
-      set ::env(SIGNOFF_MODE) $mode
-      set ::env(CLOCK_CORNER) $corner
-      set ::env(CLOCK_ROWS) $rows_file
-      set ::env(CLOCK_PARASITICS) $spef
-      set log $work/session_${mode}_$corner.log
-      if { [catch { exec openroad -no_init -no_splash -threads $threads -exit [info script] > $log 2>@1 }] } {
-        puts "CLOCKS session $mode $corner stopped, see $log"
-      }
-      if { [file exists $rows_file] } {
-        source $rows_file
-        lappend rows {*}$session_rows
-      } else {
-        lappend rows [list $mode $corner - error "no result, see $log"]
-      }
+      lappend queue [list $mode $corner]
     }
+  }
+  set running 0
+  while { [llength $queue] || $running } {
+    while { $running < $jobs && [llength $queue] } {
+      start_job {*}[lindex $queue 0]
+      set queue [lrange $queue 1 end]
+    }
+    vwait job_done
   }
   unset ::env(CLOCK_CORNER)
 
-  # table
+  # results by mode and corner
+  set sections {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set rows_file $work/rows_${mode}_$corner.tcl
+      set log $work/job_${mode}_$corner.log
+      if { [info exists stopped($mode,$corner)] } {
+        lappend sections [list $mode $corner [list [list error - "job stopped ($stopped($mode,$corner)), see $log"]]]
+      } elseif { ![file exists $rows_file] } {
+        lappend sections [list $mode $corner [list [list error - "no result, see $log"]]]
+      } else {
+        source $rows_file
+        lappend sections [list $mode $corner $job_rows]
+      }
+    }
+  }
+
+  # verdicts
   set failures 0
+  set checked 0
+  set csv {}
+  record mode corner clock item figure value unit low high verdict note
   set table {}
-  lappend table [format "%-6s %-8s %-9s %6s %26s %5s %26s %7s %8s  %s" mode corner clock flops \
-    "flop insertion min/mean/max" srams "sram insertion min/mean/max" skew "sram-reg" result]
-  foreach row $rows {
-    lassign $row mode corner clock status detail
-    if { $status == "error" } {
-      incr failures
-      lappend table [format "%-6s %-8s %-9s %s" $mode $corner $clock "FAIL: $detail"]
-      continue
+  lappend table [format "%-6s %-8s %-9s %5s %23s %5s %15s %6s %6s %6s %5s  %s" mode corner clock flops \
+    "flop insertion min/mean/max" srams "sram min/max" skew ahead slew over result]
+  foreach section $sections {
+    lassign $section mode corner rows
+    foreach row $rows {
+      set kind [lindex $row 0]
+      if { $kind == "error" } {
+        lassign $row kind clock message
+        incr failures
+        record $mode $corner $clock "" job "" "" "" "" FAIL $message
+        lappend table [format "%-6s %-8s %-9s FAIL %s" $mode $corner $clock $message]
+        continue
+      }
+      if { $kind == "pin" } {
+        lassign $row kind clock pin figures
+        dict with figures {
+          set pin_verdict [expr { $insertion >= $insertion_limit ? "FAIL" : "PASS" }]
+          record $mode $corner $clock $pin insertion [format %.3f $insertion] ns "" $insertion_limit $pin_verdict
+          record $mode $corner $clock $pin ahead [format %.3f $ahead] ns
+          set pin_verdict [expr { $skew >= $skew_limit ? "FAIL" : "PASS" }]
+          record $mode $corner $clock $pin skew [format %.3f $skew] ns "" $skew_limit $pin_verdict
+          if { $corner == "typical" } {
+            set pin_verdict [expr { $slew > $slew_limit ? "FAIL" : "PASS" }]
+            record $mode $corner $clock $pin slew [format %.0f $slew] ps "" $slew_limit $pin_verdict
+          } else {
+            record $mode $corner $clock $pin slew [format %.0f $slew] ps
+          }
+        }
+        continue
+      }
+      if { $kind == "all" } {
+        lassign $row kind figures
+        dict with figures {
+          record $mode $corner all "" clock_pins $pins
+          record $mode $corner all "" slew [format %.0f $slew] ps "" "" "" $slew_pin
+          if { $corner == "typical" } {
+            record $mode $corner all "" slew_over $slew_over "" "" "" "" "over $slew_limit ps"
+          }
+        }
+        continue
+      }
+
+      lassign $row kind clock figures
+      incr checked
+      set misses {}
+      dict with figures {
+        record $mode $corner $clock "" flops $flops
+        foreach name {min mean max} value [list $flop_min $flop_mean $flop_max] {
+          record $mode $corner $clock "" flop_insertion_$name [format %.3f $value] ns
+        }
+        record $mode $corner $clock "" sram_pins $srams
+        if { $srams > 0 } {
+          foreach name {min mean max} value [list $sram_min $sram_mean $sram_max] {
+            record $mode $corner $clock "" sram_insertion_$name [format %.3f $value] ns
+          }
+        }
+
+        set verdict PASS
+        if { $insertion >= $insertion_limit } {
+          lappend misses "insertion [format %.3f $insertion] ns"
+          set verdict FAIL
+        }
+        record $mode $corner $clock "" insertion [format %.3f $insertion] ns "" $insertion_limit $verdict \
+          $insertion_pin
+
+        set verdict PASS
+        if { $skew >= $skew_limit } {
+          lappend misses "skew [format %.3f $skew] ns"
+          set verdict FAIL
+        }
+        record $mode $corner $clock "" skew [format %.3f $skew] ns "" $skew_limit $verdict \
+          "$early_pin to $late_pin"
+
+        set ahead_text -
+        if { $srams > 0 } {
+          set ahead_text [format %.3f $ahead]
+          if { $corner == "slow" && $mode in {func mbist} } {
+            set verdict PASS
+            if { $ahead < $ahead_min || $ahead > $ahead_max } {
+              lappend misses "ahead [format %.3f $ahead] ns"
+              set verdict FAIL
+            }
+            record $mode $corner $clock "" sram_ahead $ahead_text ns $ahead_min $ahead_max $verdict
+          } else {
+            record $mode $corner $clock "" sram_ahead $ahead_text ns
+          }
+        }
+
+        set over_text ""
+        if { $corner == "typical" } {
+          set verdict PASS
+          if { $slew > $slew_limit } {
+            lappend misses "slew [format %.0f $slew] ps on $slew_over pins"
+            set verdict FAIL
+          }
+          record $mode $corner $clock "" slew [format %.0f $slew] ps "" $slew_limit $verdict $slew_pin
+          record $mode $corner $clock "" slew_over $slew_over "" "" "" "" "over $slew_limit ps"
+          set over_text $slew_over
+        } else {
+          record $mode $corner $clock "" slew [format %.0f $slew] ps "" "" "" $slew_pin
+        }
+      }
+
+      if { [llength $misses] } {
+        incr failures
+        set result "FAIL [join $misses {, }]"
+      } else {
+        set result PASS
+      }
+      set sram_text -
+      if { [dict get $figures srams] > 0 } {
+        set sram_text [format "%.3f / %.3f" [dict get $figures sram_min] [dict get $figures sram_max]]
+      }
+      lappend table [format "%-6s %-8s %-9s %5d %23s %5d %15s %6.3f %6s %6.0f %5s  %s" $mode $corner $clock \
+        [dict get $figures flops] [format "%.3f / %.3f / %.3f" [dict get $figures flop_min] \
+        [dict get $figures flop_mean] [dict get $figures flop_max]] [dict get $figures srams] $sram_text \
+        [dict get $figures skew] $ahead_text [dict get $figures slew] $over_text $result]
     }
-    lassign $detail flop_count flop_min flop_mean flop_max sram_count sram_min sram_mean sram_max skew offset
-    set flops [format "%.3f / %.3f / %.3f" $flop_min $flop_mean $flop_max]
-    if { $sram_count > 0 } {
-      set srams [format "%.3f / %.3f / %.3f" $sram_min $sram_mean $sram_max]
-      set offset [format "%+.3f" $offset]
-      set highest [expr { max($flop_max, $sram_max) }]
-    } else {
-      set srams -
-      set offset -
-      set highest $flop_max
-    }
-    set misses {}
-    if { $highest >= $insertion_limit } {
-      lappend misses "insertion [format %.3f $highest] ns"
-    }
-    if { $skew >= $skew_limit } {
-      lappend misses "skew [format %.3f $skew] ns"
-    }
-    if { [llength $misses] } {
-      incr failures
-      set result "FAIL [join $misses {, }]"
-    } else {
-      set result PASS
-    }
-    lappend table [format "%-6s %-8s %-9s %6d %26s %5d %26s %7.3f %8s  %s" $mode $corner $clock $flop_count \
-      $flops $sram_count $srams $skew $offset $result]
   }
 
   set hold_pct [expr { 100.0 * $hold_area / $cell_area }]
@@ -255,14 +423,25 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     incr failures
     set hold_result FAIL
   }
+  record all all all "" hold_buffers $hold_count
+  record all all all "" hold_buffer_area [format %.0f $hold_area] um2
+  record all all all "" planned_delay_cells $planned_count
+  record all all all "" planned_delay_area [format %.0f $planned_area] um2
+  record all all all "" cell_area [format %.0f $cell_area] um2
+  record all all all "" hold_share [format %.2f $together_pct] % "" $hold_limit $hold_result
+  record all all all "" database "" "" "" "" "" [file tail $database]
+  record all all all "" parasitics "" "" "" "" "" $parasitics
+  record all all all "" seconds [expr { [clock seconds] - $started }] s
+
   lappend table ""
   lappend table [format "hold buffers %d cells %.0f um2 (%.2f%%), planned delay cells %d cells %.0f um2 (%.2f%%),\
     together %.2f%% of %.0f um2 standard-cell area, limit %.1f%%: %s" $hold_count $hold_area $hold_pct \
     $planned_count $planned_area $planned_pct $together_pct $cell_area $hold_limit $hold_result]
-  lappend table [format "limits: insertion under %.2f ns, skew under %.2f ns; times in ns, derates off, from %s" \
-    $insertion_limit $skew_limit [file tail $database]]
+  lappend table [format "limits: insertion under %.2f ns, skew under %.2f ns, SRAM pins ahead %.2f to %.2f ns (slow,\
+    func and mbist), clock-pin slew at most %.0f ps (typical); derates off, from %s, parasitics %s" \
+    $insertion_limit $skew_limit $ahead_min $ahead_max $slew_limit [file tail $database] $parasitics]
   lappend table "In shift every flop is on core_clk. Its core_clk row holds them all, and the pix_clk and ring_clk\
-    rows hold those domains' flops."
+    rows hold those domains' flops. The evt_clk rows hold the launch flops of the event pads."
 
   set report [open $work/clock_report.txt w]
   foreach line $table {
@@ -270,23 +449,27 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     puts $report $line
   }
   close $report
+  set out [open $csv_file w]
+  puts $out [join $csv \n]
+  close $out
+
   if { $failures } {
     puts "CLOCKS FAIL: $failures sections miss a limit or could not be computed"
     exit 1
   }
-  puts "CLOCKS PASS: [llength $rows] sections and the hold-buffer share within the limits"
+  puts "CLOCKS PASS: $checked sections and the hold-buffer share within the limits"
   exit 0
 }
 
 # one mode and corner
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CLOCK_CORNER)
-set session_rows {}
+set job_rows {}
 
 proc finish { } {
-  global session_rows
+  global job_rows
   set out [open $::env(CLOCK_ROWS) w]
-  puts $out [list set session_rows $session_rows]
+  puts $out [list set job_rows $job_rows]
   close $out
   exit 0
 }
@@ -335,15 +518,25 @@ proc insertion { pin_name clock } {
   return $best
 }
 
+# worst rise or fall slew at a pin, in ps
+proc slew { pin_name } {
+  return [expr { [get_property [get_pins $pin_name] slew_max] * 1000.0 }]
+}
+
 # sinks by domain
+# The macros take their functional clock on A_CLK. In mbist the march runs
+# through the BIST ports, so A_BIST_CLK is a sink there as well.
+set sram_clock_pins [expr { $mode == "mbist" ? {A_CLK A_BIST_CLK} : {A_CLK} }]
 set sinks [dict create core_clk {} pix_clk {} ring_clk {} evt_clk {}]
 set sram_pins {}
 set strays {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
-    foreach pin {A_CLK A_BIST_CLK} {
-      if { [$inst findITerm $pin] != "NULL" } {
+    foreach pin $sram_clock_pins {
+      if { [$inst findITerm $pin] == "NULL" } {
+        lappend job_rows [list error core_clk "macro [$inst getName] has no $pin"]
+      } else {
         lappend sram_pins "[$inst getName]/$pin"
       }
     }
@@ -363,17 +556,27 @@ foreach inst [$block getInsts] {
 foreach port {evt_clk evt_valid evt_data[0] evt_data[1] evt_data[2] evt_data[3] evt_data[4] evt_data[5] evt_data[6] evt_data[7]} {
   set flop [launch_flop $port]
   if { $flop == "NULL" } {
-    lappend session_rows [list $mode $corner evt_clk error "no launching flop found for $port"]
+    lappend job_rows [list error evt_clk "no launching flop found for $port"]
     continue
   }
   dict lappend sinks evt_clk "[$flop getName]/CLK"
 }
 if { [llength $strays] } {
-  lappend session_rows [list $mode $corner - error "[llength $strays] flops on no clock pad, first [lindex $strays 0]"]
+  lappend job_rows [list error - "[llength $strays] flops on no clock pad, first [lindex $strays 0]"]
 }
 if { [llength $sram_pins] == 0 } {
-  lappend session_rows [list $mode $corner core_clk error "no SRAM clock pins found"]
+  lappend job_rows [list error core_clk "no SRAM clock pins found"]
 }
+
+# slews over every clock pin of the mode
+set slew_of [dict create]
+foreach pin [concat {*}[dict values $sinks] $sram_pins] {
+  dict set slew_of $pin [slew $pin]
+}
+set worst_pin [lindex [lsort -real -decreasing -stride 2 -index 1 $slew_of] 0]
+set over [llength [lmap {pin value} $slew_of { if { $value > $slew_limit } { set pin } else { continue } }]]
+lappend job_rows [list all [dict create pins [dict size $slew_of] slew [dict get $slew_of $worst_pin] \
+  slew_pin $worst_pin slew_over $over]]
 
 # In shift every domain runs on core_clk, and its row then includes every flop.
 foreach clock $clocks {
@@ -389,45 +592,57 @@ foreach clock $clocks {
   }
   set srams [expr { $clock == "core_clk" ? $sram_pins : {} }]
 
-  set flop_values {}
-  set sram_values {}
+  set arrival [dict create]
   set missing {}
-  foreach pin $flops {
+  foreach pin [concat $flops $srams] {
     set value [insertion $pin $source]
     if { $value == "" } {
       lappend missing $pin
     } else {
-      lappend flop_values $value
+      dict set arrival $pin $value
     }
   }
-  foreach pin $srams {
-    set value [insertion $pin $source]
-    if { $value == "" } {
-      lappend missing $pin
-    } else {
-      lappend sram_values $value
-    }
-  }
-  if { [llength $missing] || [llength $flop_values] == 0 } {
+  if { [llength $missing] || [llength $flops] == 0 } {
     set first [expr { [llength $missing] ? [lindex $missing 0] : "no flops" }]
-    lappend session_rows [list $mode $corner $clock error "$source reaches no arrival at [llength $missing] pins, first $first"]
+    lappend job_rows [list error $clock "$source reaches no arrival at [llength $missing] pins, first $first"]
     continue
   }
 
-  set all_values [concat $flop_values $sram_values]
-  set skew [expr { [tcl::mathfunc::max {*}$all_values] - [tcl::mathfunc::min {*}$all_values] }]
+  set flop_values [lmap pin $flops { dict get $arrival $pin }]
+  set sram_values [lmap pin $srams { dict get $arrival $pin }]
+  set by_arrival [lsort -real -stride 2 -index 1 $arrival]
+  set early_pin [lindex $by_arrival 0]
+  set late_pin [lindex $by_arrival end-1]
+  set earliest [dict get $arrival $early_pin]
+  set latest [dict get $arrival $late_pin]
   set flop_mean [mean $flop_values]
-  if { [llength $sram_values] } {
-    set sram_figures [list [llength $sram_values] [tcl::mathfunc::min {*}$sram_values] [mean $sram_values] \
-      [tcl::mathfunc::max {*}$sram_values]]
-    set offset [expr { [mean $sram_values] - $flop_mean }]
-  } else {
-    set sram_figures {0 0 0 0}
-    set offset 0
+  set figures [dict create flops [llength $flops] flop_min [tcl::mathfunc::min {*}$flop_values] flop_mean $flop_mean \
+    flop_max [tcl::mathfunc::max {*}$flop_values] srams [llength $srams] insertion $latest insertion_pin $late_pin \
+    skew [expr { $latest - $earliest }] early_pin $early_pin late_pin $late_pin]
+  if { [llength $srams] } {
+    dict set figures sram_min [tcl::mathfunc::min {*}$sram_values]
+    dict set figures sram_mean [mean $sram_values]
+    dict set figures sram_max [tcl::mathfunc::max {*}$sram_values]
+    dict set figures ahead [expr { $flop_mean - [mean $sram_values] }]
   }
-  lappend session_rows [list $mode $corner $clock ok [list [llength $flop_values] \
-    [tcl::mathfunc::min {*}$flop_values] $flop_mean [tcl::mathfunc::max {*}$flop_values] \
-    {*}$sram_figures $skew $offset]]
+
+  set clock_slews [dict create]
+  foreach pin [concat $flops $srams] {
+    dict set clock_slews $pin [dict get $slew_of $pin]
+  }
+  set slew_pin [lindex [lsort -real -decreasing -stride 2 -index 1 $clock_slews] 0]
+  dict set figures slew [dict get $clock_slews $slew_pin]
+  dict set figures slew_pin $slew_pin
+  dict set figures slew_over [llength [lmap {pin value} $clock_slews {
+    if { $value > $slew_limit } { set pin } else { continue } }]]
+  lappend job_rows [list clock $clock $figures]
+
+  # Each SRAM pin's skew is its largest difference to any other sink of the clock.
+  foreach pin $srams {
+    set value [dict get $arrival $pin]
+    lappend job_rows [list pin $clock $pin [dict create insertion $value ahead [expr { $flop_mean - $value }] \
+      skew [expr { max($value - $earliest, $latest - $value) }] slew [dict get $slew_of $pin]]]
+  }
 }
 
 finish

@@ -85,8 +85,12 @@ name = "*"
 driver = "sg13g2_buf_8"
 load_ff = 10000
 
+# Signal wiring is held to Metal1 to Metal5 by the specification. The
+# 47 signal pads reach their bond pads on TopMetal2, and this check counts
+# those pins, so the bar here is TopMetal2 and the project's own layout
+# check holds every signal wire to Metal5.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -99,3 +103,9 @@ min = 45000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 64
+
+# outline at RTL freeze: 53% utilisation over the L-shaped core gives a
+# square die of 2,725.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 7429768

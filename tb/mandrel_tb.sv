@@ -43,6 +43,7 @@ module mandrel_tb;
   localparam logic [15:0] STATUS_TABLE_WRITE_REFUSED = 16'h0010;
   localparam logic [15:0] STATUS_EVENT_OVERFLOW = 16'h0020;
   localparam logic [15:0] STATUS_INPUT_OVERFLOW = 16'h0040;
+  localparam logic [15:0] STATUS_PIPELINE_RESET_BUSY = 16'h0080;
 
   // Pads
   logic core_clk = 1'b0;
@@ -355,6 +356,7 @@ module mandrel_tb;
   typedef struct {
     bit valid;
     bit first;
+    bit refused;
     logic [31:0] command;
     logic [15:0] expected;
     logic [15:0] mask;
@@ -375,14 +377,15 @@ module mandrel_tb;
   int ring_shifts = 32;
   logic [31:0] ring_response = '0;
   logic [15:0] ring_read_value = '0;
-  ring_expect_t ring_next = '{valid: 1'b0, first: 1'b0, command: '0, expected: '0, mask: '0};
-  ring_expect_t ring_previous = '{valid: 1'b0, first: 1'b1, command: '0, expected: '0, mask: '0};
-  ring_expect_t ring_owner = '{valid: 1'b0, first: 1'b0, command: '0, expected: '0, mask: '0};
+  ring_expect_t ring_next = '{valid: 1'b0, first: 1'b0, refused: 1'b0, command: '0, expected: '0, mask: '0};
+  ring_expect_t ring_previous = '{valid: 1'b0, first: 1'b1, refused: 1'b0, command: '0, expected: '0, mask: '0};
+  ring_expect_t ring_owner = '{valid: 1'b0, first: 1'b0, refused: 1'b0, command: '0, expected: '0, mask: '0};
   real ring_last_load = 0.0;
   real ring_owner_load = 0.0;
   real ring_previous_load = 0.0;
   ring_record_t ring_log [$];
   int ring_frames = 0;
+  int ring_refusals = 0;
 
   function automatic string register_name(logic [14:0] address);
     case (address)
@@ -407,6 +410,14 @@ module mandrel_tb;
 
   function automatic void check_ring_response();
     logic [31:0] command = ring_owner.command;
+    if (ring_owner.refused) begin
+      ring_refusals++;
+      if (ring_response !== 32'h0)
+        fail($sformatf("load of %s %s at %0.3f ns found a command outstanding, but its response is %08h, expected 00000000",
+                       command[31] ? "write" : "read", register_name(command[30:16]), ring_owner_load,
+                       ring_response));
+      return;
+    end
     if (ring_owner.first) begin
       if (ring_response !== 32'h0)
         fail($sformatf("first ring response after reset is %08h, expected 00000000", ring_response));
@@ -440,10 +451,17 @@ module mandrel_tb;
     end else if (ring_load) begin
       if (ring_shifts < 32)
         fail($sformatf("bench ring host loaded after %0d shifts", ring_shifts));
-      ring_owner = ring_previous;
-      ring_owner_load = ring_previous_load;
-      ring_previous = ring_next;
-      ring_previous_load = $realtime;
+
+      // A refused load discards its command, so the next response still belongs to the one before.
+      if (ring_next.refused) begin
+        ring_owner = ring_next;
+        ring_owner_load = $realtime;
+      end else begin
+        ring_owner = ring_previous;
+        ring_owner_load = ring_previous_load;
+        ring_previous = ring_next;
+        ring_previous_load = $realtime;
+      end
       ring_last_load = $realtime;
       ring_shifts = 0;
       ring_frames++;
@@ -477,7 +495,8 @@ module mandrel_tb;
   end
 
   task automatic ring_send(input bit write, input logic [14:0] address, input logic [15:0] data,
-                           input logic [15:0] expected = '0, input logic [15:0] mask = '0);
+                           input logic [15:0] expected = '0, input logic [15:0] mask = '0,
+                           input bit refused = 1'b0);
     logic [31:0] command = {write, address, data};
     ring_busy = 1'b1;
     for (int bit_index = 31 + ring_lead_edges; bit_index >= 0; bit_index--) begin
@@ -490,7 +509,7 @@ module mandrel_tb;
     @(negedge ring_clk);
     ring_din = 1'(next_random());
     ring_load = 1'b1;
-    ring_next = '{valid: 1'b1, first: 1'b0, command: command, expected: expected, mask: mask};
+    ring_next = '{valid: 1'b1, first: 1'b0, refused: refused, command: command, expected: expected, mask: mask};
     @(posedge ring_clk);
     ring_last_load = $realtime;
     ring_busy = 1'b0;
@@ -914,8 +933,8 @@ module mandrel_tb;
     event_checks = 1'b0;
     ring_history = '0;
     ring_shifts = 32;
-    ring_previous = '{valid: 1'b0, first: 1'b1, command: '0, expected: '0, mask: '0};
-    ring_owner = '{valid: 1'b0, first: 1'b0, command: '0, expected: '0, mask: '0};
+    ring_previous = '{valid: 1'b0, first: 1'b1, refused: 1'b0, command: '0, expected: '0, mask: '0};
+    ring_owner = '{valid: 1'b0, first: 1'b0, refused: 1'b0, command: '0, expected: '0, mask: '0};
     ring_checks = 1'b1;
     pad_value = 16'h0000;
     cfar_scale = 16'd64;
@@ -2105,6 +2124,84 @@ module mandrel_tb;
       fail("STATUS.ready differs from the ready pad");
   endtask
 
+  // ring_busy: ring loads while a table write waits behind a pipeline reset
+  // With pix_clk stopped the pipeline reset cannot end, so a table write after it stays outstanding,
+  // and every load in that time must be refused with a response of all zeros. Its command is
+  // discarded, so two of the refused commands are writes that must leave no trace. In the dark scene
+  // every column reads TABLE[0] alone, which shows that the waiting write took effect in the end.
+  task automatic run_ring_busy();
+    real fall_time;
+    real restart_time;
+    real recovery_limit = 24.0 * core_period + 6.0 * PIX_PERIOD;
+    int refusals;
+    logic [31:0] first_words [$];
+
+    load_case("scales");
+    power_up();
+    expect_events(EVENTS_NONE);
+    pixel_shift = 8;
+
+    // Dark scene with TABLE[0] written as usual
+    write_dark_configuration();
+    write_register(ADDR_TABLE, 16'hFFFF);
+    loaded_table[0] = 16'hFFFF;
+    table_known[0] = 1'b1;
+    set_table_loaded();
+    send_dark_scene();
+    first_words = received_words;
+    if (first_words.size() == 0)
+      fail("the dark scene gives no event, so it shows nothing of TABLE[0]");
+    write_register(ADDR_TABLE, 16'h0000);
+    loaded_table[0] = 16'h0000;
+    ring_flush();
+
+    // Pipeline reset with pix_clk stopped
+    pix_clock_enable = 1'b0;
+    #(3.0 * PIX_PERIOD);
+    write_register(ADDR_CONTROL, control | PIPELINE_RESET);
+    last_reset_time = ring_last_load;
+    wait_ready_fall(ring_last_load, fall_time);
+    check_register(ADDR_STATUS, STATUS_PIPELINE_RESET_BUSY);
+
+    // Table write behind it, then loads that find it outstanding
+    write_register(ADDR_TABLE, 16'hFFFF);
+    loaded_table[0] = 16'hFFFF;
+    refusals = ring_refusals;
+    ring_send(1'b0, ADDR_ID, '0, '0, '0, 1'b1);
+    ring_send(1'b1, ADDR_SCORE_FLOOR, score_floor ^ 16'h00C3, '0, '0, 1'b1);
+    ring_send(1'b0, ADDR_STATUS, '0, '0, '0, 1'b1);
+    ring_send(1'b1, ADDR_PAD_VALUE, pad_value ^ 16'h5A5A, '0, '0, 1'b1);
+    if (ready !== 1'b0)
+      fail("ready rose while the pipeline reset waited for pix_clk");
+
+    // pix_clk again
+    // The table write completes within a command's time of the end of the pipeline reset, and the
+    // ring sees that three ring_clk periods later at most. A frame of 33 edges covers both.
+    restart_time = $realtime;
+    pix_clock_enable = 1'b1;
+    while (ready !== 1'b1 && $realtime < restart_time + recovery_limit)
+      @(posedge core_clk);
+    if (ready !== 1'b1)
+      fail($sformatf("ready did not rise within %0.3f ns of pix_clk starting again", recovery_limit));
+    wait_ready();
+    note($sformatf("pipeline reset ended %0.3f ns after pix_clk started again", ready_rise_time - restart_time));
+    check_register(ADDR_PAD_VALUE, pad_value);
+    check_register(ADDR_SCORE_FLOOR, score_floor);
+    check_register(ADDR_STATUS, STATUS_READY);
+    check_register(ADDR_CONTROL, control);
+    ring_flush();
+    if (ring_refusals - refusals != 4)
+      fail($sformatf("%0d refused loads checked, 4 sent", ring_refusals - refusals));
+
+    // Dark scene after the table write that waited
+    send_dark_scene();
+    pixel_shift = 0;
+    note($sformatf("dark scene: %0d events with TABLE[0] written as usual, %0d after the write that waited",
+                   first_words.size(), received_words.size()));
+    if (!same_words(first_words, received_words))
+      fail("events of the dark scene differ after the table write that waited behind the pipeline reset");
+  endtask
+
   // test_mode: every reset straight from rst_n, all domains on core_clk
   // With table_loaded clear, ready stays low and every valid pair from the one launched on the first
   // rising edge after rst_n rises must be dropped and counted. Launches stay within 3 ns of their edge
@@ -2140,12 +2237,25 @@ module mandrel_tb;
     ring_flush();
   endtask
 
+  // A run may chain tests, as in +test=ready,ring_busy. Each one starts with its own chip reset.
+  string tests [$];
+
+  function automatic void split_tests(string list);
+    int start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
   // Main
   initial begin
     // The chip starts from random state, so reset acts at time 0, ahead of
     // the first clock edge, and nothing is judged before it.
     rst_n = 1'b0;
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -2161,13 +2271,17 @@ module mandrel_tb;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns, phases %0.3f %0.3f %0.3f ns", test_name, seed, core_period,
                    core_phase, pix_phase, ring_phase));
 
-    case (test_name)
-      "workload": watchdog_ns = 3.0e6;
-      "bist": watchdog_ns = 6.0e6;
-      default: watchdog_ns = 5.0e6;
-    endcase
-    test_mode = (test_name == "test_mode");
+    watchdog_ns = 0.0;
+    foreach (tests[i])
+      case (tests[i])
+        "workload": watchdog_ns += 3.0e6;
+        "bist": watchdog_ns += 6.0e6;
+        default: watchdog_ns += 5.0e6;
+      endcase
+    test_mode = (tests[0] == "test_mode");
     clocks_on_core = test_mode;
+    if (test_mode && tests.size() > 1)
+      fail("test_mode must run alone, because it puts every domain on core_clk from the start");
     fork
       core_clock_loop();
       pix_clock_loop();
@@ -2176,25 +2290,31 @@ module mandrel_tb;
       watchdog();
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "scales_edges": run_scales_edges();
-      "malformed": run_malformed();
-      "ring": run_ring();
-      "bist": run_bist();
-      "resets": run_resets();
-      "crossings": run_crossings();
-      "event_output": run_event_output();
-      "overflow": run_overflow();
-      "ready": run_ready();
-      "test_mode": run_test_mode();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0)
+        note($sformatf("run %s", test_name));
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "scales_edges": run_scales_edges();
+        "malformed": run_malformed();
+        "ring": run_ring();
+        "bist": run_bist();
+        "resets": run_resets();
+        "crossings": run_crossings();
+        "event_output": run_event_output();
+        "overflow": run_overflow();
+        "ready": run_ready();
+        "ring_busy": run_ring_busy();
+        "test_mode": run_test_mode();
+        default: fail({"unknown test ", test_name});
+      endcase
 
-    // A response leaves only with the next frame, so the last command of a run is checked here.
-    if (ring_checks)
-      ring_flush();
+      // A response leaves only with the next frame, so the last command of a test is checked here.
+      if (ring_checks)
+        ring_flush();
+    end
     #(1000.0);
     finish_run();
   end

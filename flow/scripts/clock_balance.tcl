@@ -297,10 +297,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {key branch} $branches {
-  dict set branches $key roots [branch_roots [dict get $branch terminals]]
-}
-
 proc measure { branches } {
   refresh_parasitics
   dict for {key branch} $branches {
@@ -312,6 +308,121 @@ proc measure { branches } {
 # Targets come from the uncorrected tree, without derates, and stay fixed.
 unset_timing_derate
 set branches [measure $branches]
+
+# late gated branches
+# The tree builder hangs the clock gates on leaf nets of a tree of their
+# own, whose long wires put the latest gated branch about 0.9 ns behind the
+# flops on the pad's own tree (run 15, 3.49 against 2.55 ns), and balancing
+# then delays every other branch to it. The latest branch of a pad, while it
+# is a gated one, moves its gate up its own path of the tree to the lowest
+# net that is early enough and still has room under the fanout limit. The
+# move stays only if the pad's latest branch then comes earlier, since a
+# gate on an upper net loads it with a long wire: moving every late gate at
+# once left the latest branch at 3.95 ns. Only the tree stage does this, on
+# estimated wires.
+proc is_gated { branch } {
+  set terminal [lindex [dict get $branch terminals] 0]
+  return [expr { [dict get $branch kind] == "registers" && [string match sg13g2_slgcp_* [[[$terminal getInst] getMaster] getName]] }]
+}
+
+proc latest_branch { branches pad } {
+  set latest {}
+  set arrival -1e9
+  dict for {key branch} $branches {
+    if { [dict get $branch kind] == "registers" && [dict get $branch pad] == $pad && [dict get $branch arrival] > $arrival } {
+      set latest $key
+      set arrival [dict get $branch arrival]
+    }
+  }
+  return [list $latest $arrival]
+}
+
+if { !$::balance_routed } {
+  set lifted 0
+  set tried {}
+  set fixed [dict create]
+  dict for {key branch} $branches {
+    set pad [dict get $branch pad]
+    if { [dict get $branch kind] == "registers" && ![is_gated $branch]
+         && (![dict exists $fixed $pad] || [dict get $branch arrival] > [dict get $fixed $pad]) } {
+      dict set fixed $pad [dict get $branch arrival]
+    }
+  }
+  foreach pad [dict keys $fixed] {
+    while { 1 } {
+      lassign [latest_branch $branches $pad] key latest
+      if { $key == {} || ![is_gated [dict get $branches $key]] || $key in $tried } {
+        break
+      }
+      lappend tried $key
+      # Nets up the gate's path with room under the fanout limit, lowest
+      # first, from the first one early enough to bring the branch to the
+      # latest ungated one. At most three are tried.
+      set terminal [lindex [dict get $branches $key terminals] 0]
+      set gate_arrival [insertion [sta_pin $terminal]]
+      set bound [expr { $gate_arrival - ($latest - [dict get $fixed $pad]) - $step }]
+      set node $terminal
+      set taps {}
+      set early {}
+      while { 1 } {
+        set driver [driver_of [$node getNet]]
+        if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+          break
+        }
+        set net [$driver getNet]
+        set arrival [insertion [sta_pin $driver]]
+        if { [llength [$net getITerms]] <= 8 && $arrival <= $gate_arrival - 2 * $step } {
+          lappend [expr { $arrival <= $bound ? "early" : "taps" }] $net
+        }
+        set node [[$driver getInst] findITerm A]
+      }
+      set old_net [$terminal getNet]
+      set moved 0
+      foreach tap [lrange [concat $early [lreverse $taps]] 0 2] {
+        $terminal disconnect
+        $terminal connect $tap
+        set before $branches
+        set branches [measure $branches]
+        set now [lindex [latest_branch $branches $pad] 1]
+        if { $now <= $latest - $tolerance / 2 } {
+          set moved 1
+          break
+        }
+        $terminal disconnect
+        $terminal connect $old_net
+        set branches $before
+        utl::info FLW 958 [format "%s stays, on %s the latest branch would be at %.3f ns" \
+          [[$terminal getInst] getName] [$tap getName] $now]
+      }
+      if { !$moved } {
+        break
+      }
+      incr lifted
+      utl::info FLW 955 [format "%s moved to %s, latest branch %.3f to %.3f ns" \
+        [[$terminal getInst] getName] [$tap getName] $latest $now]
+
+      # buffers that fed only this gate are left without loads, and go
+      while { [llength [$old_net getITerms]] == 1 } {
+        set driver [driver_of $old_net]
+        if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+          break
+        }
+        set inst [$driver getInst]
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old_net
+        set old_net $next
+      }
+    }
+  }
+  utl::info FLW 957 "$lifted clock gates moved up the tree"
+  array unset ::leaves_of
+  set branches [measure $branches]
+}
+
+dict for {key branch} $branches {
+  dict set branches $key roots [branch_roots [dict get $branch terminals]]
+}
 
 dict for {key branch} $branches {
   dict set branches $key start [dict get $branch arrival]

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN).spef
 }
+source $::env(MANDREL_SCRIPTS)/modes.tcl
 
 # With both corners in one session, evt_clk's latency at its port mixes them,
 # as in the earlier stages, so the event outputs stay out of the repair.
@@ -49,6 +50,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Nets that exist keep their extracted parasitics. The estimate from
+# placement goes under them, so that each net the repairs make or change gets
+# wires of its own estimate. Without it a new net counts no wire at all, and
+# run 15's ECO put a sg13g2_buf_1 on 243 fF. Made before the incremental
+# route starts, the estimate stops insert_buffer (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN).spef
+}
+
 # clock branches
 # The clock-tree stage balanced the branches on estimated wires, and the
 # routed tree differs by branch: in run 12 the largest gated branch came out
@@ -62,9 +73,30 @@ if { $::env(ECO_BALANCE_CLOCKS) } {
   set_false_path -to $event_outputs
 }
 
+# The smallest buffer stays off the repairs, since a net that the routed
+# chip gives it is long wherever the repair has to buffer.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -verbose
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+
+# hold in shift
+# The tester drives scan_in, rst_n and the data inputs 2 ns after the clock
+# edge at the pins, against a tree of over 3 ns, and in test mode the
+# pixel and ring flops and the reset synchronisers run on core_clk. The
+# func constraints show none of these paths, so hold is repaired once more
+# under the shift constraints, and setup checked again in func afterwards.
+unset_path_exceptions -to $event_outputs
+constraints_shift
+report_clock_slack $::env(ECO_OUT)_shift_before
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+report_clock_slack $::env(ECO_OUT)_shift_after
+constraints_func
+set_false_path -to $event_outputs
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+
+# Slew, load and fanout last, after every buffer that the repairs added.
+repair_design -verbose
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -126,3 +158,6 @@ foreach corner {slow fast} {
 }
 report_clock_slack $::env(ECO_OUT)_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_path_exceptions -to $event_outputs
+constraints_shift
+report_clock_slack $::env(ECO_OUT)_shift_after_route

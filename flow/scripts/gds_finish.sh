@@ -26,10 +26,12 @@ klayout -n sg13g2 -zz -r "$kit_scripts/sealring.py" \
 # step, which does not end in reasonable time at this size, and its fixed
 # metal squares leave the gaps between dense wires nearly empty. Activ,
 # GatPoly and a close metal fill go in here first, and the kit's fill then
-# keeps its distance from them.
+# keeps its distance from them. This step also marks the pad ring and SRAM
+# outlines as nofill for the kit's fill, on every metal but Metal5 over the
+# SRAMs.
 klayout -n sg13g2 -zz -r "$here/layout_fill.py" \
   -rd input="$work/6_2_sealed.gds" -rd reference="$merged" -rd output="$work/6_3_front_fill.gds"
 
-# metal fill, only inside the seal ring
+# kit's metal and TopMetal fill, inside the seal ring and outside the nofill outlines
 klayout -n sg13g2 -zz -r "$kit_scripts/filler.py" \
   -rd output_file="$final" -rd no_activ "$work/6_3_front_fill.gds"

@@ -1,7 +1,7 @@
-# slack per capture clock, setup at slow and hold at fast
+# slack per capture clock, setup at slow and hold at both corners
 proc report_clock_slack { stage } {
   set lines {}
-  foreach check {setup hold} corner {slow fast} delay {max min} {
+  foreach check {setup hold hold} corner {slow slow fast} delay {max min min} {
     set sums [dict create]
     set ends [find_timing_paths -path_delay $delay -corner $corner \
       -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
