@@ -37,12 +37,12 @@ FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
                    flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS = flow/scripts/global_place_post.tcl flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
+CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/setup_repair.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
              flow/scripts/modes.tcl flow/scripts/event_drive.tcl flow/scripts/timing_summary.tcl
 GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
              flow/scripts/timing_summary.tcl
 ROUTE_INPUTS = flow/scripts/fill_cells.tcl flow/scripts/route_finish.tcl flow/scripts/antenna_rounds.tcl
-ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl flow/scripts/clock_balance.tcl \
+ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/setup_repair.tcl flow/scripts/antenna_rounds.tcl flow/scripts/clock_balance.tcl \
              flow/scripts/modes.tcl flow/scripts/fastroute.tcl flow/scripts/timing_summary.tcl
 FINAL_INPUTS =
 GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/layout_fill.py
@@ -176,8 +176,8 @@ early: place
 # in all modes, then the project's own checks on the same results and on
 # their planted faults. Each runs even where one before it failed, and the
 # target fails if any did. signoff's figures go to runs/signoff.csv.
-OWN_CHECKS = xsim clocks pads em tm2 layers final-check scan-shift-final
-OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault pads-fault handoff-fault fault
+OWN_CHECKS = xsim clocks pads em tm2 layers fill final-check scan-shift-final
+OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault fill-fault pads-fault handoff-fault fault
 
 signoff: finish
 	status=0; \

@@ -121,6 +121,10 @@ export SKIP_BUFFER_REMOVAL = 1
 # A few gcells of overflow are left to the detailed router, whose violations
 # sign-off counts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+# The stage's setup repair leaves out rebuffering, which strung 138 cells
+# into chains of single-load buffers in run 16a (see setup_repair.tcl). The
+# ECO repairs on extracted wires with rebuffering and removes its chains.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 export PRE_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_finish.tcl
 export SKIP_ANTENNA_REPAIR = 1

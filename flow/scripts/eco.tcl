@@ -77,7 +77,8 @@ if { $::env(ECO_BALANCE_CLOCKS) } {
 # chip gives it is long wherever the repair has to buffer.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+source $::env(MANDREL_SCRIPTS)/setup_repair.tcl
+repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 
 # hold in shift
@@ -93,7 +94,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -v
 report_clock_slack $::env(ECO_OUT)_shift_after
 constraints_func
 set_false_path -to $event_outputs
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 
 # Slew, load and fanout last, after every buffer that the repairs added.
 repair_design -verbose

@@ -17,34 +17,8 @@ set event_outputs [get_ports {evt_data[*] evt_valid}]
 set_false_path -to $event_outputs
 report_clock_slack cts_before_repair
 
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-
-# Setup repair can leave chains of dozens of rebuffer cells on a side path,
-# each driving only the next one, and the path then fails on the chain
-# itself (run 12). The chains go, and the paths are repaired once more
-# without new buffers. remove_buffers with no name would strip every buffer
-# of the design.
-set block [ord::get_db_block]
-set chain {}
-foreach inst [$block getInsts] {
-  if { ![string match rebuffer* [$inst getName]] } {
-    continue
-  }
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads [[$iterm getInst] getName]
-    }
-  }
-  if { [llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]] } {
-    lappend chain [$inst getName]
-  }
-}
-utl::info FLW 961 "[llength $chain] rebuffer cells in chains removed"
-if { [llength $chain] > 0 } {
-  remove_buffers {*}$chain
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
-}
+source $::env(MANDREL_SCRIPTS)/setup_repair.tcl
+repair_setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 unset_path_exceptions -to $event_outputs
 
@@ -58,7 +32,7 @@ report_clock_slack cts_shift_before_repair
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 constraints_func
 set_false_path -to $event_outputs
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 unset_path_exceptions -to $event_outputs
 
 # Slew, load and fanout are repaired here on placement parasitics. Left to the
