@@ -177,6 +177,7 @@ refresh_parasitics
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 set far_sinks {}
+set routed_far [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
@@ -193,8 +194,11 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     set driver [driver_of $net]
-    if { !$::balance_routed && [get_property [sta_pin $iterm] slew_max_rise] > $::env(CLOCK_SINK_SLEW_NS) } {
+    set slew [get_property [sta_pin $iterm] slew_max_rise]
+    if { !$::balance_routed && $slew > $::env(CLOCK_SINK_SLEW_NS) } {
       lappend far_sinks $iterm
+    } elseif { $::balance_routed && $slew > $::env(ECO_CLOCK_SLEW_NS) } {
+      dict lappend routed_far [$net getName] $iterm
     } elseif { $driver != "NULL" && [is_buffer [$driver getInst]] && ![$master isBlock] } {
       lassign [walk_up $iterm 1] source entry inversions
       dict set leaves [$net getId] [list $net [$source getName] [expr { $inversions % 2 }]]
@@ -241,6 +245,34 @@ foreach entry $lonely {
   incr repowered
 }
 utl::info FLW 954 "[llength $far_sinks] clock sinks on long wires: $moved moved to a leaf net, $repowered given a buffer"
+
+# routed leaf nets
+# The router can take a leaf net far round its estimate: in run 16a a leaf
+# of the line writer's write-data flops ran 1.6 mm for 300 um between its
+# buffer and sinks, and 13 clock pins came out over the typical corner's
+# 150 ps. On the routed tree the sinks of such a net over ECO_CLOCK_SLEW_NS
+# at the slow corner get one buffer at their centre, so that the long wire
+# ends on a buffer input. The balancing below then counts its delay.
+set rebuffered 0
+dict for {name sinks} $routed_far {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr { [tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu }] \
+    [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu }]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells $::env(CLOCK_SINK_BUFFER)] 0] \
+    -load_pins [lmap iterm $sinks { sta_pin $iterm }] -location $location \
+    -buffer_name clock_leaf_$rebuffered -net_name clock_leaf_net_$rebuffered
+  [[lindex $sinks 0] getNet] setSigType CLOCK
+  incr rebuffered
+}
+if { $::balance_routed } {
+  utl::info FLW 959 "[dict size $routed_far] routed clock nets with sinks over $::env(ECO_CLOCK_SLEW_NS) ns of slew given a buffer by their sinks"
+}
 
 # branches
 # A branch is the set of flops below one clock gate, the flops hung directly
