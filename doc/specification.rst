@@ -693,6 +693,15 @@ are too narrow for it. ``make tm2`` measures it on the final GDS, and ``make
 em`` checks the current density of the grid. The GDS contains the seal ring
 and fill.
 
+Fill stays out of the pad cells, the pad ring's fillers and corners and the
+SRAM outlines, which sign-off reads as black boxes, on every layer but one.
+Metal5 over the SRAMs takes the kit's fill, because the macros draw nothing
+above Metal4 and the grid alone covers 19% of them there, so an 800 um
+window over the west column would fall to 25.4% against the 25% minimum.
+The Activ and GatPoly tiles cross two GatPoly bars over each Activ square,
+which gave 40.7% and 19.6% on run 15's layout against minimums of 35% and
+15%. ``make fill`` counts fill shapes inside those outlines on the final GDS.
+
 Test
 ----
 

@@ -172,3 +172,13 @@ standard cells without pads and macros.
      - 0
      - 0
      - 720,587
+   * - 16a
+     - Closure fixes tried on run 15's placement
+     - ECO, no sign-off
+     - -0.790
+     - -5.257
+     - not judged
+     - +0.049 (``func``, fast); +0.112 (``shift``, slow)
+     - 0
+     - not run
+     - 724,621

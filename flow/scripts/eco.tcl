@@ -50,6 +50,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# clock branches
+# The clock-tree stage balanced the branches on estimated wires, and the
+# routed tree differs by branch: in run 12 the largest gated branch came out
+# 0.5 ns ahead of the others. The branches are balanced again on the
+# extracted tree. A second balancing on top of it only raised the whole tree
+# (run 13). The balancing runs on the extraction alone, as in run 15. With
+# placement estimates under it (run 16), each delay buffer re-estimated the
+# long routed net that it split, the passes added and removed buffers by
+# turns, and two of the nets that the removals merged were left unrouted.
+if { $::env(ECO_BALANCE_CLOCKS) } {
+  set ::balance_routed 1
+  source $::env(MANDREL_SCRIPTS)/clock_balance.tcl
+  read_sdc $::env(MANDREL_SDC)
+  set_false_path -to $event_outputs
+}
+
 # Nets that exist keep their extracted parasitics. The estimate from
 # placement goes under them, so that each net the repairs make or change gets
 # wires of its own estimate. Without it a new net counts no wire at all, and
@@ -60,22 +76,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN).spef
 }
 
-# clock branches
-# The clock-tree stage balanced the branches on estimated wires, and the
-# routed tree differs by branch: in run 12 the largest gated branch came out
-# 0.5 ns ahead of the others. The branches are balanced again on the
-# extracted tree. A second balancing on top of it only raised the whole tree
-# (run 13).
-if { $::env(ECO_BALANCE_CLOCKS) } {
-  set ::balance_routed 1
-  source $::env(MANDREL_SCRIPTS)/clock_balance.tcl
-  read_sdc $::env(MANDREL_SDC)
-  set_false_path -to $event_outputs
-}
-
 # The smallest buffer stays off the repairs, since a net that the routed
 # chip gives it is long wherever the repair has to buffer.
 set_dont_use [get_lib_cells sg13g2_buf_1]
+
+# The kit's Liberty allows slews of over 2 ns, so repair_design left routed
+# nets of 0.3 pF on sg13g2_buf_1, sg13g2_inv_1 and sg13g2_nor3_2 with slews
+# of 1.9 to 3.0 ns, and run 16b's worst path lost 4 ns on three of them. The
+# repairs here hold every net to MAX_TRANSITION_NS at the slow corner.
+set_max_transition $::env(MAX_TRANSITION_NS) [current_design]
 repair_design -verbose
 source $::env(MANDREL_SCRIPTS)/setup_repair.tcl
 repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
@@ -146,6 +155,20 @@ detailed_route {*}$route_args
 source $::env(MANDREL_SCRIPTS)/antenna_rounds.tcl
 antenna_rounds $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
+
+# Nets with two pins or more and no wire are opens, which sign-off fails.
+set unwired {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] == "NULL" } {
+    lappend unwired [$net getName]
+  }
+}
+if { [llength $unwired] > 0 } {
+  utl::warn FLW 962 "[llength $unwired] nets left without wire: [lrange $unwired 0 19]"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN).sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
