@@ -11,9 +11,8 @@ source $::env(MANDREL_SCRIPTS)/fastroute.tcl
 set block [ord::get_db_block]
 
 # parasitics, from eco_extract.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN).spef
-}
+source $::env(MANDREL_SCRIPTS)/extract_corners.tcl
+read_corners $::env(RESULTS_DIR)/$::env(ECO_IN)
 source $::env(MANDREL_SCRIPTS)/modes.tcl
 
 # With both corners in one session, evt_clk's latency at its port mixes them,
@@ -72,9 +71,7 @@ if { $::env(ECO_BALANCE_CLOCKS) } {
 # run 15's ECO put a sg13g2_buf_1 on 243 fF. Made before the incremental
 # route starts, the estimate stops insert_buffer (EST-0104).
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_IN).spef
-}
+read_corners $::env(RESULTS_DIR)/$::env(ECO_IN)
 
 # The smallest buffer stays off the repairs, since a net that the routed
 # chip gives it is long wherever the repair has to buffer.
@@ -174,12 +171,8 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN).sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
 
 # result, extracted again once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_OUT).spef
-}
+extract_corners $::env(RESULTS_DIR)/$::env(ECO_OUT)
+read_corners $::env(RESULTS_DIR)/$::env(ECO_OUT)
 report_clock_slack $::env(ECO_OUT)_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 unset_path_exceptions -to $event_outputs
