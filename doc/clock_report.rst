@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 15, measured on
-``6_final.odb`` (commit ed9de67) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 16, measured on
+``6_final.odb`` (commit ff1db21) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -27,19 +27,17 @@ the faster corners and the 40 ns shift period does not need it.
 
 These figures miss their limits, so ``make clocks`` fails:
 
-* Clock-pin slew of ``core_clk`` at the typical corner in ``func``, ``shift``
-  and ``mbist``, 324 ps against 150 ps. In ``func`` 13 of 4,904 clock pins are
-  over, and the worst is
-  ``u_core.u_line_writer.write_data[33]$_DFF_PN0_/CLK``.
+* Skew of ``core_clk`` at the slow corner in ``func``, ``shift`` and
+  ``mbist``, 0.690 ns against 0.6 ns.
 
 Hold buffers
 ------------
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 2.39% of the standard-cell area, against a limit of 10%.
+they take 2.82% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 15)
+.. list-table:: Hold-buffer share (run 16)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -47,14 +45,14 @@ they take 2.39% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 694
-     - 11,333
+     - 872
+     - 14,230
    * - Planned delay cells
      - 360
      - 5,879
    * - All standard cells
      -
-     - 720,587
+     - 712,615
 
 Functional mode (``func``)
 --------------------------
@@ -63,7 +61,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 15)
+.. list-table:: Clock tree in ``func`` (run 16)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -78,114 +76,114 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.915 / 3.160 / 3.410
-     - 2.838 / 2.976
-     - 0.572
-     - 0.245
-     - 356
+     - 2.311 / 2.468 / 2.794
+     - 2.104 / 2.306
+     - 0.690
+     - 0.233
+     - 114
      - 3.5 / 0.6 / 0.2 to 0.3 / -
-     - pass
+     - FAIL (skew)
    * - ``core_clk``
      - typical
-     - 1.922 / 2.091 / 2.300
-     - 1.855 / 1.946
-     - 0.445
-     - 0.185
-     - 324 (13 over)
+     - 1.524 / 1.644 / 1.923
+     - 1.408 / 1.575
+     - 0.515
+     - 0.156
+     - 94 (0 over)
      - 3.5 / 0.6 / - / 150
-     - FAIL (clock-pin slew)
+     - pass
    * - ``core_clk``
      - fast
-     - 1.351 / 1.480 / 1.675
-     - 1.306 / 1.364
-     - 0.369
-     - 0.141
-     - 306
+     - 1.069 / 1.164 / 1.409
+     - 1.010 / 1.153
+     - 0.399
+     - 0.101
+     - 87
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.020 / 2.064 / 2.130
+     - 2.030 / 2.058 / 2.125
      -
-     - 0.111
-     -
-     - 48
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``pix_clk``
-     - typical
-     - 1.289 / 1.325 / 1.372
-     -
-     - 0.083
-     -
-     - 33 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``pix_clk``
-     - fast
-     - 0.873 / 0.894 / 0.931
-     -
-     - 0.059
-     -
-     - 25
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - slow
-     - 1.228 / 1.240 / 1.274
-     -
-     - 0.046
-     -
-     - 84
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - typical
-     - 0.801 / 0.813 / 0.837
-     -
-     - 0.037
-     -
-     - 58 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 0.551 / 0.563 / 0.583
-     -
-     - 0.032
+     - 0.096
      -
      - 46
      - 3.5 / 0.6 / - / -
      - pass
+   * - ``pix_clk``
+     - typical
+     - 1.303 / 1.323 / 1.358
+     -
+     - 0.055
+     -
+     - 31 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``pix_clk``
+     - fast
+     - 0.878 / 0.895 / 0.923
+     -
+     - 0.045
+     -
+     - 23
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - slow
+     - 1.208 / 1.215 / 1.238
+     -
+     - 0.030
+     -
+     - 72
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - typical
+     - 0.783 / 0.788 / 0.802
+     -
+     - 0.019
+     -
+     - 48 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 0.523 / 0.529 / 0.537
+     -
+     - 0.014
+     -
+     - 34
+     - 3.5 / 0.6 / - / -
+     - pass
    * - ``evt_clk``
      - slow
-     - 3.266 / 3.311 / 3.331
+     - 2.314 / 2.458 / 2.488
      -
-     - 0.065
+     - 0.175
      -
-     - 40
+     - 96
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - typical
-     - 2.129 / 2.166 / 2.183
+     - 1.524 / 1.621 / 1.644
      -
-     - 0.054
+     - 0.120
      -
-     - 28 (0 over)
+     - 76 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.494 / 1.528 / 1.542
+     - 1.078 / 1.148 / 1.164
      -
-     - 0.048
+     - 0.086
      -
-     - 20
+     - 67
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 15, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 16, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -197,64 +195,64 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.942
-     - 0.218
-     - 0.468
-     - 95
+     - 2.255
+     - 0.213
+     - 0.539
+     - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.838
-     - 0.323
-     - 0.572
-     - 67
+     - 2.255
+     - 0.213
+     - 0.539
+     - 65
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.917
-     - 0.243
-     - 0.493
-     - 41
+     - 2.206
+     - 0.262
+     - 0.588
+     - 44
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.916
-     - 0.244
-     - 0.494
-     - 79
+     - 2.279
+     - 0.190
+     - 0.516
+     - 76
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.936
-     - 0.225
-     - 0.474
-     - 70
+     - 2.236
+     - 0.232
+     - 0.558
+     - 71
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.976
-     - 0.184
-     - 0.434
-     - 71
+     - 2.104
+     - 0.365
+     - 0.690
+     - 63
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.918
-     - 0.242
-     - 0.492
-     - 74
+     - 2.143
+     - 0.326
+     - 0.651
+     - 65
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.907
-     - 0.253
-     - 0.503
-     - 70
+     - 2.303
+     - 0.165
+     - 0.491
+     - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.906
-     - 0.255
-     - 0.504
-     - 71
+     - 2.306
+     - 0.162
+     - 0.488
+     - 70
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.899
-     - 0.261
-     - 0.511
-     - 83
+     - 2.266
+     - 0.202
+     - 0.528
+     - 80
 
 Scan shift (``shift``)
 ----------------------
@@ -264,7 +262,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 15)
+.. list-table:: Clock tree in ``shift`` (run 16)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -279,114 +277,114 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.915 / 3.161 / 3.410
-     - 2.838 / 2.976
-     - 0.572
-     - 0.245
-     - 356
+     - 2.200 / 2.479 / 2.794
+     - 2.104 / 2.306
+     - 0.690
+     - 0.243
+     - 114
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (skew)
    * - ``core_clk``
      - typical
-     - 1.922 / 2.093 / 2.300
-     - 1.855 / 1.946
-     - 0.445
-     - 0.187
-     - 324 (13 over)
+     - 1.486 / 1.643 / 1.923
+     - 1.408 / 1.575
+     - 0.515
+     - 0.155
+     - 94 (0 over)
      - 3.5 / 0.6 / - / 150
-     - FAIL (clock-pin slew)
+     - pass
    * - ``core_clk``
      - fast
-     - 1.351 / 1.482 / 1.675
-     - 1.306 / 1.364
-     - 0.369
-     - 0.143
-     - 306
+     - 1.065 / 1.156 / 1.409
+     - 1.010 / 1.153
+     - 0.399
+     - 0.094
+     - 87
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 3.134 / 3.179 / 3.244
+     - 2.541 / 2.570 / 2.637
      -
-     - 0.111
-     -
-     - 48
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``pix_clk``
-     - typical
-     - 2.077 / 2.113 / 2.160
-     -
-     - 0.083
-     -
-     - 33 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``pix_clk``
-     - fast
-     - 1.477 / 1.497 / 1.533
-     -
-     - 0.056
-     -
-     - 25
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - slow
-     - 2.989 / 3.001 / 3.035
-     -
-     - 0.046
-     -
-     - 84
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - typical
-     - 1.989 / 2.001 / 2.025
-     -
-     - 0.037
-     -
-     - 58 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 1.425 / 1.437 / 1.457
-     -
-     - 0.032
+     - 0.096
      -
      - 46
      - 3.5 / 0.6 / - / -
      - pass
+   * - ``pix_clk``
+     - typical
+     - 1.628 / 1.648 / 1.683
+     -
+     - 0.055
+     -
+     - 31 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``pix_clk``
+     - fast
+     - 1.103 / 1.120 / 1.147
+     -
+     - 0.045
+     -
+     - 23
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - slow
+     - 2.200 / 2.206 / 2.229
+     -
+     - 0.030
+     -
+     - 72
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - typical
+     - 1.486 / 1.492 / 1.505
+     -
+     - 0.019
+     -
+     - 48 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 1.065 / 1.071 / 1.079
+     -
+     - 0.014
+     -
+     - 34
+     - 3.5 / 0.6 / - / -
+     - pass
    * - ``evt_clk``
      - slow
-     - 3.266 / 3.311 / 3.331
+     - 2.314 / 2.458 / 2.488
      -
-     - 0.065
+     - 0.175
      -
-     - 40
+     - 96
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - typical
-     - 2.129 / 2.166 / 2.183
+     - 1.524 / 1.621 / 1.644
      -
-     - 0.054
+     - 0.120
      -
-     - 28 (0 over)
+     - 76 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.494 / 1.528 / 1.542
+     - 1.078 / 1.148 / 1.164
      -
-     - 0.048
+     - 0.086
      -
-     - 20
+     - 67
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 15, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 16, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -398,64 +396,64 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.942
-     - 0.218
-     - 0.468
-     - 95
+     - 2.255
+     - 0.223
+     - 0.539
+     - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.838
-     - 0.323
-     - 0.572
-     - 67
+     - 2.255
+     - 0.224
+     - 0.539
+     - 65
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.917
-     - 0.243
-     - 0.493
-     - 41
+     - 2.206
+     - 0.272
+     - 0.588
+     - 44
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.916
-     - 0.244
-     - 0.494
-     - 79
+     - 2.279
+     - 0.200
+     - 0.516
+     - 76
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.936
-     - 0.225
-     - 0.474
-     - 70
+     - 2.236
+     - 0.242
+     - 0.558
+     - 71
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.976
-     - 0.184
-     - 0.434
-     - 71
+     - 2.104
+     - 0.375
+     - 0.690
+     - 63
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.918
-     - 0.243
-     - 0.492
-     - 74
+     - 2.143
+     - 0.336
+     - 0.651
+     - 65
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.907
-     - 0.253
-     - 0.503
-     - 70
+     - 2.303
+     - 0.176
+     - 0.491
+     - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.906
-     - 0.255
-     - 0.504
-     - 71
+     - 2.306
+     - 0.173
+     - 0.488
+     - 70
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.899
-     - 0.261
-     - 0.511
-     - 83
+     - 2.266
+     - 0.213
+     - 0.528
+     - 80
 
 Memory BIST (``mbist``)
 -----------------------
@@ -464,7 +462,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 15)
+.. list-table:: Clock tree in ``mbist`` (run 16)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -479,114 +477,114 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.915 / 3.160 / 3.410
-     - 2.838 / 2.976
-     - 0.572
-     - 0.245
-     - 356
+     - 2.311 / 2.468 / 2.794
+     - 2.104 / 2.306
+     - 0.690
+     - 0.233
+     - 114
      - 3.5 / 0.6 / 0.2 to 0.3 / -
-     - pass
+     - FAIL (skew)
    * - ``core_clk``
      - typical
-     - 1.922 / 2.091 / 2.300
-     - 1.855 / 1.946
-     - 0.445
-     - 0.185
-     - 324 (13 over)
+     - 1.524 / 1.644 / 1.923
+     - 1.408 / 1.575
+     - 0.515
+     - 0.156
+     - 94 (0 over)
      - 3.5 / 0.6 / - / 150
-     - FAIL (clock-pin slew)
+     - pass
    * - ``core_clk``
      - fast
-     - 1.351 / 1.480 / 1.675
-     - 1.306 / 1.364
-     - 0.369
-     - 0.142
-     - 306
+     - 1.069 / 1.164 / 1.409
+     - 1.010 / 1.153
+     - 0.399
+     - 0.101
+     - 87
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.020 / 2.064 / 2.130
+     - 2.030 / 2.058 / 2.125
      -
-     - 0.111
-     -
-     - 48
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``pix_clk``
-     - typical
-     - 1.289 / 1.325 / 1.372
-     -
-     - 0.083
-     -
-     - 33 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``pix_clk``
-     - fast
-     - 0.873 / 0.894 / 0.931
-     -
-     - 0.059
-     -
-     - 25
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - slow
-     - 1.228 / 1.240 / 1.274
-     -
-     - 0.046
-     -
-     - 84
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - typical
-     - 0.801 / 0.813 / 0.837
-     -
-     - 0.037
-     -
-     - 58 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 0.551 / 0.563 / 0.583
-     -
-     - 0.032
+     - 0.096
      -
      - 46
      - 3.5 / 0.6 / - / -
      - pass
+   * - ``pix_clk``
+     - typical
+     - 1.303 / 1.323 / 1.358
+     -
+     - 0.055
+     -
+     - 31 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``pix_clk``
+     - fast
+     - 0.878 / 0.895 / 0.923
+     -
+     - 0.045
+     -
+     - 23
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - slow
+     - 1.208 / 1.215 / 1.238
+     -
+     - 0.030
+     -
+     - 72
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - typical
+     - 0.783 / 0.788 / 0.802
+     -
+     - 0.019
+     -
+     - 48 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 0.523 / 0.529 / 0.537
+     -
+     - 0.014
+     -
+     - 34
+     - 3.5 / 0.6 / - / -
+     - pass
    * - ``evt_clk``
      - slow
-     - 3.266 / 3.311 / 3.331
+     - 2.314 / 2.458 / 2.488
      -
-     - 0.065
+     - 0.175
      -
-     - 40
+     - 96
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - typical
-     - 2.129 / 2.166 / 2.183
+     - 1.524 / 1.621 / 1.644
      -
-     - 0.054
+     - 0.120
      -
-     - 28 (0 over)
+     - 76 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.494 / 1.528 / 1.542
+     - 1.078 / 1.148 / 1.164
      -
-     - 0.048
+     - 0.086
      -
-     - 20
+     - 67
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 15, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 16, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -598,121 +596,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.942
-     - 0.218
-     - 0.468
-     - 95
+     - 2.255
+     - 0.213
+     - 0.539
+     - 92
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.942
-     - 0.218
-     - 0.468
-     - 95
+     - 2.255
+     - 0.213
+     - 0.539
+     - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.838
-     - 0.323
-     - 0.572
-     - 67
+     - 2.255
+     - 0.213
+     - 0.539
+     - 65
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.838
-     - 0.323
-     - 0.572
-     - 67
+     - 2.255
+     - 0.214
+     - 0.539
+     - 65
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.917
-     - 0.243
-     - 0.493
-     - 41
+     - 2.206
+     - 0.262
+     - 0.588
+     - 44
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.918
-     - 0.243
-     - 0.492
-     - 41
+     - 2.206
+     - 0.262
+     - 0.588
+     - 44
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.916
-     - 0.244
-     - 0.494
-     - 79
+     - 2.279
+     - 0.190
+     - 0.516
+     - 76
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.916
-     - 0.244
-     - 0.494
-     - 79
+     - 2.278
+     - 0.190
+     - 0.516
+     - 76
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.936
-     - 0.225
-     - 0.474
-     - 70
+     - 2.236
+     - 0.232
+     - 0.558
+     - 71
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.936
-     - 0.225
-     - 0.474
-     - 70
-   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
-     - ``A_CLK``
-     - 2.976
-     - 0.184
-     - 0.434
+     - 2.236
+     - 0.232
+     - 0.558
      - 71
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.104
+     - 0.365
+     - 0.690
+     - 63
+   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.976
-     - 0.184
-     - 0.434
-     - 71
+     - 2.104
+     - 0.365
+     - 0.690
+     - 63
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.918
-     - 0.242
-     - 0.492
-     - 74
+     - 2.143
+     - 0.326
+     - 0.651
+     - 65
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.918
-     - 0.242
-     - 0.492
-     - 74
+     - 2.143
+     - 0.326
+     - 0.651
+     - 65
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.907
-     - 0.253
-     - 0.503
-     - 70
+     - 2.303
+     - 0.165
+     - 0.491
+     - 71
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.907
-     - 0.253
-     - 0.503
+     - 2.303
+     - 0.165
+     - 0.491
+     - 71
+   * - ``u_core.u_line_buffer_7.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.306
+     - 0.162
+     - 0.488
      - 70
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
-     - ``A_CLK``
-     - 2.906
-     - 0.255
-     - 0.504
-     - 71
-   * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.906
-     - 0.255
-     - 0.504
-     - 71
+     - 2.306
+     - 0.162
+     - 0.488
+     - 70
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.899
-     - 0.261
-     - 0.511
-     - 83
+     - 2.266
+     - 0.202
+     - 0.528
+     - 80
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.899
-     - 0.261
-     - 0.511
-     - 83
+     - 2.266
+     - 0.202
+     - 0.528
+     - 80

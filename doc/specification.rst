@@ -813,8 +813,9 @@ RTL.
 
 The chip has been built from the sources to a GDS with seal ring and fill,
 and whole sign-off runs have been made in ``func``, ``shift`` and ``mbist``
-at the slow, typical and fast corners (runs 12 and 15). It is not signed
-off. The limits are the specification's and are not relaxed.
+at the slow, typical and fast corners (runs 12, 15 and 16, the last as one
+``make signoff`` from a clean checkout). It is not signed off. The limits
+are the specification's and are not relaxed.
 
 .. list-table:: Outline at RTL freeze (runs 12 and 15, um)
    :header-rows: 1
@@ -837,33 +838,30 @@ These parts are closed:
 
 * this specification and *Mandrel-MFD interface*, with ``GAUSSIANS`` = 5
   chosen by trial synthesis (run 03)
-* the design review and its fixes
+* the design review and its fixes, review case T5 included
 * the bit-exact reference model and the bench cases made from it
-* the full RTL, with all ten SRAMs and all 75 pads, frozen as above
-* the self-checking testbench (12 runs), coverage and mutants, which pass in
-  run 12, and the netlist simulations from random starts
+* the full RTL, with all ten SRAMs and all 75 pads
+* the self-checking testbench (12 runs), coverage and mutants, and the
+  netlist simulations from random starts (run 16)
 * the constraints of the ``func``, ``shift`` and ``mbist`` modes
 * the floorplan, pad ring, macro placement, power grid, scan stitching,
   placement, clock tree, routing, ECO, seal ring and fill, with no global
   route overflow and no router violation
-* in the whole sign-off run: equivalence of the netlists with each other and
-  with the RTL, crossings, LVS, DRC with seal ring and fill (run 15),
-  antennas, the power grid, IR drop, placement, macros, the constraints and
-  port budgets, and the project's clock report, current density, TopMetal2
-  spacing, scan shift, four-state reset and floorplan checks
+* in run 16: hold and removal in every mode and corner, clock-pin slew,
+  equivalence, crossings, DRC with seal ring and fill, antennas, the power
+  grid, IR drop, placement, macros, the constraints and port budgets, and
+  the project's current density, TopMetal2 spacing, fill, pad list, scan
+  shift and four-state reset checks
 
 These parts are open, each with its figure in ``signoff/pending``:
 
-* setup in ``func`` and ``mbist`` at the slow corner (-0.511 ns in run 15,
-  through buffers that the ECO sized for nets it could not yet see routed),
-  hold at the fast corner (-0.024 ns), and hold and removal in ``shift`` on
-  ``scan_in`` and ``rst_n``, which the flow's ``func`` constraints do not show
-  to its repairs
-* slew, capacitance and clock-buffer fanout misses, and 13 clock pins over
-  150 ps of slew at the typical corner
-* ``routing`` ``top_layer``, which counts the signal pads' bond connections
-  on TopMetal2, a limit that misstates the requirements
-* review case T5 (a pipeline reset with ``pix_clk`` stopped)
+* setup in ``func`` and ``mbist`` at the slow corner (-1.233 ns in run 16,
+  on broadcast nets driven by small cells with slow slews)
+* two clock nets that the ECO left without wire in run 16, which fail
+  routing, LVS, parasitics and ``make layers``
+* slew, capacitance and fanout misses at the slow corner
+* the clock skew over flops and SRAM pins (0.690 ns in ``make clocks``) and
+  one capture register outside its channel (``make final-check``)
 
 .. list-table:: Measured values
    :header-rows: 1

@@ -182,3 +182,13 @@ standard cells without pads and macros.
      - 0
      - not run
      - 724,621
+   * - 16
+     - Whole chip from a clean checkout, ``make signoff`` as one command
+     - GDS with seal ring and fill, signoff in all modes, own checks
+     - -1.233
+     - -5.383
+     - +0.187
+     - +0.061
+     - 0
+     - 0
+     - 712,615

@@ -1,5 +1,5 @@
 Run 16a: closure fixes tried on run 15's placement
-=================================================
+==================================================
 
 Run 15 left four classes open: setup at the slow corner, hold and removal in
 ``shift``, slew, load and fanout, and clock-pin slew. Their causes were read
