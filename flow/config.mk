@@ -149,7 +149,6 @@ export ECO_SETUP_MARGIN = 0.10
 # Clock pins are held to 150 ps at the typical corner, where wire-bound
 # slews run about 10% below the slow corner's (run 16a: 292 and 317 ps).
 export ECO_CLOCK_SLEW_NS = 0.13
-export MAX_TRANSITION_NS = 0.6
 
 # finishing
 # The final report's IR analysis feeds the grid over every top strap, which

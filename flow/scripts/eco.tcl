@@ -77,11 +77,6 @@ read_corners $::env(RESULTS_DIR)/$::env(ECO_IN)
 # chip gives it is long wherever the repair has to buffer.
 set_dont_use [get_lib_cells sg13g2_buf_1]
 
-# The kit's Liberty allows slews of over 2 ns, so repair_design left routed
-# nets of 0.3 pF on sg13g2_buf_1, sg13g2_inv_1 and sg13g2_nor3_2 with slews
-# of 1.9 to 3.0 ns, and run 16b's worst path lost 4 ns on three of them. The
-# repairs here hold every net to MAX_TRANSITION_NS at the slow corner.
-set_max_transition $::env(MAX_TRANSITION_NS) [current_design]
 repair_design -verbose
 source $::env(MANDREL_SCRIPTS)/setup_repair.tcl
 repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
