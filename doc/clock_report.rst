@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 16, measured on
-``6_final.odb`` (commit ff1db21) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 17b, measured on
+``6_final.odb`` (commit 792f8c9) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -28,16 +28,16 @@ the faster corners and the 40 ns shift period does not need it.
 These figures miss their limits, so ``make clocks`` fails:
 
 * Skew of ``core_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 0.690 ns against 0.6 ns.
+  ``mbist``, 0.651 ns against 0.6 ns.
 
 Hold buffers
 ------------
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 2.82% of the standard-cell area, against a limit of 10%.
+they take 2.44% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 16)
+.. list-table:: Hold-buffer share (run 17b)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -45,14 +45,14 @@ they take 2.82% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 872
-     - 14,230
+     - 704
+     - 11,487
    * - Planned delay cells
-     - 360
-     - 5,879
+     - 359
+     - 5,862
    * - All standard cells
      -
-     - 712,615
+     - 711,544
 
 Functional mode (``func``)
 --------------------------
@@ -61,7 +61,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 16)
+.. list-table:: Clock tree in ``func`` (run 17b)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -76,70 +76,70 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.311 / 2.468 / 2.794
-     - 2.104 / 2.306
-     - 0.690
-     - 0.233
-     - 114
+     - 2.530 / 2.734 / 3.054
+     - 2.403 / 2.614
+     - 0.651
+     - 0.248
+     - 142
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - FAIL (skew)
    * - ``core_clk``
      - typical
-     - 1.524 / 1.644 / 1.923
-     - 1.408 / 1.575
-     - 0.515
-     - 0.156
+     - 1.665 / 1.823 / 2.078
+     - 1.581 / 1.798
+     - 0.496
+     - 0.169
      - 94 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.069 / 1.164 / 1.409
-     - 1.010 / 1.153
-     - 0.399
-     - 0.101
-     - 87
+     - 1.157 / 1.295 / 1.510
+     - 1.106 / 1.325
+     - 0.404
+     - 0.112
+     - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.030 / 2.058 / 2.125
+     - 2.030 / 2.057 / 2.124
      -
-     - 0.096
+     - 0.094
      -
      - 46
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.303 / 1.323 / 1.358
+     - 1.302 / 1.323 / 1.357
      -
-     - 0.055
+     - 0.054
      -
      - 31 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.878 / 0.895 / 0.923
+     - 0.878 / 0.895 / 0.922
      -
-     - 0.045
+     - 0.044
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.208 / 1.215 / 1.238
+     - 1.206 / 1.213 / 1.236
      -
-     - 0.030
+     - 0.029
      -
      - 72
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.783 / 0.788 / 0.802
+     - 0.781 / 0.787 / 0.801
      -
      - 0.019
      -
@@ -148,7 +148,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``ring_clk``
      - fast
-     - 0.523 / 0.529 / 0.537
+     - 0.522 / 0.528 / 0.536
      -
      - 0.014
      -
@@ -157,33 +157,33 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - slow
-     - 2.314 / 2.458 / 2.488
+     - 2.772 / 2.805 / 2.820
      -
-     - 0.175
+     - 0.048
      -
-     - 96
+     - 64
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - typical
-     - 1.524 / 1.621 / 1.644
+     - 1.824 / 1.847 / 1.857
      -
-     - 0.120
+     - 0.033
      -
-     - 76 (0 over)
+     - 42 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.078 / 1.148 / 1.164
+     - 1.291 / 1.306 / 1.314
      -
-     - 0.086
+     - 0.023
      -
-     - 67
+     - 29
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 16, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 17b, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -195,64 +195,64 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.255
-     - 0.213
-     - 0.539
+     - 2.460
+     - 0.274
+     - 0.594
      - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.255
-     - 0.213
-     - 0.539
-     - 65
+     - 2.484
+     - 0.250
+     - 0.570
+     - 64
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.206
-     - 0.262
-     - 0.588
+     - 2.529
+     - 0.205
+     - 0.525
      - 44
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.279
-     - 0.190
-     - 0.516
-     - 76
+     - 2.403
+     - 0.331
+     - 0.651
+     - 75
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.236
-     - 0.232
-     - 0.558
+     - 2.492
+     - 0.242
+     - 0.562
      - 71
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.104
-     - 0.365
-     - 0.690
+     - 2.409
+     - 0.325
+     - 0.645
      - 63
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.143
-     - 0.326
-     - 0.651
-     - 65
+     - 2.463
+     - 0.271
+     - 0.591
+     - 66
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.303
-     - 0.165
-     - 0.491
+     - 2.579
+     - 0.154
+     - 0.474
      - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.306
-     - 0.162
-     - 0.488
+     - 2.423
+     - 0.311
+     - 0.631
      - 70
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.266
-     - 0.202
-     - 0.528
-     - 80
+     - 2.614
+     - 0.120
+     - 0.440
+     - 79
 
 Scan shift (``shift``)
 ----------------------
@@ -262,7 +262,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 16)
+.. list-table:: Clock tree in ``shift`` (run 17b)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -277,70 +277,70 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.200 / 2.479 / 2.794
-     - 2.104 / 2.306
-     - 0.690
-     - 0.243
-     - 114
+     - 2.530 / 2.712 / 3.054
+     - 2.403 / 2.614
+     - 0.651
+     - 0.226
+     - 142
      - 3.5 / 0.6 / - / -
      - FAIL (skew)
    * - ``core_clk``
      - typical
-     - 1.486 / 1.643 / 1.923
-     - 1.408 / 1.575
-     - 0.515
-     - 0.155
+     - 1.621 / 1.800 / 2.078
+     - 1.581 / 1.798
+     - 0.496
+     - 0.145
      - 94 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.065 / 1.156 / 1.409
-     - 1.010 / 1.153
-     - 0.399
-     - 0.094
-     - 87
+     - 1.098 / 1.272 / 1.510
+     - 1.106 / 1.325
+     - 0.412
+     - 0.089
+     - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.541 / 2.570 / 2.637
+     - 2.536 / 2.564 / 2.630
      -
-     - 0.096
+     - 0.094
      -
      - 46
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.628 / 1.648 / 1.683
+     - 1.621 / 1.642 / 1.676
      -
-     - 0.055
+     - 0.054
      -
      - 31 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 1.103 / 1.120 / 1.147
+     - 1.098 / 1.115 / 1.142
      -
-     - 0.045
+     - 0.044
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 2.200 / 2.206 / 2.229
+     - 2.873 / 2.880 / 2.902
      -
-     - 0.030
+     - 0.029
      -
      - 72
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 1.486 / 1.492 / 1.505
+     - 1.959 / 1.965 / 1.978
      -
      - 0.019
      -
@@ -349,7 +349,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``ring_clk``
      - fast
-     - 1.065 / 1.071 / 1.079
+     - 1.429 / 1.435 / 1.443
      -
      - 0.014
      -
@@ -358,33 +358,33 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - slow
-     - 2.314 / 2.458 / 2.488
+     - 2.772 / 2.805 / 2.820
      -
-     - 0.175
+     - 0.048
      -
-     - 96
+     - 64
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - typical
-     - 1.524 / 1.621 / 1.644
+     - 1.824 / 1.847 / 1.857
      -
-     - 0.120
+     - 0.033
      -
-     - 76 (0 over)
+     - 42 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.078 / 1.148 / 1.164
+     - 1.291 / 1.306 / 1.314
      -
-     - 0.086
+     - 0.023
      -
-     - 67
+     - 29
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 16, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 17b, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -396,64 +396,64 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.255
-     - 0.223
-     - 0.539
+     - 2.460
+     - 0.252
+     - 0.594
      - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.255
-     - 0.224
-     - 0.539
-     - 65
+     - 2.484
+     - 0.228
+     - 0.570
+     - 64
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.206
-     - 0.272
-     - 0.588
+     - 2.529
+     - 0.183
+     - 0.525
      - 44
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.279
-     - 0.200
-     - 0.516
-     - 76
+     - 2.403
+     - 0.309
+     - 0.651
+     - 75
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.236
-     - 0.242
-     - 0.558
+     - 2.492
+     - 0.220
+     - 0.562
      - 71
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.104
-     - 0.375
-     - 0.690
+     - 2.409
+     - 0.303
+     - 0.645
      - 63
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.143
-     - 0.336
-     - 0.651
-     - 65
+     - 2.463
+     - 0.249
+     - 0.591
+     - 66
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.303
-     - 0.176
-     - 0.491
+     - 2.579
+     - 0.133
+     - 0.474
      - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.306
-     - 0.173
-     - 0.488
+     - 2.423
+     - 0.289
+     - 0.631
      - 70
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.266
-     - 0.213
-     - 0.528
-     - 80
+     - 2.614
+     - 0.098
+     - 0.440
+     - 79
 
 Memory BIST (``mbist``)
 -----------------------
@@ -462,7 +462,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 16)
+.. list-table:: Clock tree in ``mbist`` (run 17b)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -477,70 +477,70 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.311 / 2.468 / 2.794
-     - 2.104 / 2.306
-     - 0.690
-     - 0.233
-     - 114
+     - 2.530 / 2.734 / 3.054
+     - 2.403 / 2.614
+     - 0.651
+     - 0.248
+     - 142
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - FAIL (skew)
    * - ``core_clk``
      - typical
-     - 1.524 / 1.644 / 1.923
-     - 1.408 / 1.575
-     - 0.515
-     - 0.156
+     - 1.665 / 1.823 / 2.078
+     - 1.581 / 1.798
+     - 0.496
+     - 0.169
      - 94 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.069 / 1.164 / 1.409
-     - 1.010 / 1.153
-     - 0.399
-     - 0.101
-     - 87
+     - 1.157 / 1.295 / 1.510
+     - 1.106 / 1.325
+     - 0.404
+     - 0.112
+     - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.030 / 2.058 / 2.125
+     - 2.030 / 2.057 / 2.124
      -
-     - 0.096
+     - 0.094
      -
      - 46
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.303 / 1.323 / 1.358
+     - 1.302 / 1.323 / 1.357
      -
-     - 0.055
+     - 0.054
      -
      - 31 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.878 / 0.895 / 0.923
+     - 0.878 / 0.895 / 0.922
      -
-     - 0.045
+     - 0.044
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.208 / 1.215 / 1.238
+     - 1.206 / 1.213 / 1.236
      -
-     - 0.030
+     - 0.029
      -
      - 72
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.783 / 0.788 / 0.802
+     - 0.781 / 0.787 / 0.801
      -
      - 0.019
      -
@@ -549,7 +549,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``ring_clk``
      - fast
-     - 0.523 / 0.529 / 0.537
+     - 0.522 / 0.528 / 0.536
      -
      - 0.014
      -
@@ -558,33 +558,33 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - slow
-     - 2.314 / 2.458 / 2.488
+     - 2.772 / 2.805 / 2.820
      -
-     - 0.175
+     - 0.048
      -
-     - 96
+     - 64
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - typical
-     - 1.524 / 1.621 / 1.644
+     - 1.824 / 1.847 / 1.857
      -
-     - 0.120
+     - 0.033
      -
-     - 76 (0 over)
+     - 42 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.078 / 1.148 / 1.164
+     - 1.291 / 1.306 / 1.314
      -
-     - 0.086
+     - 0.023
      -
-     - 67
+     - 29
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 16, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 17b, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -596,121 +596,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.255
-     - 0.213
-     - 0.539
+     - 2.460
+     - 0.274
+     - 0.594
      - 92
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.255
-     - 0.213
-     - 0.539
+     - 2.460
+     - 0.274
+     - 0.594
      - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.255
-     - 0.213
-     - 0.539
-     - 65
+     - 2.484
+     - 0.250
+     - 0.570
+     - 64
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.255
-     - 0.214
-     - 0.539
-     - 65
+     - 2.484
+     - 0.250
+     - 0.570
+     - 64
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.206
-     - 0.262
-     - 0.588
+     - 2.529
+     - 0.205
+     - 0.525
      - 44
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.206
-     - 0.262
-     - 0.588
+     - 2.529
+     - 0.205
+     - 0.525
      - 44
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.279
-     - 0.190
-     - 0.516
-     - 76
+     - 2.403
+     - 0.331
+     - 0.651
+     - 75
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.278
-     - 0.190
-     - 0.516
-     - 76
+     - 2.403
+     - 0.331
+     - 0.651
+     - 75
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.236
-     - 0.232
-     - 0.558
+     - 2.492
+     - 0.242
+     - 0.562
      - 71
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.236
-     - 0.232
-     - 0.558
+     - 2.492
+     - 0.242
+     - 0.562
      - 71
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.104
-     - 0.365
-     - 0.690
+     - 2.409
+     - 0.325
+     - 0.645
      - 63
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.104
-     - 0.365
-     - 0.690
+     - 2.409
+     - 0.325
+     - 0.645
      - 63
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.143
-     - 0.326
-     - 0.651
-     - 65
+     - 2.463
+     - 0.271
+     - 0.591
+     - 66
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.143
-     - 0.326
-     - 0.651
-     - 65
+     - 2.463
+     - 0.271
+     - 0.591
+     - 66
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.303
-     - 0.165
-     - 0.491
+     - 2.579
+     - 0.154
+     - 0.474
      - 71
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.303
-     - 0.165
-     - 0.491
+     - 2.579
+     - 0.154
+     - 0.474
      - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.306
-     - 0.162
-     - 0.488
+     - 2.423
+     - 0.311
+     - 0.631
      - 70
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.306
-     - 0.162
-     - 0.488
+     - 2.423
+     - 0.311
+     - 0.631
      - 70
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.266
-     - 0.202
-     - 0.528
-     - 80
+     - 2.614
+     - 0.120
+     - 0.440
+     - 79
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.266
-     - 0.202
-     - 0.528
-     - 80
+     - 2.614
+     - 0.120
+     - 0.440
+     - 79

@@ -293,6 +293,15 @@ reads each of them back as its user would. The folder is never committed.
 With the results of another build, ``make handoff RESULTS=folder`` takes
 them as they are and does not run the flow.
 
+Release 1.0 is the set of views made this way from run 17b's database
+(commit 792f8c9), the best routed database so far, which is not signed off
+(see the README). Its read-back passed every item but one: the SPEF read
+finds one driver without parasitics beyond the bond connections and the
+tree builder's dummy loads, ``clock_delay_6456631``, a delay buffer that
+the routed clock balancing left driving nothing when it moved the pixel
+clock mux's test input up the tree. Run 16's database had two more, its
+two open clock nets.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 40 26

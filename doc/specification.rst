@@ -856,12 +856,15 @@ These parts are closed:
 These parts are open, each with its figure in ``signoff/pending``:
 
 * setup in ``func`` and ``mbist`` at the slow corner (-1.233 ns in run 16,
-  on broadcast nets driven by small cells with slow slews)
-* two clock nets that the ECO left without wire in run 16, which fail
-  routing, LVS, parasitics and ``make layers``
-* slew, capacitance and fanout misses at the slow corner
-* the clock skew over flops and SRAM pins (0.690 ns in ``make clocks``) and
-  one capture register outside its channel (``make final-check``)
+  -0.918 ns in run 17b), on broadcast nets driven by small cells with slow
+  slews
+* two clock nets that the ECO left without wire in run 16, which run 17b,
+  balancing on the extraction alone, does not have
+* slew, capacitance and fanout misses at the slow corner, and in run 17b
+  two antenna misses and ``shift`` hold and removal misses under 50 ps
+* the clock skew over flops and SRAM pins (0.690 ns in run 16, 0.651 ns in
+  run 17b, ``make clocks``) and one capture register outside its channel
+  (``make final-check``, fixed in placement since)
 
 .. list-table:: Measured values
    :header-rows: 1
@@ -881,20 +884,20 @@ These parts are open, each with its figure in ``signoff/pending``:
      - run 03
    * - Standard-cell area, final
      - 0.514 mm² (first estimate)
-     - 720,587 um²
-     - run 15
+     - 712,615 um²
+     - run 16
    * - Utilization over the L
      - 53% at the start
      - 53.9% at placement, 56.7% final
      - runs 12 and 15
    * - Core setup slack, slow corner, routed
      - 0 or better
-     - -0.511 ns (run 12: -0.675 ns)
-     - run 15
+     - -1.233 ns (run 16), -0.918 ns (run 17b)
+     - runs 16 and 17b
    * - Hold and removal slack, every mode and corner
      - 0 or better
-     - -0.874 ns (``shift``, slow), -0.024 ns (``func``, fast)
-     - run 15
+     - +0.061 ns (run 16), -0.046 ns (run 17b, ``shift``)
+     - runs 16 and 17b
    * - SRAM read path slack to the capture registers, slow corner
      - about 1.3 ns (estimate)
      - 0.858 ns
@@ -913,8 +916,8 @@ These parts are open, each with its figure in ``signoff/pending``:
      - run 12
    * - Clock insertion, skew, hold-buffer share
      - 3.5 ns, 0.6 ns, 10%
-     - 3.410 ns, 0.572 ns, 2.39% (slow corner)
-     - run 15, ``make clocks``
+     - 2.794 ns, 0.690 ns, 2.82% (run 16); 3.054 ns, 0.651 ns, 2.44% (run 17b), slow corner
+     - runs 16 and 17b, ``make clocks``
    * - ``FIGURE lines_per_s``
      - at least 45,000, 47,348 expected
      - 47,348
@@ -933,9 +936,9 @@ These parts are open, each with its figure in ``signoff/pending``:
      - run 12
    * - Workload power, typical corner
      - none
-     - 34.4 mW
-     - run 12
+     - 33.2 mW
+     - run 16
    * - Static IR drop, worst rail
      - under 2.5%
-     - 0.235%
-     - run 12
+     - 0.240%
+     - run 16

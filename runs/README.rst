@@ -192,3 +192,23 @@ standard cells without pads and macros.
      - 0
      - 0
      - 712,615
+   * - 17
+     - The fixes for run 16, stopped in the ECO's global route
+     - ECO (stopped)
+     - +0.037 (ECO repair)
+     - -
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - -
+   * - 17b
+     - The ECO of 792f8c9 on run 17's routed chip
+     - GDS, signoff timing, routing, DRC, LVS, antenna
+     - -0.918
+     - -3.462
+     - not read
+     - -0.046 (``shift``, removal)
+     - 0
+     - running
+     - 711,544
