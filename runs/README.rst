@@ -210,5 +210,5 @@ standard cells without pads and macros.
      - not read
      - -0.046 (``shift``, removal)
      - 0
-     - running
+     - 0
      - 711,544
