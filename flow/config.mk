@@ -52,7 +52,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8500
-export DONT_USE_CELLS += sg13g2_IOPad*
+# sg13g2_buf_1 stays off every repair: the repairs before routing left it on
+# 0.15 to 0.34 pF nets in run 17b (1 to 2.1 ns of slew on the worst path).
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_buf_1
 export SYNTH_CANONICALIZE_TCL = $(MANDREL_SCRIPTS)/keep_pads.tcl
 
 # floorplan
@@ -89,9 +91,22 @@ export MACRO_PLACE_HALO = 40 40
 
 export PDN_TCL = $(MANDREL_SCRIPTS)/pdn.tcl
 
+# Wire estimates scaled to what extraction gives the long nets (set_rc.tcl).
+export LAYER_PARASITICS_FILE = $(MANDREL_SCRIPTS)/set_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven: in run 17b the worst path crossed 0.5 mm of the core four
+# times between pipe_req and the line writer's write enables. The placer's
+# remove_buffers would strip the SRAM wrappers' hold delays, which
+# global_place_pre.tcl holds for that step.
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/global_place_pre.tcl
+# Slew and load are repaired to 80% of their limits, since long nets still
+# came out of extraction above their estimates (set_rc.tcl) and run 17b
+# missed the SRAM outputs' 64 fF by up to 24 fF.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/global_place_post.tcl
@@ -114,6 +129,9 @@ export CLOCK_SINK_REACH_UM = 150
 export SRAM_CLOCK_LEAD_NS = 0.25
 export EVENT_PAD_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.05
+# Run 17's global route read setup 1.2 ns below this stage (-0.05 to
+# -1.28 ns), so the tree's repair leaves room for it.
+export CTS_SETUP_MARGIN = 0.3
 export SKIP_BUFFER_REMOVAL = 1
 
 # global route
@@ -125,6 +143,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # into chains of single-load buffers in run 16a (see setup_repair.tcl). The
 # ECO repairs on extracted wires with rebuffering and removes its chains.
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
+# Setup is repaired with room, since sign-off's extraction still read run
+# 17's routed chip 1.8 ns worse than this stage did.
+export SETUP_SLACK_MARGIN = 0.2
 export PRE_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MANDREL_SCRIPTS)/grt_finish.tcl
 export SKIP_ANTENNA_REPAIR = 1
@@ -137,14 +158,16 @@ export PRE_DETAIL_ROUTE_TCL = $(MANDREL_SCRIPTS)/fill_cells.tcl
 export POST_DETAIL_ROUTE_TCL = $(MANDREL_SCRIPTS)/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export ROUTE_ANTENNA_ROUNDS = 4
+# Run 17b's ECO left 2 of 16 violations after 4 rounds (16, 5, 4, 2).
+export ROUTE_ANTENNA_ROUNDS = 6
 
 # eco
 # The ECO repairs on extracted parasitics, where the flow's figures come
 # within a few tens of ps of sign-off's. Run 15 left hold 24 ps short at
-# sign-off with a margin of 20 ps, so both margins cover that difference
-# with room.
-export ECO_HOLD_MARGIN = 0.05
+# sign-off with a margin of 20 ps, and run 17b's ECO, at 50 ps, read shift
+# hold 66 ps short on its own extraction after routing, since it repairs
+# the nets that it makes on estimates. Both margins cover that difference.
+export ECO_HOLD_MARGIN = 0.10
 export ECO_SETUP_MARGIN = 0.10
 # Clock pins are held to 150 ps at the typical corner, where wire-bound
 # slews run about 10% below the slow corner's (run 16a: 292 and 317 ps).

@@ -29,6 +29,25 @@ proc is_buffer { inst } {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
+# Buffers up from a net whose only pin is its driver, which a moved load
+# left behind, are removed with their nets. Returns how many went.
+proc remove_unloaded { net } {
+  set removed 0
+  while { [llength [$net getITerms]] == 1 } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+  }
+  return $removed
+}
+
 proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -434,17 +453,7 @@ if { !$::balance_routed } {
         [[$terminal getInst] getName] [$tap getName] $latest $now]
 
       # buffers that fed only this gate are left without loads, and go
-      while { [llength [$old_net getITerms]] == 1 } {
-        set driver [driver_of $old_net]
-        if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
-          break
-        }
-        set inst [$driver getInst]
-        set next [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $old_net
-        set old_net $next
-      }
+      remove_unloaded $old_net
     }
   }
   utl::info FLW 957 "$lifted clock gates moved up the tree"
@@ -523,8 +532,13 @@ foreach stage {registers muxes} {
       }
       if { $tap != "NULL" } {
         utl::info FLW 953 "[lindex $key 0]/A1 moved to [$tap getName]"
+        set old_net [$select getNet]
         $select disconnect
         $select connect $tap
+        # Delay buffers that fed only this A1 are left without loads and go,
+        # as after a gate's move. Run 17b's ECO left one such buffer
+        # unconnected at its output, and the hand-off SPEF read flagged it.
+        utl::info FLW 964 "[remove_unloaded $old_net] buffers removed that fed only the moved A1"
       }
     }
     foreach key $keys {

@@ -6,6 +6,16 @@ unset_path_exceptions -to [get_ports {evt_data[*] evt_valid}]
 # add any.
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -iterations 5
 check_placement -verbose
+
+# Slew, load and fanout once more, with the diodes on their nets. In run 17b
+# up to 20 diodes hung on one reset or BIST control net behind a
+# sg13g2_buf_2, and sign-off found their loads over the limits.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
 

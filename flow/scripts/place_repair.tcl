@@ -1,5 +1,7 @@
 # setup repair after placement
 source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
+# ORFS's detailed placement sources the platform's wire figures over ours.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 report_clock_slack place_before_repair

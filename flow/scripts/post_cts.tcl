@@ -18,7 +18,7 @@ set_false_path -to $event_outputs
 report_clock_slack cts_before_repair
 
 source $::env(MANDREL_SCRIPTS)/setup_repair.tcl
-repair_setup -repair_tns 100
+repair_setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 unset_path_exceptions -to $event_outputs
 
@@ -32,13 +32,14 @@ report_clock_slack cts_shift_before_repair
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 constraints_func
 set_false_path -to $event_outputs
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 unset_path_exceptions -to $event_outputs
 
 # Slew, load and fanout are repaired here on placement parasitics. Left to the
 # global-route stage, each fix there waits for its own legalisation and
-# reroute, which took 18 minutes for about 100 nets.
-repair_design -verbose
+# reroute, which took 18 minutes for about 100 nets. The margins are those of
+# ORFS's own repair_design (CAP_MARGIN, SLEW_MARGIN).
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
 
 detailed_placement
 optimize_mirroring
