@@ -10,9 +10,11 @@ check_placement -verbose
 # Slew, load and fanout once more, with the diodes on their nets. In run 17b
 # up to 20 diodes hung on one reset or BIST control net behind a
 # sg13g2_buf_2, and sign-off found their loads over the limits.
+# The order is ORFS's own: started before the repair, the incremental
+# route leaves the parasitics inconsistent (EST-0104).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
