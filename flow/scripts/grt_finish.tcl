@@ -6,21 +6,10 @@ unset_path_exceptions -to [get_ports {evt_data[*] evt_valid}]
 # add any.
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -iterations 5
 check_placement -verbose
-check_antennas
-
-# Slew, load and fanout once more, with the diodes on their nets. In run 17b
-# up to 20 diodes hung on one reset or BIST control net behind a
-# sg13g2_buf_2, and sign-off found their loads over the limits. The order is
-# the ECO's: the incremental route starts first, so that it sees the nets
-# that the repair makes (started after it, legalisation crashed in the
-# router's callback), and the estimate from placement follows it (from global
-# routing, the repair stopped with EST-0104 on the diodes' nets).
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
+# A repair_design here, after the diodes, stopped the stage with GRT-0232
+# (congestion) in the incremental route that followed it (a trial on run 18's
+# tree),
+# so the nets that the diodes load wait for the ECO's repair_design.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
 
