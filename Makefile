@@ -90,18 +90,27 @@ route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# eco,$(RESULTS)/5_route.odb,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# ECO on the routed database (eco_extract.tcl, eco.tcl), one round that
-# balances the clock branches on the extracted tree and repairs. It writes
+# ECO on the routed database (eco_extract.tcl, eco.tcl) in two rounds. The
+# first balances the clock branches on the extracted tree and repairs; the
+# second repairs again on the extraction of the first's routed result, without
+# balancing (run 19b, flow's extraction: hold from -0.069 and -0.187 ns to
+# +0.076 ns). It writes
 # 6_1_fill.odb in place of ORFS's density fill step, since the kit needs no
-# fill cells there. A second round made setup worse in runs 13 and 14, most
-# likely because the repairs judge the nets that they make without wires.
+# fill cells there. Runs 13 and 14 had a second round make setup worse, while
+# the repairs judged the nets that they made without wires; since run 16 they
+# are estimated from placement. Run 19's single round met hold with 0.1 ns to
+# spare before routing and missed it by 0.069 ns (func) and 0.187 ns (shift)
+# after.
 eco_round = ECO_IN=$(1) ECO_OUT=$(2) $(ORFS) ECO_BALANCE_CLOCKS=$(3) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(2)
+eco_extract = ECO_IN=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)
 
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),# eco,# finishing,$(RESULTS)/6_1_fill.odb,\
-	  ECO_IN=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(call eco_round,5_route,6_1_fill,1))
+	  $(call eco_extract,5_route,5_4_eco_extract) && \
+	  $(call eco_round,5_route,6_1_eco1,1) && \
+	  $(call eco_extract,6_1_eco1,6_1_eco1_extract) && \
+	  $(call eco_round,6_1_eco1,6_1_fill,0))
 
 # ORFS's final report writes 6_final.odb, .def, .v and .spef, and its GDS
 # merge the design with the kit's cells as 6_1_merged.gds.

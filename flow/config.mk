@@ -102,6 +102,10 @@ export PLACE_DENSITY = 0.50
 # global_place_pre.tcl holds for that step.
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/global_place_pre.tcl
+# The placer's own repair_design, kept once overflow fell below 1, removed
+# 3,627 buffers in run 19, the 360 hold delays among them. With no overflow
+# low enough its changes are undone, and only its timing weights stay.
+export GPL_KEEP_OVERFLOW = 0
 # Slew and load are repaired to 80% of their limits, since long nets still
 # came out of extraction above their estimates (set_rc.tcl) and run 17b
 # missed the SRAM outputs' 64 fF by up to 24 fF.

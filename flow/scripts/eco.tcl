@@ -39,6 +39,28 @@ proc net_pins { block } {
   return $pins
 }
 
+# Nets with two pins or more and no wire, which an earlier round left open
+# (run 19: three delay nets of the routed clock balancing and one repair
+# net), are counted at the start. Taking one pin off such a net and putting
+# it back, so that the incremental router would route it, left all four open
+# in a trial, so they stay a warning here and a miss at sign-off.
+proc unwired_nets { block } {
+  set unwired {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] == "NULL" } {
+      lappend unwired [$net getName]
+    }
+  }
+  return $unwired
+}
+set open_at_start [unwired_nets $block]
+if { [llength $open_at_start] > 0 } {
+  utl::warn FLW 966 "[llength $open_at_start] nets without wire at the start: [lrange $open_at_start 0 19]"
+}
+
 set before [net_pins $block]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -149,15 +171,7 @@ antenna_rounds $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 
 # Nets with two pins or more and no wire are opens, which sign-off fails.
-set unwired {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] == "NULL" } {
-    lappend unwired [$net getName]
-  }
-}
+set unwired [unwired_nets $block]
 if { [llength $unwired] > 0 } {
   utl::warn FLW 962 "[llength $unwired] nets left without wire: [lrange $unwired 0 19]"
 }
