@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 17b, measured on
-``6_final.odb`` (commit 792f8c9) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 19, measured on
+``6_final.odb`` (commit cabbac0-dirty) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -27,17 +27,21 @@ the faster corners and the 40 ns shift period does not need it.
 
 These figures miss their limits, so ``make clocks`` fails:
 
+* Insertion of ``core_clk`` at the slow corner in ``func``, ``shift`` and
+  ``mbist``, 3.521 ns against 3.5 ns.
 * Skew of ``core_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 0.651 ns against 0.6 ns.
+  ``mbist``, 0.723 ns against 0.6 ns.
+* SRAM pins ahead of ``core_clk`` at the slow corner in ``func`` and
+  ``mbist``, 0.189 ns against 0.2 to 0.3 ns.
 
 Hold buffers
 ------------
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 2.44% of the standard-cell area, against a limit of 10%.
+they take 4.73% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 17b)
+.. list-table:: Hold-buffer share (run 19)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -45,14 +49,14 @@ they take 2.44% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 704
-     - 11,487
+     - 2,204
+     - 35,952
    * - Planned delay cells
-     - 359
-     - 5,862
+     - 0
+     - 0
    * - All standard cells
      -
-     - 711,544
+     - 759,733
 
 Functional mode (``func``)
 --------------------------
@@ -61,7 +65,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 17b)
+.. list-table:: Clock tree in ``func`` (run 19)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -76,114 +80,114 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.530 / 2.734 / 3.054
-     - 2.403 / 2.614
-     - 0.651
-     - 0.248
-     - 142
+     - 2.805 / 3.063 / 3.521
+     - 2.798 / 3.074
+     - 0.723
+     - 0.189
+     - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
-     - FAIL (skew)
+     - FAIL (insertion, skew, SRAM pins ahead)
    * - ``core_clk``
      - typical
-     - 1.665 / 1.823 / 2.078
-     - 1.581 / 1.798
-     - 0.496
-     - 0.169
-     - 94 (0 over)
+     - 1.859 / 2.036 / 2.362
+     - 1.821 / 2.070
+     - 0.540
+     - 0.139
+     - 83 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.157 / 1.295 / 1.510
-     - 1.106 / 1.325
-     - 0.404
-     - 0.112
-     - 85
+     - 1.294 / 1.448 / 1.720
+     - 1.278 / 1.502
+     - 0.442
+     - 0.099
+     - 61
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.030 / 2.057 / 2.124
+     - 2.016 / 2.085 / 2.178
      -
-     - 0.094
+     - 0.162
      -
-     - 46
+     - 68
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.302 / 1.323 / 1.357
+     - 1.285 / 1.337 / 1.406
      -
-     - 0.054
+     - 0.121
+     -
+     - 49 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``pix_clk``
+     - fast
+     - 0.873 / 0.903 / 0.938
+     -
+     - 0.064
+     -
+     - 37
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - slow
+     - 1.194 / 1.202 / 1.231
+     -
+     - 0.037
+     -
+     - 79
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - typical
+     - 0.782 / 0.789 / 0.810
+     -
+     - 0.029
+     -
+     - 49 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 0.537 / 0.545 / 0.563
+     -
+     - 0.026
+     -
+     - 35
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``evt_clk``
+     - slow
+     - 3.006 / 3.080 / 3.126
+     -
+     - 0.120
+     -
+     - 43
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``evt_clk``
+     - typical
+     - 1.953 / 2.024 / 2.063
+     -
+     - 0.109
      -
      - 31 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
-   * - ``pix_clk``
+   * - ``evt_clk``
      - fast
-     - 0.878 / 0.895 / 0.922
+     - 1.364 / 1.433 / 1.467
      -
-     - 0.044
+     - 0.103
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
-   * - ``ring_clk``
-     - slow
-     - 1.206 / 1.213 / 1.236
-     -
-     - 0.029
-     -
-     - 72
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - typical
-     - 0.781 / 0.787 / 0.801
-     -
-     - 0.019
-     -
-     - 48 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 0.522 / 0.528 / 0.536
-     -
-     - 0.014
-     -
-     - 34
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``evt_clk``
-     - slow
-     - 2.772 / 2.805 / 2.820
-     -
-     - 0.048
-     -
-     - 64
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``evt_clk``
-     - typical
-     - 1.824 / 1.847 / 1.857
-     -
-     - 0.033
-     -
-     - 42 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``evt_clk``
-     - fast
-     - 1.291 / 1.306 / 1.314
-     -
-     - 0.023
-     -
-     - 29
-     - 3.5 / 0.6 / - / -
-     - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 17b, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 19, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -195,64 +199,64 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.460
-     - 0.274
-     - 0.594
+     - 2.798
+     - 0.265
+     - 0.723
      - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.484
-     - 0.250
-     - 0.570
+     - 2.866
+     - 0.197
+     - 0.655
      - 64
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.529
-     - 0.205
-     - 0.525
-     - 44
+     - 2.812
+     - 0.251
+     - 0.709
+     - 73
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.403
-     - 0.331
-     - 0.651
-     - 75
+     - 3.074
+     - -0.012
+     - 0.447
+     - 73
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.492
-     - 0.242
-     - 0.562
-     - 71
+     - 3.069
+     - -0.006
+     - 0.452
+     - 72
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.409
-     - 0.325
-     - 0.645
-     - 63
+     - 2.847
+     - 0.216
+     - 0.674
+     - 68
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.463
-     - 0.271
-     - 0.591
-     - 66
+     - 2.805
+     - 0.258
+     - 0.716
+     - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.579
-     - 0.154
-     - 0.474
+     - 2.840
+     - 0.222
+     - 0.681
      - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.311
-     - 0.631
-     - 70
+     - 2.800
+     - 0.263
+     - 0.721
+     - 68
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.614
-     - 0.120
-     - 0.440
-     - 79
+     - 2.825
+     - 0.238
+     - 0.696
+     - 82
 
 Scan shift (``shift``)
 ----------------------
@@ -262,7 +266,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 17b)
+.. list-table:: Clock tree in ``shift`` (run 19)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -277,114 +281,114 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.530 / 2.712 / 3.054
-     - 2.403 / 2.614
-     - 0.651
-     - 0.226
-     - 142
+     - 2.805 / 3.062 / 3.521
+     - 2.798 / 3.074
+     - 0.723
+     - 0.188
+     - 121
      - 3.5 / 0.6 / - / -
-     - FAIL (skew)
+     - FAIL (insertion, skew)
    * - ``core_clk``
      - typical
-     - 1.621 / 1.800 / 2.078
-     - 1.581 / 1.798
-     - 0.496
-     - 0.145
-     - 94 (0 over)
+     - 1.859 / 2.026 / 2.362
+     - 1.821 / 2.070
+     - 0.540
+     - 0.129
+     - 83 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.098 / 1.272 / 1.510
-     - 1.106 / 1.325
-     - 0.412
-     - 0.089
-     - 85
+     - 1.294 / 1.432 / 1.720
+     - 1.278 / 1.502
+     - 0.442
+     - 0.083
+     - 61
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.536 / 2.564 / 2.630
+     - 2.979 / 3.048 / 3.168
      -
-     - 0.094
+     - 0.190
      -
-     - 46
+     - 68
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.621 / 1.642 / 1.676
+     - 1.902 / 1.955 / 2.050
      -
-     - 0.054
+     - 0.148
+     -
+     - 49 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``pix_clk``
+     - fast
+     - 1.305 / 1.334 / 1.374
+     -
+     - 0.069
+     -
+     - 37
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - slow
+     - 3.125 / 3.132 / 3.162
+     -
+     - 0.037
+     -
+     - 79
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - typical
+     - 2.068 / 2.075 / 2.096
+     -
+     - 0.029
+     -
+     - 49 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 1.474 / 1.482 / 1.500
+     -
+     - 0.026
+     -
+     - 35
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``evt_clk``
+     - slow
+     - 3.006 / 3.080 / 3.126
+     -
+     - 0.120
+     -
+     - 43
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``evt_clk``
+     - typical
+     - 1.953 / 2.024 / 2.063
+     -
+     - 0.109
      -
      - 31 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
-   * - ``pix_clk``
+   * - ``evt_clk``
      - fast
-     - 1.098 / 1.115 / 1.142
+     - 1.364 / 1.433 / 1.467
      -
-     - 0.044
+     - 0.103
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
-   * - ``ring_clk``
-     - slow
-     - 2.873 / 2.880 / 2.902
-     -
-     - 0.029
-     -
-     - 72
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - typical
-     - 1.959 / 1.965 / 1.978
-     -
-     - 0.019
-     -
-     - 48 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 1.429 / 1.435 / 1.443
-     -
-     - 0.014
-     -
-     - 34
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``evt_clk``
-     - slow
-     - 2.772 / 2.805 / 2.820
-     -
-     - 0.048
-     -
-     - 64
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``evt_clk``
-     - typical
-     - 1.824 / 1.847 / 1.857
-     -
-     - 0.033
-     -
-     - 42 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``evt_clk``
-     - fast
-     - 1.291 / 1.306 / 1.314
-     -
-     - 0.023
-     -
-     - 29
-     - 3.5 / 0.6 / - / -
-     - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 17b, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 19, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -396,64 +400,64 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.460
-     - 0.252
-     - 0.594
+     - 2.798
+     - 0.264
+     - 0.723
      - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.484
-     - 0.228
-     - 0.570
+     - 2.866
+     - 0.196
+     - 0.655
      - 64
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.529
-     - 0.183
-     - 0.525
-     - 44
+     - 2.812
+     - 0.250
+     - 0.709
+     - 73
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.403
-     - 0.309
-     - 0.651
-     - 75
+     - 3.074
+     - -0.013
+     - 0.447
+     - 73
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.492
-     - 0.220
-     - 0.562
-     - 71
+     - 3.069
+     - -0.007
+     - 0.452
+     - 72
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.409
-     - 0.303
-     - 0.645
-     - 63
+     - 2.847
+     - 0.215
+     - 0.674
+     - 68
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.463
-     - 0.249
-     - 0.591
-     - 66
+     - 2.805
+     - 0.257
+     - 0.716
+     - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.579
-     - 0.133
-     - 0.474
+     - 2.840
+     - 0.221
+     - 0.681
      - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.289
-     - 0.631
-     - 70
+     - 2.800
+     - 0.262
+     - 0.721
+     - 68
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.614
-     - 0.098
-     - 0.440
-     - 79
+     - 2.825
+     - 0.237
+     - 0.696
+     - 82
 
 Memory BIST (``mbist``)
 -----------------------
@@ -462,7 +466,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 17b)
+.. list-table:: Clock tree in ``mbist`` (run 19)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -477,114 +481,114 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.530 / 2.734 / 3.054
-     - 2.403 / 2.614
-     - 0.651
-     - 0.248
-     - 142
+     - 2.805 / 3.063 / 3.521
+     - 2.798 / 3.074
+     - 0.723
+     - 0.189
+     - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
-     - FAIL (skew)
+     - FAIL (insertion, skew, SRAM pins ahead)
    * - ``core_clk``
      - typical
-     - 1.665 / 1.823 / 2.078
-     - 1.581 / 1.798
-     - 0.496
-     - 0.169
-     - 94 (0 over)
+     - 1.859 / 2.036 / 2.362
+     - 1.821 / 2.070
+     - 0.540
+     - 0.139
+     - 83 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.157 / 1.295 / 1.510
-     - 1.106 / 1.325
-     - 0.404
-     - 0.112
-     - 85
+     - 1.294 / 1.448 / 1.720
+     - 1.278 / 1.502
+     - 0.442
+     - 0.099
+     - 61
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.030 / 2.057 / 2.124
+     - 2.016 / 2.085 / 2.178
      -
-     - 0.094
+     - 0.162
      -
-     - 46
+     - 68
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.302 / 1.323 / 1.357
+     - 1.285 / 1.337 / 1.406
      -
-     - 0.054
+     - 0.121
+     -
+     - 49 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``pix_clk``
+     - fast
+     - 0.873 / 0.903 / 0.938
+     -
+     - 0.064
+     -
+     - 37
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - slow
+     - 1.194 / 1.202 / 1.231
+     -
+     - 0.037
+     -
+     - 79
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``ring_clk``
+     - typical
+     - 0.782 / 0.789 / 0.810
+     -
+     - 0.029
+     -
+     - 49 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 0.537 / 0.545 / 0.563
+     -
+     - 0.026
+     -
+     - 35
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``evt_clk``
+     - slow
+     - 3.006 / 3.080 / 3.126
+     -
+     - 0.120
+     -
+     - 43
+     - 3.5 / 0.6 / - / -
+     - pass
+   * - ``evt_clk``
+     - typical
+     - 1.953 / 2.024 / 2.063
+     -
+     - 0.109
      -
      - 31 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
-   * - ``pix_clk``
+   * - ``evt_clk``
      - fast
-     - 0.878 / 0.895 / 0.922
+     - 1.364 / 1.433 / 1.467
      -
-     - 0.044
+     - 0.103
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
-   * - ``ring_clk``
-     - slow
-     - 1.206 / 1.213 / 1.236
-     -
-     - 0.029
-     -
-     - 72
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``ring_clk``
-     - typical
-     - 0.781 / 0.787 / 0.801
-     -
-     - 0.019
-     -
-     - 48 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 0.522 / 0.528 / 0.536
-     -
-     - 0.014
-     -
-     - 34
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``evt_clk``
-     - slow
-     - 2.772 / 2.805 / 2.820
-     -
-     - 0.048
-     -
-     - 64
-     - 3.5 / 0.6 / - / -
-     - pass
-   * - ``evt_clk``
-     - typical
-     - 1.824 / 1.847 / 1.857
-     -
-     - 0.033
-     -
-     - 42 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``evt_clk``
-     - fast
-     - 1.291 / 1.306 / 1.314
-     -
-     - 0.023
-     -
-     - 29
-     - 3.5 / 0.6 / - / -
-     - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 17b, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 19, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -596,121 +600,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.460
-     - 0.274
-     - 0.594
+     - 2.798
+     - 0.265
+     - 0.723
      - 92
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.460
-     - 0.274
-     - 0.594
+     - 2.798
+     - 0.265
+     - 0.723
      - 92
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.484
-     - 0.250
-     - 0.570
+     - 2.866
+     - 0.197
+     - 0.655
      - 64
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.484
-     - 0.250
-     - 0.570
+     - 2.866
+     - 0.197
+     - 0.655
      - 64
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.529
-     - 0.205
-     - 0.525
-     - 44
+     - 2.812
+     - 0.251
+     - 0.709
+     - 73
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.529
-     - 0.205
-     - 0.525
-     - 44
+     - 2.812
+     - 0.251
+     - 0.709
+     - 73
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.403
-     - 0.331
-     - 0.651
-     - 75
+     - 3.074
+     - -0.012
+     - 0.447
+     - 73
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.403
-     - 0.331
-     - 0.651
-     - 75
+     - 3.074
+     - -0.011
+     - 0.447
+     - 73
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.492
-     - 0.242
-     - 0.562
-     - 71
+     - 3.069
+     - -0.006
+     - 0.452
+     - 72
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.492
-     - 0.242
-     - 0.562
-     - 71
+     - 3.069
+     - -0.006
+     - 0.452
+     - 72
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.409
-     - 0.325
-     - 0.645
-     - 63
+     - 2.847
+     - 0.216
+     - 0.674
+     - 68
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.409
-     - 0.325
-     - 0.645
-     - 63
+     - 2.847
+     - 0.216
+     - 0.674
+     - 68
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.463
-     - 0.271
-     - 0.591
-     - 66
+     - 2.805
+     - 0.258
+     - 0.716
+     - 67
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.463
-     - 0.271
-     - 0.591
-     - 66
+     - 2.805
+     - 0.258
+     - 0.716
+     - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.579
-     - 0.154
-     - 0.474
+     - 2.840
+     - 0.222
+     - 0.681
      - 71
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.579
-     - 0.154
-     - 0.474
+     - 2.841
+     - 0.222
+     - 0.680
      - 71
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.311
-     - 0.631
-     - 70
+     - 2.800
+     - 0.263
+     - 0.721
+     - 68
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.423
-     - 0.311
-     - 0.631
-     - 70
+     - 2.800
+     - 0.263
+     - 0.721
+     - 68
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.614
-     - 0.120
-     - 0.440
-     - 79
+     - 2.825
+     - 0.238
+     - 0.696
+     - 82
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.614
-     - 0.120
-     - 0.440
-     - 79
+     - 2.825
+     - 0.238
+     - 0.696
+     - 82

@@ -293,14 +293,17 @@ reads each of them back as its user would. The folder is never committed.
 With the results of another build, ``make handoff RESULTS=folder`` takes
 them as they are and does not run the flow.
 
-Release 1.0 is the set of views made this way from run 17b's database
-(commit 792f8c9), the best routed database so far, which is not signed off
-(see the README). Its read-back passed every item but one: the SPEF read
-finds one driver without parasitics beyond the bond connections and the
-tree builder's dummy loads, ``clock_delay_6456631``, a delay buffer that
-the routed clock balancing left driving nothing when it moved the pixel
-clock mux's test input up the tree. Run 16's database had two more, its
-two open clock nets.
+Release 1.0 is the set of views made this way from run 19's database, in
+the clean checkout of commit cabbac0 in which ``make signoff`` ran; the
+chip is not signed off (see the README). Its read-back passed
+every item of the LEF, the three Liberty views and the GDS but one: the
+SPEF read in ``func`` finds four drivers without parasitics beyond the
+bond connections and the tree builder's dummy loads
+(``clock_delay_20021716``, ``clock_delay_21221728``,
+``clock_delay_21421730`` and ``rebuffer21841``), the drivers of the four
+nets that the ECO left without wire, and the read stopped there, so the
+netlist was not read under the ``shift`` and ``mbist`` constraints. Run
+17b's views, the release candidate before, had one such driver.
 
 .. list-table::
    :header-rows: 1

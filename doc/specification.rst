@@ -842,29 +842,30 @@ These parts are closed:
 * the bit-exact reference model and the bench cases made from it
 * the full RTL, with all ten SRAMs and all 75 pads
 * the self-checking testbench (12 runs), coverage and mutants, and the
-  netlist simulations from random starts (run 16)
+  netlist simulations from random starts (run 19)
 * the constraints of the ``func``, ``shift`` and ``mbist`` modes
 * the floorplan, pad ring, macro placement, power grid, scan stitching,
   placement, clock tree, routing, ECO, seal ring and fill, with no global
   route overflow and no router violation
-* in run 16: hold and removal in every mode and corner, clock-pin slew,
-  equivalence, crossings, DRC with seal ring and fill, antennas, the power
-  grid, IR drop, placement, macros, the constraints and port budgets, and
-  the project's current density, TopMetal2 spacing, fill, pad list, scan
-  shift and four-state reset checks
+* in run 19: clock-pin slew, equivalence, crossings, DRC with seal ring
+  and fill, antennas, the power grid, IR drop, placement, macros, the
+  constraints and port budgets, and the project's current density,
+  TopMetal2 spacing, fill, pad list and four-state reset checks; hold and
+  removal in every mode and corner in run 16 and, after the second ECO
+  round, in run 19b
 
 These parts are open, each with its figure in ``signoff/pending``:
 
-* setup in ``func`` and ``mbist`` at the slow corner (-1.233 ns in run 16,
-  -0.918 ns in run 17b), on broadcast nets driven by small cells with slow
-  slews
-* two clock nets that the ECO left without wire in run 16, which run 17b,
-  balancing on the extraction alone, does not have
-* slew, capacitance and fanout misses at the slow corner, and in run 17b
-  two antenna misses and ``shift`` hold and removal misses under 50 ps
-* the clock skew over flops and SRAM pins (0.690 ns in run 16, 0.651 ns in
-  run 17b, ``make clocks``) and one capture register outside its channel
-  (``make final-check``, fixed in placement since)
+* setup in ``func`` and ``mbist`` at the slow corner (-0.331 ns in run 19,
+  -0.328 ns in run 19b) on the binomial column's adder, and the event
+  output ``evt_valid`` at the board (-0.318 ns)
+* hold in run 19 (-0.030 ns at the fast corner, -0.155 ns in ``shift``),
+  which the second ECO round meets in run 19b
+* four nets that the ECO left without wire in runs 19 and 19b
+* five slew and three capacitance misses at the slow corner
+* the clock tree in ``make clocks`` (run 19: insertion 3.521 ns, skew
+  0.723 ns, SRAM pins 0.189 ns ahead), and the planned SRAM hold delays,
+  which run 19's placement removed (kept since commit 3d8792e)
 
 .. list-table:: Measured values
    :header-rows: 1
@@ -884,20 +885,20 @@ These parts are open, each with its figure in ``signoff/pending``:
      - run 03
    * - Standard-cell area, final
      - 0.514 mm² (first estimate)
-     - 712,615 um²
-     - run 16
+     - 759,733 um²
+     - run 19
    * - Utilization over the L
      - 53% at the start
      - 53.9% at placement, 56.7% final
      - runs 12 and 15
    * - Core setup slack, slow corner, routed
      - 0 or better
-     - -1.233 ns (run 16), -0.918 ns (run 17b)
-     - runs 16 and 17b
+     - -0.331 ns (run 19), -0.328 ns (run 19b)
+     - runs 19 and 19b
    * - Hold and removal slack, every mode and corner
      - 0 or better
-     - +0.061 ns (run 16), -0.046 ns (run 17b, ``shift``)
-     - runs 16 and 17b
+     - +0.061 ns (run 16), -0.155 ns (run 19, ``shift``), +0.113 ns (run 19b)
+     - runs 16, 19 and 19b
    * - SRAM read path slack to the capture registers, slow corner
      - about 1.3 ns (estimate)
      - 0.858 ns
@@ -916,8 +917,8 @@ These parts are open, each with its figure in ``signoff/pending``:
      - run 12
    * - Clock insertion, skew, hold-buffer share
      - 3.5 ns, 0.6 ns, 10%
-     - 2.794 ns, 0.690 ns, 2.82% (run 16); 3.054 ns, 0.651 ns, 2.44% (run 17b), slow corner
-     - runs 16 and 17b, ``make clocks``
+     - 3.054 ns, 0.651 ns, 2.44% (run 17b); 3.521 ns, 0.723 ns, 4.73% (run 19), slow corner
+     - runs 17b and 19, ``make clocks``
    * - ``FIGURE lines_per_s``
      - at least 45,000, 47,348 expected
      - 47,348
@@ -936,9 +937,9 @@ These parts are open, each with its figure in ``signoff/pending``:
      - run 12
    * - Workload power, typical corner
      - none
-     - 33.2 mW
-     - run 16
+     - 35.2 mW
+     - run 19
    * - Static IR drop, worst rail
      - under 2.5%
-     - 0.240%
-     - run 16
+     - 0.246%
+     - run 19

@@ -212,3 +212,33 @@ standard cells without pads and macros.
      - 0
      - 0
      - 711,544
+   * - 18
+     - Estimates scaled to extraction, timing-driven placement (``run18_estimates.rst``)
+     - global route (stopped, GRT-0183)
+     - -0.635 (tree), -2.125 (global route)
+     - -6.63 (tree)
+     - not judged
+     - -0.153 (global route)
+     - not read
+     - not run
+     - -
+   * - 19
+     - Clean ``make signoff`` of cabbac0 (``run19_clean_signoff.rst``)
+     - GDS with seal ring and fill, signoff in all modes, own checks
+     - -0.331
+     - -1.600
+     - -0.318
+     - -0.155 (``shift``)
+     - 0
+     - 0
+     - 759,733
+   * - 19b
+     - A second ECO round on run 19's first
+     - GDS, signoff timing, electrical, routing, parasitics, clocks, antenna
+     - -0.328
+     - -1.688
+     - -0.318
+     - +0.113
+     - 0
+     - not run
+     - not read
