@@ -259,7 +259,7 @@ the routed database. Nothing has been measured on silicon or on a board.
      - Not covered
    * - Power-up, resets, ``ready`` and acceptance
      - Bench runs ``ready``, ``resets`` and ``test_mode`` on the RTL and on
-       the netlists in run 15's sign-off
+       the netlists in run 19's sign-off
      - The order in which the two supplies come up
    * - Register ring
      - Bench run ``ring``, one chip with back-to-back frames
@@ -274,12 +274,13 @@ the routed database. Nothing has been measured on silicon or on a board.
      - A failing macro. Each ``BIST_FAIL`` bit is checked only at 0, and its
        assignment above is read from the RTL.
    * - Scan
-     - Shift through all four chains of the final netlist (run 15,
+     - Shift through all four chains of the final netlist (run 19,
        ``make scan-shift-final``), and ``signoff`` timing in ``shift``
-     - Capture patterns, which this project does not generate. The ``shift``
-       hold and removal misses of run 15 stay open in ``signoff/pending``.
+     - Capture patterns, which this project does not generate. Run 19's
+       ``shift`` hold miss (-0.155 ns from ``scan_in``) stays open in
+       ``signoff/pending``.
    * - Board timing
-     - ``scripts/pad_table.py`` on run 15's database, slow and fast corners,
+     - ``scripts/pad_table.py`` on run 19's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints
      - The typical corner, the package and the board traces, and the noise
        of the ten event pads switching together
