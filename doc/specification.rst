@@ -428,11 +428,18 @@ late and the clock early, which costs about 0.42 ns, and the uncertainty takes
 0.25 ns, so about 0.33 ns remains for the launch flops and routes (estimate).
 For this reason data and clock use the same pad cell and the same drive. The
 launch flops and the ``evt_clk`` divider stand at the south end of the spine,
-60 to 900 um from their pads, so each event pad gets its own ``sg13g2_buf_8``
-beside its register, and data and clock then differ only by their routes. The
-hold side has about 7 ns to spare, because data change 8.5 ns after the edge
-that sampled them. If sign-off shows the setup short, ``evt_clk`` can
-therefore be delayed on the chip.
+60 to 900 um from their pads, since the core's south edge above the pads is
+taken by the two lower line-buffer macros and the event FIFO. Each event pad
+gets its own ``sg13g2_buf_8`` beside its register, and each register's other
+loads (its own logic and the scan chain's next flop) hang behind one
+``sg13g2_buf_4`` beside it, so that the pad's drive is the only load on the
+launching flop. The hold side has about 7 ns to spare, because data change
+8.5 ns after the edge that sampled them (6.4 ns at sign-off in run 19). Run
+19 showed the setup short: ``evt_valid`` arrived 0.318 ns too late at the
+board, with its pad 485 um from its register against 33 um for ``evt_clk``,
+and a scan input 234 um away on its register. ``evt_clk`` is therefore
+delayed on the chip by eight ``sg13g2_buf_2`` ahead of its drive, about 0.8
+ns at the slow corner, which the hold side pays.
 
 The data registers could launch on any ``core_clk`` edge as far as the timing
 tool knows, so the hold check against ``evt_clk`` needs a multicycle

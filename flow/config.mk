@@ -132,6 +132,11 @@ export CLOCK_SINK_SLEW_NS = 0.2
 export CLOCK_SINK_REACH_UM = 150
 export SRAM_CLOCK_LEAD_NS = 0.25
 export EVENT_PAD_BUFFER = sg13g2_buf_8
+# The event registers' other loads behind one buffer, and the forwarded
+# clock's delay ahead of its drive, about 0.1 ns a buffer at the slow corner
+# (event_drive.tcl)
+export EVENT_LOAD_BUFFER = sg13g2_buf_4
+export EVENT_CLOCK_DELAY_BUFFERS = 8
 export HOLD_SLACK_MARGIN = 0.05
 # Run 17's global route read setup 1.2 ns below this stage (-0.05 to
 # -1.28 ns), so the tree's repair leaves room for it.

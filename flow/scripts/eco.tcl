@@ -39,11 +39,15 @@ proc net_pins { block } {
   return $pins
 }
 
-# Nets with two pins or more and no wire, which an earlier round left open
-# (run 19: three delay nets of the routed clock balancing and one repair
-# net), are counted at the start. Taking one pin off such a net and putting
-# it back, so that the incremental router would route it, left all four open
-# in a trial, so they stay a warning here and a miss at sign-off.
+# Nets with two pins or more and no wire are opens. In run 19 one round
+# left four: three delay nets of the routed clock balancing and one net of
+# a rebuffer chain. Each was made by a buffer inserted in this round and
+# then joined to its neighbour when a buffer between them was removed. The
+# incremental global router joins the routes of the two nets when a buffer
+# goes (a new net has none) and no longer counts the joined net as changed,
+# so it got no route guide and the detailed router left it alone; taking a
+# pin off and putting it back before the incremental route ends did not
+# help (trial 19b). They are routed at the end of the round, see below.
 proc unwired_nets { block } {
   set unwired {}
   foreach net [$block getNets] {
@@ -120,7 +124,10 @@ set_false_path -to $event_outputs
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 
 # Slew, load and fanout last, after every buffer that the repairs added.
-repair_design -verbose
+# With no margin here, run 19's sign-off still found five nets over the
+# slew limit (up to 10% over, a clock gate's enable among them) and the
+# test_mode pad's input 4% over, so the margins of the earlier stages apply.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -168,6 +175,20 @@ detailed_route {*}$route_args
 # Rerouted nets can break the antenna rule again.
 source $::env(MANDREL_SCRIPTS)/antenna_rounds.tcl
 antenna_rounds $route_args
+
+# Opens: nets with two pins or more and no wire get a global route of
+# their own and the detailed router routes them. A trial on run 19's
+# database routed its four opens this way with no rule violation and no
+# antenna violation, and every other net still had its wire. The router
+# then holds only these nets, so this comes after the antenna rounds.
+set unwired [unwired_nets $block]
+if { [llength $unwired] > 0 } {
+  utl::info FLW 967 "[llength $unwired] nets without wire routed on their own: [lrange $unwired 0 19]"
+  set_nets_to_route $unwired
+  global_route
+  detailed_route {*}$route_args
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 
 # Nets with two pins or more and no wire are opens, which sign-off fails.
