@@ -102,10 +102,13 @@ export PLACE_DENSITY = 0.50
 # global_place_pre.tcl holds for that step.
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(MANDREL_SCRIPTS)/global_place_pre.tcl
-# The placer's own repair_design, kept once overflow fell below 1, removed
-# 3,627 buffers in run 19, the 360 hold delays among them. With no overflow
-# low enough its changes are undone, and only its timing weights stay.
-export GPL_KEEP_OVERFLOW = 0
+# The placer's own repair_design, kept once overflow falls below 1, removed
+# 3,627 buffers in run 19, the 360 hold delays among them; they are put back
+# after global placement (global_place_post.tcl). Undoing its changes
+# instead (GPL_KEEP_OVERFLOW = 0) kept the delays, but in two runs of commit
+# 8d3bf02 global routing then ended with 34 and 36 gcells of overflow in the
+# passages beside the sigma table, and the incremental route after the
+# stage's repair_design was still maze routing after 50 minutes.
 # Slew and load are repaired to 80% of their limits, since long nets still
 # came out of extraction above their estimates (set_rc.tcl) and run 17b
 # missed the SRAM outputs' 64 fF by up to 24 fF.

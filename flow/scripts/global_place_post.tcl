@@ -4,5 +4,40 @@ if { [llength [info commands ::mandrel_remove_buffers]] } {
   rename ::remove_buffers {}
   rename ::mandrel_remove_buffers ::remove_buffers
 }
+
+# planned hold delays back in front of their SRAM pins (global_place_pre.tcl)
+if { [info exists ::mandrel_hold_delays] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set restored 0
+  dict for {name loads} $::mandrel_hold_delays {
+    if { [$block findInst $name] != "NULL" } {
+      continue
+    }
+    set pins [get_pins $loads]
+    if { [llength $pins] != [llength $loads] || [llength $loads] == 0 } {
+      utl::error FLW 907 "hold delay $name: its loads ($loads) are not all found"
+    }
+    set first [$block findITerm [lindex $loads 0]]
+    lassign [$first getAvgXY] found x y
+    if { !$found } {
+      lassign [[$first getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd3_1] 0] -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    set driver {}
+    foreach iterm [[$first getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == {} || [[$driver getMaster] getName] != "sg13g2_dlygate4sd3_1" } {
+      utl::error FLW 907 "hold delay $name was not put back"
+    }
+    $driver rename $name
+    incr restored
+  }
+  utl::info FLW 908 "$restored of [dict size $::mandrel_hold_delays] hold delays put back after global placement"
+}
 source $::env(MANDREL_SCRIPTS)/capture_place.tcl
 source $::env(MANDREL_SCRIPTS)/scan_stitch.tcl

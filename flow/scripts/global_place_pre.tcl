@@ -15,6 +15,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 if { $hold_cells == 0 } {
   utl::error FLW 905 "no hold_delay cells found before global placement"
 }
+
+# The placer's own repair_design, kept once overflow falls below 1, removes
+# buffers of its own accord, and in run 19 it took every hold delay with it.
+# Each delay's name and the SRAM pins that it drives are noted here, and
+# global_place_post.tcl puts back any delay that is gone.
+set ::mandrel_hold_delays [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "sg13g2_dlygate4sd3_1"
+       && [string match {*u_cell} [$inst getName]] } {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm getInst] != $inst } {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    dict set ::mandrel_hold_delays [$inst getName] $loads
+  }
+}
 rename ::remove_buffers ::mandrel_remove_buffers
 proc ::remove_buffers { args } {
   if { [llength $args] > 0 } {
