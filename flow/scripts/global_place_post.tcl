@@ -24,7 +24,8 @@ if { [info exists ::mandrel_hold_delays] } {
       lassign [[$first getInst] getLocation] x y
     }
     insert_buffer -buffer_cell [lindex [get_lib_cells sg13g2_dlygate4sd3_1] 0] -load_pins $pins \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name hold_delay_restored -net_name hold_delay_restored_net
     set driver {}
     foreach iterm [[$first getNet] getITerms] {
       if { [$iterm isOutputSignal] } {
