@@ -18,7 +18,32 @@ if { [info exists ::mandrel_hold_delays] } {
     if { [llength $pins] != [llength $loads] || [llength $loads] == 0 } {
       utl::error FLW 907 "hold delay $name: its loads ($loads) are not all found"
     }
+    # A delay that drove two pins of its SRAM (A_DIN and A_BIST_DIN) may
+    # find them on two nets, where the placer's repair buffered one; the
+    # pins join the first one's net again, and a buffer left without load
+    # goes.
     set first [$block findITerm [lindex $loads 0]]
+    foreach load [lrange $loads 1 end] {
+      set iterm [$block findITerm $load]
+      set old [$iterm getNet]
+      if { $old == [$first getNet] } {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [$first getNet]
+      set others [lmap it [$old getITerms] { expr { [$it isOutputSignal] ? [continue] : $it } }]
+      if { [llength $others] == 0 && [llength [$old getBTerms]] == 0 } {
+        foreach it [$old getITerms] {
+          set buffer [$it getInst]
+          if { [string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+            $it disconnect
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+          }
+        }
+        odb::dbNet_destroy $old
+      }
+    }
     lassign [$first getAvgXY] found x y
     if { !$found } {
       lassign [[$first getInst] getLocation] x y
