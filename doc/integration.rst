@@ -55,11 +55,12 @@ chip drives them, are tabled in *Mandrel-MFD pad list and board timing*,
 sections Board timing and Event output at the pads. The receiver samples
 ``evt_data`` and ``evt_valid`` on the rising edge of ``evt_clk``, and the
 chip changes them half an ``evt_clk`` period away from it, so data and clock
-traces should match in length to keep the margins that the table gives. The
-chip delays ``evt_clk`` by a chain of eight buffers ahead of its pad drive
-(about 0.8 ns at the slow corner), so at the pads the clock's edge stands
-later in the data's valid window than half a period; the table's skew
-figures include that delay.
+traces should match in length to keep the margins that the table gives.
+From commit 8d3bf02 on, the flow delays ``evt_clk`` by a chain of eight
+buffers ahead of its pad drive (about 0.8 ns at the slow corner), so that
+at the pads the clock's edge stands later in the data's valid window than
+half a period. Release 1.0 is built from run 19, before that change, and
+its table has no such delay.
 
 Since ``ring_din`` may change as early as the ``ring_clk`` edge at the
 receiving chip, the clock must not reach a chip later than its upstream

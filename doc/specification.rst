@@ -868,11 +868,15 @@ These parts are open, each with its figure in ``signoff/pending``:
   output ``evt_valid`` at the board (-0.318 ns)
 * hold in run 19 (-0.030 ns at the fast corner, -0.155 ns in ``shift``),
   which the second ECO round meets in run 19b
-* four nets that the ECO left without wire in runs 19 and 19b
+* four nets that the ECO left without wire in runs 19 and 19b (routed on
+  their own since commit 8d3bf02, not yet in a whole run)
+* global routing of the commits after run 19, whose incremental route did
+  not end while overflow remained (runs 20 and 21)
 * five slew and three capacitance misses at the slow corner
 * the clock tree in ``make clocks`` (run 19: insertion 3.521 ns, skew
   0.723 ns, SRAM pins 0.189 ns ahead), and the planned SRAM hold delays,
-  which run 19's placement removed (kept since commit 3d8792e)
+  which run 19's placement removed (put back after global placement since
+  commit 5e62ad8, 360 of 360 in run 21)
 
 .. list-table:: Measured values
    :header-rows: 1

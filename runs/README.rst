@@ -242,3 +242,23 @@ standard cells without pads and macros.
      - 0
      - not run
      - not read
+   * - 20a
+     - ECO opens routed, event drive, evt_clk delayed, placer's changes undone (``run20_grt_stall.rst``)
+     - global route (stopped in the incremental route)
+     - -0.272 (tree)
+     - -0.27 (tree)
+     - not judged
+     - +0.017 (tree)
+     - 36 gcells
+     - not run
+     - -
+   * - 21
+     - Clean ``make signoff`` of 5e62ad8, hold delays put back after placement (``run20_grt_stall.rst``)
+     - global route (not ended in this session)
+     - -0.864 (tree)
+     - -7.51 (tree)
+     - not judged
+     - +0.018 (tree)
+     - 1 gcell
+     - not run
+     - -

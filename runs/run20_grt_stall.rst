@@ -1,0 +1,144 @@
+Runs 20 and 21: opens, event outputs, and a global route that did not end
+=========================================================================
+
+Three changes on top of commit ac54280, each from a figure of run 19
+(``runs/run19_clean_signoff.rst``), then three runs of them that stopped in
+global routing, the change of placement that followed, and its clean run
+(run 21), which stopped in global routing as well.
+
+Trial on run 19's database: the four opens
+------------------------------------------
+
+Run 19's ECO left four nets without wire. Each was made by a buffer that the
+round inserted (three by the routed clock balancing, one by setup repair)
+and then joined to its neighbour net when a buffer between them was
+removed (the balancing's later passes, and the removal of rebuffer chains,
+``FLW-0961``). The incremental global router joins the routes of two nets
+when the buffer between them goes, and a net made in the same round has no
+route to join; the joined net is then no longer counted as changed, so it
+got no route guide and the detailed router passed over it. An OpenROAD
+issue thread, *est: No parasitics update after remove_buffer*, describes
+the same cleared mark on a net merged by ``remove_buffers``.
+
+On a copy of run 19's ECO result, the four nets were given a global route of
+their own (``set_nets_to_route`` and ``global_route``) and the detailed
+router ran again (4 threads, 562 s): all four were routed, with no rule
+violation and no antenna violation, and every other net still had its
+wire (45,334 wired nets before, 45,338 after). ``flow/scripts/eco.tcl``
+now does this after its antenna rounds whenever a round leaves such nets
+(``FLW-0967``), before its own check for them (``FLW-0962``).
+
+Further changes (commit 8d3bf02)
+--------------------------------
+
+* The ECO's last ``repair_design`` uses the margins of the earlier stages
+  (20% on slew and capacitance): run 19's sign-off found five pins up to 10%
+  over the slew limit and the ``test_mode`` pad's input 4% over.
+* Event outputs. In run 19 ``evt_valid``'s register drove, besides its pad
+  buffer, its own logic and the scan input of a flop 234 um away (109 fF;
+  clock to output 0.80 ns against 0.39 ns for ``evt_clk``'s divider), and
+  its pad stands 485 um from the register where ``evt_clk``'s stands 33 um
+  from its divider. Each event register's other loads now hang behind one
+  ``sg13g2_buf_4`` beside it, and ``evt_clk`` gets eight ``sg13g2_buf_2``
+  ahead of its drive (about 0.8 ns at the slow corner), which the hold side
+  (6.4 ns to spare in run 19) pays. Placing the registers above their pads,
+  as first tried, is not possible: the core's south edge above the event
+  pads is taken by line buffers 0 and 4 and the event FIFO (the trial was
+  stopped in placement).
+
+The runs
+--------
+
+Trial 20 (ac54280 with the ECO change, 7 threads) and trial 20a (the same
+with the event changes, 7 threads) ran ``make finish`` from clean clones;
+run 20 was ``make signoff`` of commit 8d3bf02 from a clean checkout (8
+threads). All three place as commit 3d8792e does (``GPL_KEEP_OVERFLOW =
+0``, 360 hold delays in place).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Trial 20a
+   * - Setup after the placement repair
+     - -0.361 ns
+     - -0.114 ns (11 endpoints)
+   * - Setup after the tree and its repair
+     - -0.635 ns
+     - -0.272 ns (1 endpoint); hold +0.017 ns fast
+   * - Tree stage's latest branch
+     - 3.267 ns
+     - 3.411 ns (701 delay buffers)
+   * - First global route: overflow, time
+     - 0 after 25 extra iterations, 141 s
+     - 36 gcells after 50 iterations, 1,277 s (trial 20: 34 gcells, 1,092 s)
+
+The overflow lies in the passages between the column tops and the sigma
+table (x about 1,150 to 1,250 um and 1,470 to 1,580 um, y about 1,350 to
+1,400 um), a third of it in gcells that the macros leave without capacity.
+The overflow did not fall over the 50 iterations (63, 40, 36, 40 and 45
+gcells at iterations 10 to 50). The incremental route after the stage's
+``repair_design`` was then still maze routing (``mazeRouteMSMD`` under
+``endIncremental``, read with gdb) after 68 minutes in trial 20a and 50
+minutes in trial 20, where run 19's whole stage took 13 minutes. All
+three runs were stopped there; nothing of them was routed or signed off.
+
+The change (commits 6a2b7a9, 236b5c6, 5e62ad8)
+---------------------------------------------
+
+The placer keeps its own ``repair_design`` again, as in run 19, whose
+global route ended without overflow. The hold delays that it removes are
+noted before global placement and put back after it in front of the SRAM
+pins they drove, under their own names (``FLW-0908``), so the floorplan
+check's ``hold_cells`` still counts them. Two clean runs of that stopped in
+placement: ``insert_buffer`` without a buffer name crashed in its name
+maker (signal 11), and then stopped on a delay whose two SRAM pins the
+placer's repair had put on two nets (``ODB-1200``). Both are mended, and
+each mend was tried on a placed database before the next run.
+
+Run 21: clean ``make signoff`` of commit 5e62ad8
+-----------------------------------------------
+
+Started at 18:54 from a clean checkout on 8 threads, with the locked
+limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Run 21
+   * - Hold delays after placement
+     - 0 of 360
+     - 360 of 360 put back (``FLW-0908``)
+   * - Setup after the placement repair
+     - -0.361 ns
+     - -0.831 ns (19 endpoints); hold +0.112 ns fast
+   * - Setup after the tree and its repair
+     - -0.635 ns
+     - -0.864 ns (19 endpoints, ``quartic[98]`` of the binomial column as in run 19); hold +0.018 ns fast
+   * - First global route: overflow, time
+     - 0 gcells, 141 s
+     - 1 gcell (channel below line buffer 7, y = 1,174 um), 1,019 s
+   * - Incremental route after the stage's ``repair_design``
+     - part of a 13-minute stage
+     - not ended after 20 minutes (``GRT-0273``: non-default rules taken off clock nets to ease congestion)
+
+The one gcell of overflow kept the router iterating in each incremental
+call, as the 36 did in trial 20a. Run 21 was left running past this record
+and is not counted: the sign-off below it was not reached in this session.
+
+Trial 21a: global route without the stage's repair
+-------------------------------------------------
+
+Run 21's tree database was copied and the flow went on from global route
+with ``SKIP_INCREMENTAL_REPAIR = 1`` (7 threads), which leaves out the
+stage's ``repair_design``, setup and hold repair and their incremental
+routes; the ECO's two rounds repair on the extraction of the routed chip.
+It is a trial, not a run from a clean checkout; its figures, where it got
+that far before this record, are in the README.
+
+Not done: the cause of the overflow with the placer's changes undone was
+not found (the passages are the same in both placements), and no run of
+this section reached detailed routing.
