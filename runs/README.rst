@@ -262,3 +262,23 @@ standard cells without pads and macros.
      - 1 gcell
      - not run
      - -
+   * - 21a
+     - Run 21's tree, global route without the stage's repair (``run20_grt_stall.rst``)
+     - global route (stopped, GRT-0116)
+     - -
+     - -
+     - not judged
+     - -
+     - 1 gcell
+     - not run
+     - -
+   * - 21b
+     - Run 21's tree, Metal3 derated by 0.45 (``run20_grt_stall.rst``)
+     - global route (incremental route not ended when recorded)
+     - -
+     - -
+     - not judged
+     - -
+     - 0 (first route)
+     - not run
+     - -

@@ -135,10 +135,31 @@ Trial 21a: global route without the stage's repair
 Run 21's tree database was copied and the flow went on from global route
 with ``SKIP_INCREMENTAL_REPAIR = 1`` (7 threads), which leaves out the
 stage's ``repair_design``, setup and hold repair and their incremental
-routes; the ECO's two rounds repair on the extraction of the routed chip.
-It is a trial, not a run from a clean checkout; its figures, where it got
-that far before this record, are in the README.
+routes. It is a trial, not a run from a clean checkout. The first route
+ended as in run 21 (1 gcell of overflow on Metal3, 1,010 s), and the next
+incremental route, which had no net to reroute, stopped the stage at once
+with ``GRT-0116`` (global routing finished with congestion): only the first
+call allows congestion. Run 21's stalled incremental route would have met
+the same check at its end. So the stage goes through only where the first
+route ends without overflow, as run 19's did after 25 iterations.
+
+Trial 21b: one more tenth of Metal3
+----------------------------------
+
+Trial 21a's one gcell of overflow is on Metal3, whose global routing
+capacity the flow derates by half (``fastroute.tcl``, for the detailed
+router's sake) while its usage is 24.7%. Trial 21b repeats the flow from
+run 21's tree with Metal3 derated by 0.45 instead (7 threads). Its first
+route ended without overflow after 538 s (demand 381,737, 14.15% of the
+resource; 1,010 s and 1 gcell at 0.5). The stage's ``repair_design``
+(inserted 96 buffers in 82 nets, resized 28; detailed placement then moved
+one cell by up to 200 um, as in run 19) was followed by the incremental
+route, which took the non-default rules off six clock nets to ease
+congestion (``GRT-0273``) and was still running 14 minutes into it when
+this record was written. The derating of 0.45 is committed
+(``fastroute.tcl``) for the first route; the stall of the incremental
+route is not solved by it.
 
 Not done: the cause of the overflow with the placer's changes undone was
 not found (the passages are the same in both placements), and no run of
-this section reached detailed routing.
+this section had reached detailed routing when this record was written.
