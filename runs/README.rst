@@ -282,3 +282,13 @@ standard cells without pads and macros.
      - 0 (first route)
      - not run
      - -
+   * - 21c
+     - Run 21's tree, Metal3 at 0.45 and no repair in the stage (``run20_grt_stall.rst``)
+     - global route (incremental route after the diodes not ended when recorded)
+     - -
+     - -
+     - not judged
+     - -
+     - 0 (first route)
+     - not run
+     - -

@@ -160,6 +160,27 @@ this record was written. The derating of 0.45 is committed
 (``fastroute.tcl``) for the first route; the stall of the incremental
 route is not solved by it.
 
-Not done: the cause of the overflow with the placer's changes undone was
-not found (the passages are the same in both placements), and no run of
-this section had reached detailed routing when this record was written.
+Trial 21c: both
+---------------
+
+Trial 21c combines the two (Metal3 at 0.45 and ``SKIP_INCREMENTAL_REPAIR =
+1``) from run 21's tree, 7 threads, beside a CI run. Its first route ended
+without overflow (680 s), the incremental route after power recovery
+passed, and the stage's own antenna repair inserted 207 diodes; the
+incremental route that follows their legalization then took the
+non-default rules off clock nets again (``GRT-0273``) and was still
+running when this record was written.
+
+Every stall so far came in an incremental route after a legalization
+(after the repair, after the diodes) on a placement that holds the 360
+hold delays: trials 20 and 20a (delays kept by the placer), run 21 and
+trials 21b and 21c (delays put back after it). Run 19, whose placement had
+none, routed its stage in 13 minutes. The delays stand in the pair channels
+beside the SRAM pins, where the capture registers, serializers and BIST
+collars already are, and run 21's one gcell of overflow lay in the
+channel below line buffer 7. That the delays crowd the channels is the
+likeliest cause; it has not been shown (no congestion map of the
+stalled routes was read, since none is written before the route ends).
+
+Not done: no run of this section had reached detailed routing when this
+record was written.
