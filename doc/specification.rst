@@ -332,6 +332,15 @@ branch of its clock. The SRAM clock pins are aimed 0.25 ns ahead of the
 registers, and the ``A1`` inputs of the two clock muxes are aimed so that the
 ``shift`` branches land at the core insertion.
 
+Clock nets are routed at the default width and spacing. The tree builder
+would give the upper half of each tree's levels double spacing, but with
+that rule on 232 nets (run 21's tree) every global route that still met
+congestion dropped the rule one net at a time (GRT-0273) and maze-routed
+again after each, so the routes of runs 20 and 21 did not finish. The tree
+is therefore built with ``-apply_ndr none``. A trunk with
+wide spacing is not built, and the clock wires' coupling is carried by
+extraction like any other net's.
+
 Balanced on estimated wires, the tree does not stay balanced once it is
 routed. In run 12 the estimate at the clock-tree stage put the latest branch
 at 3.49 ns, while the extracted routed tree reached at most 3.20 ns, and the

@@ -126,6 +126,18 @@ export MANDREL_SCAN_CHAINS = 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
+# No non-default rule on clock nets. The tree builder's default gives the
+# upper half of each tree's levels double spacing (232 nets on run 21's
+# tree). Where a global route still met congestion, the router dropped that
+# rule net by net (GRT-0273) and maze-routed again after each, so that
+# every incremental route of runs 20 and 21 ran on for 20 to 70 minutes.
+# The clock nets now take default spacing; their coupling is in extraction.
+# The list repeats the stock flow's own arguments, which CTS_ARGS replaces.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
