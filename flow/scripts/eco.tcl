@@ -164,7 +164,10 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 960 "$added cells added, $rerouted nets to route again"
-global_route -end_incremental
+# As in the global-route stage (grt_prepare.tcl), the incremental route
+# allows congestion, so that overflow left by the ECO's cells goes to the
+# detailed router instead of into rounds of maze routing.
+global_route -end_incremental -allow_congestion
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -185,7 +188,7 @@ set unwired [unwired_nets $block]
 if { [llength $unwired] > 0 } {
   utl::info FLW 967 "[llength $unwired] nets without wire routed on their own: [lrange $unwired 0 19]"
   set_nets_to_route $unwired
-  global_route
+  global_route -allow_congestion
   detailed_route {*}$route_args
 }
 
