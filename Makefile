@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = flow/scripts/pad_ring.tcl flow/scripts/keep_cells.tcl \
 PLACE_INPUTS = flow/scripts/global_place_pre.tcl flow/scripts/global_place_post.tcl flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/timing_summary.tcl
 CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/setup_repair.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_balance.tcl \
              flow/scripts/modes.tcl flow/scripts/event_drive.tcl flow/scripts/timing_summary.tcl
-GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/fastroute.tcl \
+GRT_INPUTS = flow/scripts/grt_prepare.tcl flow/scripts/grt_finish.tcl flow/scripts/grt_antennas.tcl flow/scripts/fastroute.tcl \
              flow/scripts/timing_summary.tcl
 ROUTE_INPUTS = flow/scripts/fill_cells.tcl flow/scripts/route_finish.tcl flow/scripts/antenna_rounds.tcl
 ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/extract_corners.tcl flow/scripts/eco.tcl flow/scripts/setup_repair.tcl flow/scripts/antenna_rounds.tcl flow/scripts/clock_balance.tcl \
@@ -84,7 +84,7 @@ cts: place
 	$(call run_stage,cts,place,$(CTS_INPUTS),# clock tree,# global route,$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
 
 grt: cts
-	$(call run_stage,grt,cts,$(GRT_INPUTS),# global route,# detailed route,$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+	$(call run_stage,grt,cts,$(GRT_INPUTS),# global route,# detailed route,$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas)
 
 route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),# detailed route,# eco,$(RESULTS)/5_route.odb,\
