@@ -182,5 +182,79 @@ channel below line buffer 7. That the delays crowd the channels is the
 likeliest cause; it has not been shown (no congestion map of the
 stalled routes was read, since none is written before the route ends).
 
-Not done: no run of this section had reached detailed routing when this
-record was written.
+Not done at that point: no run of this section had reached detailed
+routing.
+
+Causes, and trials 21d to 21f
+-----------------------------
+
+Three things in the global router, read in its source (OpenROAD
+``GlobalRouter.cpp``, ``updateDirtyRoutes``) and seen in the runs' logs,
+together make the stall.
+
+1. The tree builder gives the upper half of each tree's levels a
+   double-spacing rule by default: 232 clock nets on run 21's tree
+   (``CTS_NDR_0`` to ``CTS_NDR_68``). Where a route meets congestion the
+   router drops that rule from one net (``GRT-0273``) and maze-routes
+   again, so each such net costs one more routing pass: the first routes
+   of run 21 and trial 21c each dropped one (1,019 s and 680 s), and
+   their incremental routes dropped eight and five before they were
+   stopped.
+2. The stock stage ends every incremental route without
+   ``-allow_congestion``. Where overflow is left after the first pass, the
+   router then adds the nets through the congested gcells and routes
+   again, up to 31 times, and stops with ``GRT-0232`` if overflow is still
+   left; with no net to route it stops on ``GRT-0116`` (trial 21a).
+3. The incremental route inside ``repair_antennas``, after the diodes'
+   legalization, stays in maze routing for as long as the stage's session
+   holds a congested route (trial 21c: over 25 minutes). The cause of
+   this third one has not been found.
+
+Trial 21d took run 21's tree database, took the rule off all 232 clock
+nets before global routing (a trial-only script line) and ended the
+incremental routes with ``-allow_congestion`` (commit c11d8ac, 7 threads).
+The first route ended without overflow in 333 s (538 s with the rules in
+trial 21b); the incremental route after the stage's ``repair_design``
+(99 buffers) ended in 176 s with a few gcells still over (``GRT-0115``,
+eight gcells of one track each in the pair channel between line buffers 6
+and 7 at x = 1,775 um, y = 1,080 to 1,150 um, and two beside the sigma
+table); setup and hold repair took 1,003 s and its incremental route 28 s.
+The antenna repair then placed 218 diodes, and its incremental route was
+still maze routing 15 minutes later, when the trial was stopped.
+
+Trial 21e repeated 21d with ten congestion iterations per incremental
+route instead of 50 and saved the database before the antenna repair. The
+incremental route after ``repair_design`` took 178 s against 176 s, so
+the iteration count is not what costs the time, and the antenna repair
+stalled again. On the saved database, the same ``repair_antennas`` in a
+new session placed the same 218 diodes, ran its later rounds (20 jumpers,
+1 diode) and ended without a violation in 45 s; with ``-jumper_only`` it
+left 114 violations.
+
+Run 22, the clean ``make signoff`` of commit c11d8ac (tree built with
+``-apply_ndr none``, commit 2d0e8e8), confirmed it at full size: first
+route 422 s, incremental routes 158 s and 35 s, setup and hold repair
+1,433 s (setup -1.370 ns on ``u_cfar.candidate_pass[0]`` after it, hold
+-0.041 ns within the 0.05 ns margin), 138 diodes, and then the
+stalled antenna route, stopped after 30 minutes.
+
+The fixes, in the flow from commit a78cbc3 on:
+
+* the tree is built with ``-apply_ndr none`` (``flow/config.mk``,
+  ``CTS_ARGS``); clock nets take the default width and spacing;
+* every incremental route of the global-route stage allows congestion
+  (``flow/scripts/grt_prepare.tcl`` wraps ``global_route``), as do the
+  ECO's (``flow/scripts/eco.tcl``); what overflow remains goes to the
+  detailed router;
+* the antenna repair after global routing runs in a session of its own
+  (``flow/scripts/grt_antennas.tcl``, called by ``make grt`` after the
+  stock stage). On trial 21e's saved database that script placed 219
+  diodes, left no violation and ended in 36 s (trial 21f, which goes on
+  to detailed routing from there).
+
+A synthesis trial was also made: ABC's speed script in place of the area
+script (``ABC_AREA = 0``), for the binomial column's adder (about 30 cells
+deep, setup -0.81 ns at the tree on run 22). It mapped 2.9% more area
+(3,042,507 um2 against 2,957,079 um2 with macros), and global placement
+then aborted in the placer's timing-driven repair (an assertion in the
+timing engine's required-time pass, signal 6). It was not pursued.
