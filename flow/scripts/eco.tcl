@@ -105,7 +105,14 @@ set_dont_use [get_lib_cells sg13g2_buf_1]
 
 repair_design -verbose
 source $::env(MANDREL_SCRIPTS)/setup_repair.tcl
-repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Rebuffering builds its trees from the nets' global routes. In run 23's
+# second round one routed net's guide reached only one of its two pins, and
+# repair_timing stopped the round (RSZ-0074) before its first move. Where
+# that happens, setup is repaired without new buffers instead.
+if { [catch { repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 } message] } {
+  utl::warn FLW 969 "setup repair with buffering stopped: $message"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 
 # hold in shift
