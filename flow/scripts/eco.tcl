@@ -134,7 +134,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 # With no margin here, run 19's sign-off still found five nets over the
 # slew limit (up to 10% over, a clock gate's enable among them) and the
 # test_mode pad's input 4% over, so the margins of the earlier stages apply.
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
+# The same incomplete guides stopped this repair in run 23 (RSZ-0074 on
+# another net). It is then left out, and sign-off reports what it would have
+# fixed.
+if { [catch { repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose } message] } {
+  utl::warn FLW 970 "last slew and load repair stopped: $message"
+}
 
 # Only new and resized cells move in legalisation.
 set locked {}
