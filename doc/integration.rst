@@ -60,7 +60,8 @@ From commit 8d3bf02 on, the flow delays ``evt_clk`` by a chain of eight
 buffers ahead of its pad drive (about 0.8 ns at the slow corner), so that
 at the pads the clock's edge stands later in the data's valid window than
 half a period. Release 1.0 is built from run 19, before that change, and
-its table has no such delay.
+its table has no such delay. Run 23's routed chip has it, and sign-off
+finds the event outputs within the receiver's window there.
 
 Since ``ring_din`` may change as early as the ``ring_clk`` edge at the
 receiving chip, the clock must not reach a chip later than its upstream
@@ -310,6 +311,17 @@ bond connections and the tree builder's dummy loads
 nets that the ECO left without wire, and the read stopped there, so the
 netlist was not read under the ``shift`` and ``mbist`` constraints. Run
 17b's views, the release candidate before, had one such driver.
+
+Run 23's views, built the same way in its build folder, are the candidate
+for the next release. Their LEF, the three Liberty views (107 arc sets, 47
+ports each) and the board delays at 10 pF read back as expected
+(``evt_clk`` 9.21, 5.77 and 4.02 ns at the slow, typical and fast
+corners). The SPEF read in ``func`` finds 39 drivers of placement buffers
+without parasitics besides the bond connections and dummy loads
+(``place14780/X`` among them), which sign-off's own extraction of the same
+database annotates, and it stopped there, so ``shift`` and ``mbist`` were
+not read. Why the hand-off extraction leaves those nets out has not been
+found.
 
 .. list-table::
    :header-rows: 1

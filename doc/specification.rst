@@ -861,31 +861,28 @@ These parts are closed:
   netlist simulations from random starts (run 19)
 * the constraints of the ``func``, ``shift`` and ``mbist`` modes
 * the floorplan, pad ring, macro placement, power grid, scan stitching,
-  placement, clock tree, routing, ECO, seal ring and fill, with no global
-  route overflow and no router violation
-* in run 19: clock-pin slew, equivalence, crossings, DRC with seal ring
-  and fill, antennas, the power grid, IR drop, placement, macros, the
-  constraints and port budgets, and the project's current density,
-  TopMetal2 spacing, fill, pad list and four-state reset checks; hold and
-  removal in every mode and corner in run 16 and, after the second ECO
-  round, in run 19b
+  placement, clock tree, routing, ECO, seal ring and fill, with no router
+  violation
+* in run 23: routing and parasitics of every net, hold and removal in
+  every mode and corner, the event outputs at the board, clock-pin slew,
+  equivalence, crossings, antennas, the power grid, IR drop, placement,
+  macros, the constraints and port budgets; DRC with seal ring and fill in
+  run 19, the last run in which it finished
 
 These parts are open, each with its figure in ``signoff/pending``:
 
-* setup in ``func`` and ``mbist`` at the slow corner (-0.331 ns in run 19,
-  -0.328 ns in run 19b) on the binomial column's adder, and the event
-  output ``evt_valid`` at the board (-0.318 ns)
-* hold in run 19 (-0.030 ns at the fast corner, -0.155 ns in ``shift``),
-  which the second ECO round meets in run 19b
-* four nets that the ECO left without wire in runs 19 and 19b (routed on
-  their own since commit 8d3bf02, not yet in a whole run)
-* global routing of the commits after run 19, whose incremental route did
-  not end while overflow remained (runs 20 and 21)
-* five slew and three capacitance misses at the slow corner
-* the clock tree in ``make clocks`` (run 19: insertion 3.521 ns, skew
-  0.723 ns, SRAM pins 0.189 ns ahead), and the planned SRAM hold delays,
-  which run 19's placement removed (put back after global placement since
-  commit 5e62ad8, 360 of 360 in run 21)
+* one ``make signoff`` of a single commit from a clean checkout that runs
+  through: run 23 stopped in the ECO's second round (``RSZ-0074``) and was
+  finished from there with the fixed ECO script
+* setup in ``func`` and ``mbist`` at the slow corner (-0.220 ns in run 23)
+  on the binomial column's adder
+* skew at the port registers, 0.679 ns against 0.5 ns at the nine event
+  output registers (run 23)
+* four slew, two capacitance and two fanout misses at the slow corner (run
+  23)
+* DRC and the project's own checks on run 23, which had not finished when
+  this was written (run 19: DRC clean; ``make clocks`` insertion 3.521 ns,
+  skew 0.723 ns)
 
 .. list-table:: Measured values
    :header-rows: 1

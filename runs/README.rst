@@ -292,3 +292,53 @@ standard cells without pads and macros.
      - 0 (first route)
      - not run
      - -
+   * - 21d
+     - Run 21's tree without clock non-default rules, incremental routes allowing congestion (``run20_grt_stall.rst``)
+     - global route (stopped in the antenna repair's incremental route)
+     - -2.053 (global route)
+     - -67.5 (global route)
+     - not judged
+     - -
+     - 0 (first route), 8 gcells after the repair
+     - not run
+     - -
+   * - 21e
+     - As 21d, ten congestion iterations, database saved before the antenna repair (``run20_grt_stall.rst``)
+     - global route (stopped as 21d); the repair alone in a new session ends clean in 45 s
+     - -
+     - -
+     - not judged
+     - -
+     - as 21d
+     - not run
+     - -
+   * - 21f
+     - Trial 21e's database through ``grt_antennas.tcl``, detailed route and ECO (``run20_grt_stall.rst``)
+     - GDS, signoff timing, electrical, routing, parasitics, clocks, antenna
+     - -0.530
+     - -1.734
+     - not judged
+     - -0.146 (``shift`` removal)
+     - as 21d
+     - not run
+     - not read
+   * - 22
+     - Clean ``make signoff`` of c11d8ac (``run20_grt_stall.rst``)
+     - global route (stopped in the antenna repair's incremental route)
+     - -1.370 (global route)
+     - -44.4 (global route)
+     - not judged
+     - -0.041 (global route)
+     - 0 (first route)
+     - not run
+     - -
+   * - 23
+     - ``make signoff`` of a78cbc3, finished from the ECO's second round with af5097a (``run23_clean_signoff.rst``)
+     - GDS with seal ring and fill, signoff in all modes (DRC still running when recorded)
+     - -0.220
+     - -0.537
+     - pass
+     - pass
+     - 1 gcell (first route)
+     - 0 (router); sign-off DRC not finished
+     - not read
