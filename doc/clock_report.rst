@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 19, measured on
-``6_final.odb`` (commit cabbac0-dirty) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 23, measured on
+``6_final.odb`` (commit af5097a-dirty) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -28,20 +28,26 @@ the faster corners and the 40 ns shift period does not need it.
 These figures miss their limits, so ``make clocks`` fails:
 
 * Insertion of ``core_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 3.521 ns against 3.5 ns.
+  ``mbist``, 4.222 ns against 3.5 ns.
+* Insertion of ``evt_clk`` at the slow corner in ``func``, ``shift`` and
+  ``mbist``, 3.890 ns against 3.5 ns.
+* Skew of ``core_clk`` at the fast corner in ``func``, ``shift`` and
+  ``mbist``, 0.785 ns against 0.6 ns.
 * Skew of ``core_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 0.723 ns against 0.6 ns.
+  ``mbist``, 1.660 ns against 0.6 ns.
+* Skew of ``core_clk`` at the typical corner in ``func``, ``shift`` and
+  ``mbist``, 1.084 ns against 0.6 ns.
 * SRAM pins ahead of ``core_clk`` at the slow corner in ``func`` and
-  ``mbist``, 0.189 ns against 0.2 to 0.3 ns.
+  ``mbist``, 0.414 ns against 0.2 to 0.3 ns.
 
 Hold buffers
 ------------
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 4.73% of the standard-cell area, against a limit of 10%.
+they take 5.35% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 19)
+.. list-table:: Hold-buffer share (run 23)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -49,14 +55,14 @@ they take 4.73% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 2,204
-     - 35,952
+     - 2,171
+     - 35,484
    * - Planned delay cells
-     - 0
-     - 0
+     - 359
+     - 5,862
    * - All standard cells
      -
-     - 759,733
+     - 773,031
 
 Functional mode (``func``)
 --------------------------
@@ -65,7 +71,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 19)
+.. list-table:: Clock tree in ``func`` (run 23)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -80,114 +86,114 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.805 / 3.063 / 3.521
-     - 2.798 / 3.074
-     - 0.723
-     - 0.189
-     - 121
+     - 2.561 / 3.209 / 4.222
+     - 2.739 / 2.925
+     - 1.660
+     - 0.414
+     - 105
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - FAIL (insertion, skew, SRAM pins ahead)
    * - ``core_clk``
      - typical
-     - 1.859 / 2.036 / 2.362
-     - 1.821 / 2.070
-     - 0.540
-     - 0.139
-     - 83 (0 over)
+     - 1.731 / 2.128 / 2.816
+     - 1.800 / 1.904
+     - 1.084
+     - 0.272
+     - 74 (0 over)
      - 3.5 / 0.6 / - / 150
-     - pass
+     - FAIL (skew)
    * - ``core_clk``
      - fast
-     - 1.294 / 1.448 / 1.720
-     - 1.278 / 1.502
-     - 0.442
-     - 0.099
-     - 61
+     - 1.240 / 1.505 / 2.025
+     - 1.248 / 1.411
+     - 0.785
+     - 0.184
+     - 63
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (skew)
    * - ``pix_clk``
      - slow
-     - 2.016 / 2.085 / 2.178
+     - 2.104 / 2.175 / 2.331
      -
-     - 0.162
+     - 0.227
      -
-     - 68
+     - 48
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.285 / 1.337 / 1.406
+     - 1.346 / 1.394 / 1.482
      -
-     - 0.121
+     - 0.136
      -
-     - 49 (0 over)
+     - 33 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.873 / 0.903 / 0.938
+     - 0.902 / 0.942 / 1.003
      -
-     - 0.064
+     - 0.101
      -
-     - 37
+     - 24
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.194 / 1.202 / 1.231
+     - 1.243 / 1.252 / 1.279
      -
-     - 0.037
+     - 0.035
      -
-     - 79
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.782 / 0.789 / 0.810
+     - 0.813 / 0.822 / 0.838
      -
-     - 0.029
+     - 0.025
      -
-     - 49 (0 over)
+     - 42 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 0.537 / 0.545 / 0.563
+     - 0.561 / 0.570 / 0.582
      -
-     - 0.026
+     - 0.021
      -
-     - 35
+     - 24
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 3.006 / 3.080 / 3.126
+     - 3.816 / 3.875 / 3.890
      -
-     - 0.120
+     - 0.074
      -
      - 43
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (insertion)
    * - ``evt_clk``
      - typical
-     - 1.953 / 2.024 / 2.063
+     - 2.460 / 2.518 / 2.533
      -
-     - 0.109
+     - 0.073
      -
-     - 31 (0 over)
+     - 30 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.364 / 1.433 / 1.467
+     - 1.704 / 1.762 / 1.776
      -
-     - 0.103
+     - 0.072
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 19, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 23, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -199,64 +205,64 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.798
-     - 0.265
-     - 0.723
-     - 92
+     - 2.925
+     - 0.284
+     - 1.296
+     - 86
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.866
-     - 0.197
-     - 0.655
-     - 64
+     - 2.773
+     - 0.437
+     - 1.449
+     - 75
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.812
-     - 0.251
-     - 0.709
-     - 73
+     - 2.841
+     - 0.369
+     - 1.381
+     - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 3.074
-     - -0.012
-     - 0.447
-     - 73
+     - 2.789
+     - 0.420
+     - 1.432
+     - 78
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 3.069
-     - -0.006
-     - 0.452
-     - 72
+     - 2.805
+     - 0.404
+     - 1.417
+     - 83
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.847
-     - 0.216
-     - 0.674
-     - 68
+     - 2.763
+     - 0.446
+     - 1.459
+     - 75
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.805
-     - 0.258
-     - 0.716
-     - 67
+     - 2.788
+     - 0.421
+     - 1.434
+     - 74
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.840
-     - 0.222
-     - 0.681
-     - 71
+     - 2.739
+     - 0.471
+     - 1.483
+     - 81
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.800
-     - 0.263
-     - 0.721
-     - 68
+     - 2.749
+     - 0.461
+     - 1.473
+     - 69
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.825
-     - 0.238
-     - 0.696
-     - 82
+     - 2.781
+     - 0.429
+     - 1.441
+     - 105
 
 Scan shift (``shift``)
 ----------------------
@@ -266,7 +272,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 19)
+.. list-table:: Clock tree in ``shift`` (run 23)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -281,114 +287,114 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.805 / 3.062 / 3.521
-     - 2.798 / 3.074
-     - 0.723
-     - 0.188
-     - 121
+     - 2.561 / 3.201 / 4.222
+     - 2.739 / 2.925
+     - 1.660
+     - 0.406
+     - 105
      - 3.5 / 0.6 / - / -
      - FAIL (insertion, skew)
    * - ``core_clk``
      - typical
-     - 1.859 / 2.026 / 2.362
-     - 1.821 / 2.070
-     - 0.540
-     - 0.129
-     - 83 (0 over)
+     - 1.731 / 2.118 / 2.816
+     - 1.800 / 1.904
+     - 1.084
+     - 0.262
+     - 74 (0 over)
      - 3.5 / 0.6 / - / 150
-     - pass
+     - FAIL (skew)
    * - ``core_clk``
      - fast
-     - 1.294 / 1.432 / 1.720
-     - 1.278 / 1.502
-     - 0.442
-     - 0.083
-     - 61
+     - 1.240 / 1.495 / 2.025
+     - 1.248 / 1.411
+     - 0.785
+     - 0.174
+     - 63
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (skew)
    * - ``pix_clk``
      - slow
-     - 2.979 / 3.048 / 3.168
+     - 3.107 / 3.178 / 3.334
      -
-     - 0.190
+     - 0.227
      -
-     - 68
+     - 48
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.902 / 1.955 / 2.050
+     - 2.031 / 2.080 / 2.168
      -
-     - 0.148
+     - 0.136
      -
-     - 49 (0 over)
+     - 33 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 1.305 / 1.334 / 1.374
+     - 1.409 / 1.449 / 1.510
      -
-     - 0.069
+     - 0.101
      -
-     - 37
+     - 24
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 3.125 / 3.132 / 3.162
+     - 2.916 / 2.925 / 2.951
      -
-     - 0.037
+     - 0.035
      -
-     - 79
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 2.068 / 2.075 / 2.096
+     - 1.903 / 1.912 / 1.928
      -
-     - 0.029
+     - 0.025
      -
-     - 49 (0 over)
+     - 42 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 1.474 / 1.482 / 1.500
+     - 1.335 / 1.344 / 1.356
      -
-     - 0.026
+     - 0.021
      -
-     - 35
+     - 24
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 3.006 / 3.080 / 3.126
+     - 3.816 / 3.875 / 3.890
      -
-     - 0.120
+     - 0.074
      -
      - 43
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (insertion)
    * - ``evt_clk``
      - typical
-     - 1.953 / 2.024 / 2.063
+     - 2.460 / 2.518 / 2.533
      -
-     - 0.109
+     - 0.073
      -
-     - 31 (0 over)
+     - 30 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.364 / 1.433 / 1.467
+     - 1.704 / 1.762 / 1.776
      -
-     - 0.103
+     - 0.072
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 19, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 23, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -400,64 +406,64 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.798
-     - 0.264
-     - 0.723
-     - 92
+     - 2.925
+     - 0.275
+     - 1.296
+     - 86
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.866
-     - 0.196
-     - 0.655
-     - 64
+     - 2.773
+     - 0.428
+     - 1.449
+     - 75
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.812
-     - 0.250
-     - 0.709
-     - 73
+     - 2.841
+     - 0.360
+     - 1.381
+     - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 3.074
-     - -0.013
-     - 0.447
-     - 73
+     - 2.789
+     - 0.411
+     - 1.432
+     - 78
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 3.069
-     - -0.007
-     - 0.452
-     - 72
+     - 2.805
+     - 0.396
+     - 1.417
+     - 83
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.847
-     - 0.215
-     - 0.674
-     - 68
+     - 2.763
+     - 0.438
+     - 1.459
+     - 75
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.805
-     - 0.257
-     - 0.716
-     - 67
+     - 2.788
+     - 0.413
+     - 1.434
+     - 74
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.840
-     - 0.221
-     - 0.681
-     - 71
+     - 2.739
+     - 0.462
+     - 1.483
+     - 81
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.800
-     - 0.262
-     - 0.721
-     - 68
+     - 2.749
+     - 0.452
+     - 1.473
+     - 69
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.825
-     - 0.237
-     - 0.696
-     - 82
+     - 2.781
+     - 0.420
+     - 1.441
+     - 105
 
 Memory BIST (``mbist``)
 -----------------------
@@ -466,7 +472,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 19)
+.. list-table:: Clock tree in ``mbist`` (run 23)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -481,114 +487,114 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.805 / 3.063 / 3.521
-     - 2.798 / 3.074
-     - 0.723
-     - 0.189
-     - 121
+     - 2.561 / 3.209 / 4.222
+     - 2.738 / 2.925
+     - 1.660
+     - 0.414
+     - 105
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - FAIL (insertion, skew, SRAM pins ahead)
    * - ``core_clk``
      - typical
-     - 1.859 / 2.036 / 2.362
-     - 1.821 / 2.070
-     - 0.540
-     - 0.139
-     - 83 (0 over)
+     - 1.731 / 2.128 / 2.816
+     - 1.800 / 1.904
+     - 1.084
+     - 0.272
+     - 74 (0 over)
      - 3.5 / 0.6 / - / 150
-     - pass
+     - FAIL (skew)
    * - ``core_clk``
      - fast
-     - 1.294 / 1.448 / 1.720
-     - 1.278 / 1.502
-     - 0.442
-     - 0.099
-     - 61
+     - 1.240 / 1.505 / 2.025
+     - 1.248 / 1.411
+     - 0.785
+     - 0.184
+     - 63
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (skew)
    * - ``pix_clk``
      - slow
-     - 2.016 / 2.085 / 2.178
+     - 2.104 / 2.175 / 2.331
      -
-     - 0.162
+     - 0.227
      -
-     - 68
+     - 48
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.285 / 1.337 / 1.406
+     - 1.346 / 1.394 / 1.482
      -
-     - 0.121
+     - 0.136
      -
-     - 49 (0 over)
+     - 33 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.873 / 0.903 / 0.938
+     - 0.902 / 0.942 / 1.003
      -
-     - 0.064
+     - 0.101
      -
-     - 37
+     - 24
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.194 / 1.202 / 1.231
+     - 1.243 / 1.252 / 1.279
      -
-     - 0.037
+     - 0.035
      -
-     - 79
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.782 / 0.789 / 0.810
+     - 0.813 / 0.822 / 0.838
      -
-     - 0.029
+     - 0.025
      -
-     - 49 (0 over)
+     - 42 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 0.537 / 0.545 / 0.563
+     - 0.561 / 0.570 / 0.582
      -
-     - 0.026
+     - 0.021
      -
-     - 35
+     - 24
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 3.006 / 3.080 / 3.126
+     - 3.816 / 3.875 / 3.890
      -
-     - 0.120
+     - 0.074
      -
      - 43
      - 3.5 / 0.6 / - / -
-     - pass
+     - FAIL (insertion)
    * - ``evt_clk``
      - typical
-     - 1.953 / 2.024 / 2.063
+     - 2.460 / 2.518 / 2.533
      -
-     - 0.109
+     - 0.073
      -
-     - 31 (0 over)
+     - 30 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.364 / 1.433 / 1.467
+     - 1.704 / 1.762 / 1.776
      -
-     - 0.103
+     - 0.072
      -
      - 23
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 19, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 23, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -600,121 +606,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.798
-     - 0.265
-     - 0.723
-     - 92
+     - 2.925
+     - 0.284
+     - 1.296
+     - 86
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.798
-     - 0.265
-     - 0.723
-     - 92
+     - 2.925
+     - 0.284
+     - 1.296
+     - 86
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.866
-     - 0.197
-     - 0.655
-     - 64
+     - 2.773
+     - 0.437
+     - 1.449
+     - 75
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.866
-     - 0.197
-     - 0.655
-     - 64
+     - 2.773
+     - 0.437
+     - 1.449
+     - 75
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.812
-     - 0.251
-     - 0.709
-     - 73
+     - 2.841
+     - 0.369
+     - 1.381
+     - 69
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
-     - ``A_BIST_CLK``
-     - 2.812
-     - 0.251
-     - 0.709
-     - 73
-   * - ``u_core.u_line_buffer_2.u_sram.u_macro``
-     - ``A_CLK``
-     - 3.074
-     - -0.012
-     - 0.447
-     - 73
-   * - ``u_core.u_line_buffer_2.u_sram.u_macro``
-     - ``A_BIST_CLK``
-     - 3.074
-     - -0.011
-     - 0.447
-     - 73
-   * - ``u_core.u_line_buffer_3.u_sram.u_macro``
-     - ``A_CLK``
-     - 3.069
-     - -0.006
-     - 0.452
-     - 72
-   * - ``u_core.u_line_buffer_3.u_sram.u_macro``
-     - ``A_BIST_CLK``
-     - 3.069
-     - -0.006
-     - 0.452
-     - 72
-   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
-     - ``A_CLK``
-     - 2.847
-     - 0.216
-     - 0.674
-     - 68
-   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
-     - ``A_BIST_CLK``
-     - 2.847
-     - 0.216
-     - 0.674
-     - 68
-   * - ``u_core.u_line_buffer_5.u_sram.u_macro``
-     - ``A_CLK``
-     - 2.805
-     - 0.258
-     - 0.716
-     - 67
-   * - ``u_core.u_line_buffer_5.u_sram.u_macro``
-     - ``A_BIST_CLK``
-     - 2.805
-     - 0.258
-     - 0.716
-     - 67
-   * - ``u_core.u_line_buffer_6.u_sram.u_macro``
-     - ``A_CLK``
-     - 2.840
-     - 0.222
-     - 0.681
-     - 71
-   * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.841
-     - 0.222
-     - 0.680
-     - 71
+     - 0.369
+     - 1.381
+     - 69
+   * - ``u_core.u_line_buffer_2.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.789
+     - 0.420
+     - 1.432
+     - 78
+   * - ``u_core.u_line_buffer_2.u_sram.u_macro``
+     - ``A_BIST_CLK``
+     - 2.789
+     - 0.420
+     - 1.432
+     - 78
+   * - ``u_core.u_line_buffer_3.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.805
+     - 0.404
+     - 1.417
+     - 83
+   * - ``u_core.u_line_buffer_3.u_sram.u_macro``
+     - ``A_BIST_CLK``
+     - 2.805
+     - 0.404
+     - 1.417
+     - 83
+   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.763
+     - 0.446
+     - 1.459
+     - 75
+   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
+     - ``A_BIST_CLK``
+     - 2.763
+     - 0.447
+     - 1.459
+     - 75
+   * - ``u_core.u_line_buffer_5.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.788
+     - 0.421
+     - 1.434
+     - 74
+   * - ``u_core.u_line_buffer_5.u_sram.u_macro``
+     - ``A_BIST_CLK``
+     - 2.788
+     - 0.421
+     - 1.433
+     - 74
+   * - ``u_core.u_line_buffer_6.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.739
+     - 0.471
+     - 1.483
+     - 81
+   * - ``u_core.u_line_buffer_6.u_sram.u_macro``
+     - ``A_BIST_CLK``
+     - 2.738
+     - 0.471
+     - 1.483
+     - 81
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.800
-     - 0.263
-     - 0.721
-     - 68
+     - 2.749
+     - 0.461
+     - 1.473
+     - 69
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.800
-     - 0.263
-     - 0.721
-     - 68
+     - 2.748
+     - 0.461
+     - 1.473
+     - 69
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.825
-     - 0.238
-     - 0.696
-     - 82
+     - 2.781
+     - 0.429
+     - 1.441
+     - 105
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.825
-     - 0.238
-     - 0.696
-     - 82
+     - 2.781
+     - 0.429
+     - 1.441
+     - 105

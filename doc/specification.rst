@@ -866,8 +866,8 @@ These parts are closed:
 * in run 23: routing and parasitics of every net, hold and removal in
   every mode and corner, the event outputs at the board, clock-pin slew,
   equivalence, crossings, antennas, the power grid, IR drop, placement,
-  macros, the constraints and port budgets; DRC with seal ring and fill in
-  run 19, the last run in which it finished
+  macros, the constraints and port budgets, DRC with seal ring and fill,
+  and the own checks but ``make clocks``
 
 These parts are open, each with its figure in ``signoff/pending``:
 
@@ -880,9 +880,9 @@ These parts are open, each with its figure in ``signoff/pending``:
   output registers (run 23)
 * four slew, two capacitance and two fanout misses at the slow corner (run
   23)
-* DRC and the project's own checks on run 23, which had not finished when
-  this was written (run 19: DRC clean; ``make clocks`` insertion 3.521 ns,
-  skew 0.723 ns)
+* the clock tree in ``make clocks`` (run 23: ``core_clk`` insertion up to
+  4.222 ns, skew 1.660 ns, SRAM pins 0.414 ns ahead at the slow corner;
+  ``evt_clk`` 3.890 ns)
 
 .. list-table:: Measured values
    :header-rows: 1

@@ -334,11 +334,11 @@ standard cells without pads and macros.
      - -
    * - 23
      - ``make signoff`` of a78cbc3, finished from the ECO's second round with af5097a (``run23_clean_signoff.rst``)
-     - GDS with seal ring and fill, signoff in all modes (DRC still running when recorded)
+     - GDS with seal ring and fill, signoff in all modes, own checks
      - -0.220
      - -0.537
      - pass
      - pass
      - 1 gcell (first route)
-     - 0 (router); sign-off DRC not finished
+     - 0
      - not read

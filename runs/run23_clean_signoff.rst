@@ -86,7 +86,7 @@ without wire (no ``FLW-0962``).
 Sign-off
 --------
 
-``signoff run --record`` in ``make signoff`` had not ended when this record was written: DRC with seal ring and fill was still running after 55 minutes. Every other check had reported.
+``signoff run --record`` ended ``SIGNOFF FAIL mandrel_chip (not signed off): 23 passed; failed: routing, lvs, parasitics, clocks; open: slack, electrical``. Routing, LVS and parasitics failed only because nothing failed under their pending rows, which are now removed. DRC with seal ring and fill passed in 3,474 s; power 35.1 mW; the bench 17 of 17, the netlist simulations 24 of 24, mutants and coverage pass.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +114,10 @@ Sign-off
      - pass, pass (27 of 27), pass
    * - DRC with seal ring and fill
      - no violation
-     - running when recorded
+     - no violation
    * - Insertion, skew, SRAM lead, slow (``make clocks``)
      - 3.521, 0.723, 0.189 ns
-     - not run yet
+     - 4.222, 1.660, 0.414 ns (fails)
 
 Worst setup path at sign-off (``func``, slow corner), cut to its ends::
 
@@ -134,7 +134,7 @@ Port register skew (sign-off ``clocks``)::
       u_core.u_event_output.evt_data[6]$_DFFE_PN0P_/CLK at 3.934, mean 3.255;
       9 of 9 port registers over
 
-The own checks run after sign-off in ``make signoff`` and had not started. The hand-off views were built beside sign-off (``make handoff``); their read-back is described in the integration notes, and it fails on 39 drivers of placement buffers that the hand-off extraction leaves without parasitics.
+Own checks: ``make clocks`` fails (``core_clk`` flops from 2.561 to 4.222 ns at the slow corner in ``func``, skew 1.660 ns, SRAM pins 0.414 ns ahead, ``evt_clk`` 3.890 ns; hold buffers and planned delays 5.35%). ``make xsim``, ``make pads``, ``make em``, ``make tm2``, ``make layers``, ``make fill``, ``make final-check`` (359 planned hold delays in place) and ``make scan-shift-final`` pass; the planted faults were still running when this record was written. The hand-off views were built beside sign-off (``make handoff``); their read-back is described in the integration notes, and it fails on 39 drivers of placement buffers that the hand-off extraction leaves without parasitics.
 
 .. image:: images/route_23.png
    :width: 400
