@@ -134,7 +134,7 @@ Port register skew (sign-off ``clocks``)::
       u_core.u_event_output.evt_data[6]$_DFFE_PN0P_/CLK at 3.934, mean 3.255;
       9 of 9 port registers over
 
-Own checks: ``make clocks`` fails (``core_clk`` flops from 2.561 to 4.222 ns at the slow corner in ``func``, skew 1.660 ns, SRAM pins 0.414 ns ahead, ``evt_clk`` 3.890 ns; hold buffers and planned delays 5.35%). ``make xsim``, ``make pads``, ``make em``, ``make tm2``, ``make layers``, ``make fill``, ``make final-check`` (359 planned hold delays in place) and ``make scan-shift-final`` pass; the planted faults were still running when this record was written. The hand-off views were built beside sign-off (``make handoff``); their read-back is described in the integration notes, and it fails on 39 drivers of placement buffers that the hand-off extraction leaves without parasitics.
+Own checks: ``make clocks`` fails (``core_clk`` flops from 2.561 to 4.222 ns at the slow corner in ``func``, skew 1.660 ns, SRAM pins 0.414 ns ahead, ``evt_clk`` 3.890 ns; hold buffers and planned delays 5.35%). ``make xsim``, ``make pads``, ``make em``, ``make tm2``, ``make layers``, ``make fill``, ``make final-check`` (359 planned hold delays in place) and ``make scan-shift-final`` pass, and each planted fault is caught as its test expects. The first ``make signoff`` ran 120 minutes to its stop in the ECO, the second round by hand 27 minutes, and the resumed ``make signoff`` 85 minutes on 14 threads, with ``make clocks`` the only own check that failed. The hand-off views were built beside sign-off (``make handoff``); their read-back is described in the integration notes, and it fails on 39 drivers of placement buffers that the hand-off extraction leaves without parasitics.
 
 .. image:: images/route_23.png
    :width: 400
