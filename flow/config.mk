@@ -140,6 +140,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
+# Trunks from the clock pads to their trees' roots (clock_trunk.tcl)
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING_UM = 350
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 export CLOCK_SINK_BUFFER = sg13g2_buf_4

@@ -139,29 +139,40 @@ foreach x [list $west_x $east_x] {
   }
 }
 
-# reciprocal-sigma table, above the top of the spine, pins down
-# Beside the column tops the table would leave the spine two passages of
-# 77 um for every net between the south end of the spine and the datapath
-# above, and Metal2 and Metal4 cannot cross a macro. Standing on the column
-# tops it leaves the whole spine open, and the nets pass round it in the
-# band below the notch.
+# reciprocal-sigma table, east end of the band below the notch, pins west
+# Centred above the spine, the table stood in the spine's mouth and left the
+# datapath two passages of 77 um round it. In run 31 the binomial column's
+# adder was placed split round it (its last gates south of the macro, the
+# quartic registers north of it, 0.46 to 0.50 pF between them) and a clock
+# net of the register tree ran round it on 0.67 pF, 1.2 ns late. At the
+# east end of the band, turned with its pins to the west, it leaves the
+# mouth open and faces the band's logic. Its keep-outs stay apart from the
+# east column's and from the notch, since the tree builder would merge
+# touching hard blockages into one box and close the band to clock buffers.
 set table [lindex $sigma_table 0]
-set table_width [[$table getMaster] getWidth]
-set table_height [[$table getMaster] getHeight]
-set spine_centre [expr { ($spine_x0 + $spine_x1) / 2 }]
-set table_x [site_below [expr { $spine_centre - $table_width / 2 }]]
-set table_y [row_above $column_top]
-place_sram $table $table_x $table_y R0
-# Its side halos are half as wide, so that they stay clear of the columns'
-# halos and the tree builder does not merge the table with both columns.
-set side_halo [expr { $halo_dbu / 2 }]
-keep_out [expr { $table_x - $side_halo }] [expr { $table_y - $halo_dbu }] \
-  [expr { $table_x + $table_width + $side_halo }] [expr { $table_y + $table_height + $halo_dbu }]
+set table_width [[$table getMaster] getHeight]
+set table_height [[$table getMaster] getWidth]
+set table_gap [microns 10.0]
+set table_x [site_below [expr { [$core xMax] - $table_width - [microns $edge_gap] }]]
+set table_y [row_above [expr { $column_top + $halo_dbu + $table_gap }]]
+set table_top [expr { $table_y + $table_height }]
+set notch_y [expr { [$core yMin] + int(floor(2.0 * [$core dy] / 3.0 / [[[lindex [$block getRows] 0] getSite] getHeight])) \
+  * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+if { $table_top + $table_gap > $notch_y } {
+  utl::error FLW 923 [format "the sigma table (top %.2f um) does not fit below the notch (%.2f um)" \
+    [expr { $table_top / double($dbu) }] [expr { $notch_y / double($dbu) }]]
+}
+place_sram $table $table_x $table_y R270
+keep_out [expr { $table_x - $halo_dbu }] $table_y $table_x $table_top
+soft_keep_out [expr { $table_x - $halo_dbu }] [expr { $column_top + $halo_dbu }] [$core xMax] $table_y
+soft_keep_out [expr { $table_x - $halo_dbu }] $table_top [$core xMax] $notch_y
+soft_keep_out [expr { $table_x + $table_width }] $table_y [$core xMax] $table_top
 
 # event FIFO, south end of the spine
 # Where the spine is too narrow for it, the FIFO stands rotated with its pins
 # to the west, toward the encoder and the event pads. Centred, it also leaves
 # the mouths of both south pair channels open.
+set spine_centre [expr { ($spine_x0 + $spine_x1) / 2 }]
 set fifo [lindex $event_fifo 0]
 set fifo_width [[$fifo getMaster] getWidth]
 set fifo_height [[$fifo getMaster] getHeight]

@@ -40,5 +40,5 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # A quarter-turned macro has its Metal4 strips lying, parallel to Metal5, so
 # those are taken straight to the upright TopMetal1 straps.
 define_pdn_grid -name sram_turned -macro -orient {R90 R270 MXR90 MYR90} -grid_over_boundary \
-  -cells {RM_IHPSG13_1P_256x32_c2_bm_bist}
+  -cells {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
