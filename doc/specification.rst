@@ -341,6 +341,22 @@ is therefore built with ``-apply_ndr none``. A trunk with
 wide spacing is not built, and the clock wires' coupling is carried by
 extraction like any other net's.
 
+The tree builder starts each tree at the centre of its sinks and leaves the
+wire from the clock pad to the roots to its net repair. In run 31 that repair
+put two repeaters near the ``core_clk`` pad and left one net of about 2 mm
+(0.42 pF) to the roots, with a 0.74 ns slew at its end: 1.04 ns from the pad
+to the roots, which every branch carries once the branches are balanced. The
+flow (``clock_trunk.tcl``, right after the tree builder) takes those
+repeaters out and lays ``sg13g2_buf_16`` cells on the line from the pad's
+output to the centre of the roots, one every 600 um or less of Manhattan
+distance. On trial 34t's tree, at the slow corner on the placement estimate
+without derates, the ``core_clk`` root's output came at 1.403 ns with that
+spacing, 1.462 ns at 350 um, 1.431 ns at 800 um, 1.557 ns at 1,200 um and
+2.307 ns with no buffer. A trunk shorter than two spacings keeps the pad's
+own drive. Sinks that the tree builder leaves on long wires, and routed
+leaf nets whose sinks see too much slew, get an ``sg13g2_buf_8`` of their
+own by their sinks.
+
 Balanced on estimated wires, the tree does not stay balanced once it is
 routed. In run 12 the estimate at the clock-tree stage put the latest branch
 at 3.49 ns, while the extracted routed tree reached at most 3.20 ns, and the
@@ -607,12 +623,21 @@ put. The placement check in CI fails if any capture register lies outside
 its pair channel.
 
 **Spine.** Between the columns the spine is 391.04 um wide, 311.04 um inside
-the macro halos. The reciprocal-sigma table stands on the column tops above
-the spine, pins down toward it. Beside the column tops it would leave the
-spine two passages of 77 um for every net between the south end of the spine
-and the datapath above, since Metal2 and Metal4 cannot cross a macro, and the
-top row of macros is where global routing overflowed in runs 09 and 11. Above
-the columns the nets pass round it in the band below the notch. The event FIFO
+the macro halos, and its mouth above the column tops is left open. Beside the
+column tops the reciprocal-sigma table would leave the spine two passages of
+77 um for every net between the south end of the spine and the datapath
+above, since Metal2 and Metal4 cannot cross a macro, and the top row of
+macros is where global routing overflowed in runs 09 and 11. Centred on the
+column tops above the spine (up to run 31) it left the same two passages: in
+run 31 the binomial column's adder was placed split round it, its last gates
+south of the macro and its stage registers north of it (0.46 to 0.50 pF
+between them before the ECO), and a net of the register tree ran round it on
+0.67 pF and came 1.2 ns late. The table therefore stands at the east end of
+the band between the column tops and the notch, turned with its pins to the
+west toward the band's logic (236.80 um tall, 191.34 um wide, 20 um from the
+core's east edge). Its keep-outs stay 10 um clear of the east column's and of
+the notch, because the tree builder merges touching hard blockages into one
+box and would close the band to clock buffers. The event FIFO
 macro is 416.64 um wide and would need 496.64 um with its halos, so it stands
 rotated (118.78 um wide, 416.64 um tall) with its pins to the west, toward the
 encoder and the event pads. It is centred at the south end of the spine on the
@@ -637,8 +662,8 @@ about 1 mm along the core edge. The line writer, ring bridge, registers and
 BIST sequencer share the top-left arm (1,333.33 x 666.67 um, 0.889 mm²) with
 the datapath.
 
-.. list-table:: Macro placement (run 10, lower-left corner of the placed
-   macro in core coordinates)
+.. list-table:: Macro placement (run 10, the table from trial 34t; lower-left
+   corner of the placed macro in core coordinates)
    :header-rows: 1
    :widths: 46 14 14 26
 
@@ -679,18 +704,18 @@ the datapath.
      - 816.48
      - R0 (pins down)
    * - ``u_noise_normalizer/u_sigma_table/u_sram/u_macro``
-     - 881.28
-     - 1,009.26
-     - R0 (pins down)
+     - 1,788.00
+     - 1,058.40
+     - R270 (pins west)
    * - ``u_event_fifo/u_sram/u_macro``
      - 939.84
      - 0
      - R270 (pins west)
 
 **Halos and blockages.** The macros keep a 40 um halo toward the spine and
-above the column tops, and the table and the FIFO keep one on every side
-that faces logic, 20 um on the table's sides so that it stays apart from the
-columns' halos. The columns and the FIFO stand on the south edge of the
+above the column tops. The FIFO keeps one on every side that faces logic,
+and the table one on its pin edge; soft keep-outs hold the placer out of the
+strips between the table and the column top, the notch and the core's edge. The columns and the FIFO stand on the south edge of the
 core, so nothing is placed below them. The pin edges inside a pair channel
 get no halo, and the channels get no blockage, because their logic must sit
 at the pins. The 20.34 um gaps between the backs of macros get placement

@@ -140,12 +140,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
-# Trunks from the clock pads to their trees' roots (clock_trunk.tcl)
+# Trunks from the clock pads to their trees' roots (clock_trunk.tcl). On
+# the tree of trial 34t (placement estimate, slow corner, no derates) the
+# core_clk root's output came at 1.462 ns with a buffer every 350 um, 1.403
+# at 600, 1.431 at 800 and 1.557 at 1,200; with none, at 2.307 ns.
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
-export CLOCK_TRUNK_SPACING_UM = 350
+export CLOCK_TRUNK_SPACING_UM = 600
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
-export CLOCK_SINK_BUFFER = sg13g2_buf_4
+# Buffers for clock sinks on long wires, here and in the ECO. In run 34's
+# first ECO round an sg13g2_buf_4 at the end of a 0.254 pF leaf route took
+# 0.360 ns into 0.042 pF, and its five write-data flops came 0.26 ns above
+# the register mean (3.291 against 3.028 ns, slow corner, no derates).
+export CLOCK_SINK_BUFFER = sg13g2_buf_8
 export CLOCK_SINK_SLEW_NS = 0.2
 export CLOCK_SINK_REACH_UM = 150
 export SRAM_CLOCK_LEAD_NS = 0.25

@@ -23,9 +23,10 @@ foreach inst [$block getInsts] {
 }
 
 # Within a row the flops keep their pin order, a flop's width apart and at
-# least one flop's width inside the macro's ends. Legalization moved a flop
-# put flush with the end 5.8 um past it (run 16, line buffer 7, bit 0), out
-# of the channel.
+# least two flops' widths inside the macro's ends. Legalization moved a flop
+# put flush with the end 5.8 um past it (run 16, line buffer 7, bit 0), and
+# one put a flop's width inside the end a further flop's width out, 0.8 um
+# past it (trial 34t, line buffer 0, bit 63), out of the channel.
 set placed 0
 dict for {key flops} $wanted {
   lassign $key index parity
@@ -36,13 +37,13 @@ dict for {key flops} $wanted {
   set step [expr { (($width + $site_width - 1) / $site_width) * $site_width }]
   set xs [lmap flop $flops { lindex $flop 0 }]
 
-  set limit [expr { [$macro_box xMax] - 2 * $step }]
+  set limit [expr { [$macro_box xMax] - 3 * $step }]
   for { set i [expr { [llength $xs] - 1 }] } { $i >= 0 } { incr i -1 } {
     set x [expr { min([lindex $xs $i], $limit) }]
     lset xs $i $x
     set limit [expr { $x - $step }]
   }
-  set limit [expr { [$macro_box xMin] + $step }]
+  set limit [expr { [$macro_box xMin] + 2 * $step }]
   for { set i 0 } { $i < [llength $xs] } { incr i } {
     set x [expr { max([lindex $xs $i], $limit) }]
     lset xs $i $x
