@@ -188,12 +188,14 @@ early: place
 OWN_CHECKS = xsim clocks pads em tm2 layers fill final-check scan-shift-final
 OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault fill-fault pads-fault handoff-fault fault
 
+# The generated documents name the commit as it stood when the command
+# began, before the run's own records changed the tree.
 signoff: finish
-	status=0; \
+	status=0; commit=$$(git describe --always --dirty 2>/dev/null); \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
 	  echo "== $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; status=1; }; \
+	  CLOCK_COMMIT="$$commit" PADS_COMMIT="$$commit" $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -241,7 +241,7 @@ def write_document(figures, pins, run, commit):
                   f" buffers under {hold_limit}% of the standard-cell area. Clock-pin slew may reach {slew} ps"
                   " at the typical corner, the sign-off bar. *Mandrel-MFD specification*, section Clock tree,"
                   f" aims the SRAM clock pins {ahead} ns ahead of the register mean to give the 8.5 ns read"
-                  " its time. We judge that aim at the slow corner in ``func`` and ``mbist`` only, because the"
+                  " its time. The report judges that aim at the slow corner in ``func`` and ``mbist`` only, as the"
                   " distance shrinks with the delays at the faster corners and the 40 ns shift period does"
                   " not need it."),
         "",
