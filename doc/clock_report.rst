@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 31, measured on
-``6_final.odb`` (commit 4736750-dirty) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 35, measured on
+``6_final.odb`` (commit 77d53b5) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -21,33 +21,20 @@ The requirements hold insertion under 3.5 ns, skew under 0.6 ns and the hold
 buffers under 10% of the standard-cell area. Clock-pin slew may reach 150 ps
 at the typical corner, the sign-off bar. *Mandrel-MFD specification*, section
 Clock tree, aims the SRAM clock pins 0.2 to 0.3 ns ahead of the register mean
-to give the 8.5 ns read its time. We judge that aim at the slow corner in
-``func`` and ``mbist`` only, because the distance shrinks with the delays at
-the faster corners and the 40 ns shift period does not need it.
+to give the 8.5 ns read its time. The report judges that aim at the slow
+corner in ``func`` and ``mbist`` only, as the distance shrinks with the delays
+at the faster corners and the 40 ns shift period does not need it.
 
-These figures miss their limits, so ``make clocks`` fails:
-
-* Insertion of ``core_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 4.501 ns against 3.5 ns.
-* Insertion of ``evt_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 3.703 ns against 3.5 ns.
-* Skew of ``core_clk`` at the fast corner in ``func`` and ``shift``, 0.948 ns
-  against 0.6 ns.
-* Skew of ``core_clk`` at the fast corner in ``mbist``, 0.949 ns against 0.6
-  ns.
-* Skew of ``core_clk`` at the slow corner in ``func``, ``shift`` and
-  ``mbist``, 1.352 ns against 0.6 ns.
-* Skew of ``core_clk`` at the typical corner in ``func``, ``shift`` and
-  ``mbist``, 1.072 ns against 0.6 ns.
+Every figure is within its limit, in every mode and at every corner.
 
 Hold buffers
 ------------
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 4.73% of the standard-cell area, against a limit of 10%.
+they take 2.87% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 31)
+.. list-table:: Hold-buffer share (run 35)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -55,14 +42,14 @@ they take 4.73% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 1,863
-     - 30,420
+     - 941
+     - 15,366
    * - Planned delay cells
-     - 358
-     - 5,846
+     - 360
+     - 5,879
    * - All standard cells
      -
-     - 767,177
+     - 740,047
 
 Functional mode (``func``)
 --------------------------
@@ -71,7 +58,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 31)
+.. list-table:: Clock tree in ``func`` (run 35)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -86,114 +73,114 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 3.168 / 3.518 / 4.501
-     - 3.149 / 3.349
-     - 1.352
-     - 0.262
-     - 113
+     - 2.454 / 2.636 / 2.884
+     - 2.353 / 2.423
+     - 0.530
+     - 0.247
+     - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
-     - FAIL (insertion, skew)
+     - pass
    * - ``core_clk``
      - typical
-     - 2.275 / 2.436 / 3.256
-     - 2.184 / 2.303
-     - 1.072
-     - 0.203
-     - 95 (0 over)
+     - 1.608 / 1.726 / 1.918
+     - 1.532 / 1.624
+     - 0.386
+     - 0.161
+     - 96 (0 over)
      - 3.5 / 0.6 / - / 150
-     - FAIL (skew)
+     - pass
    * - ``core_clk``
      - fast
-     - 1.685 / 1.799 / 2.543
-     - 1.595 / 1.697
-     - 0.948
-     - 0.160
-     - 86
+     - 1.122 / 1.202 / 1.357
+     - 1.065 / 1.164
+     - 0.292
+     - 0.104
+     - 89
      - 3.5 / 0.6 / - / -
-     - FAIL (skew)
+     - pass
    * - ``pix_clk``
      - slow
-     - 2.065 / 2.136 / 2.249
+     - 2.250 / 2.352 / 2.404
      -
-     - 0.184
+     - 0.155
      -
-     - 73
+     - 83
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.320 / 1.370 / 1.433
+     - 1.437 / 1.509 / 1.550
      -
      - 0.113
      -
-     - 55 (0 over)
+     - 63 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.897 / 0.924 / 0.969
+     - 0.977 / 1.019 / 1.049
      -
      - 0.072
      -
-     - 45
+     - 52
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.214 / 1.223 / 1.253
+     - 1.297 / 1.312 / 1.334
      -
-     - 0.039
+     - 0.037
      -
-     - 74
+     - 86
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.794 / 0.801 / 0.823
+     - 0.840 / 0.859 / 0.869
      -
      - 0.029
      -
-     - 51 (0 over)
+     - 63 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 0.546 / 0.553 / 0.571
+     - 0.573 / 0.592 / 0.603
      -
-     - 0.025
+     - 0.031
      -
-     - 40
+     - 50
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 3.608 / 3.684 / 3.703
+     - 2.697 / 2.698 / 2.700
      -
-     - 0.095
+     - 0.003
      -
-     - 45
+     - 38
      - 3.5 / 0.6 / - / -
-     - FAIL (insertion)
+     - pass
    * - ``evt_clk``
      - typical
-     - 2.439 / 2.512 / 2.530
+     - 1.767 / 1.769 / 1.770
      -
-     - 0.091
+     - 0.002
      -
-     - 32 (0 over)
+     - 26 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.774 / 1.844 / 1.861
+     - 1.244 / 1.246 / 1.247
      -
-     - 0.088
+     - 0.002
      -
-     - 24
+     - 20
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 31, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 35, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -205,64 +192,64 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 3.305
-     - 0.214
-     - 1.196
-     - 96
+     - 2.393
+     - 0.243
+     - 0.490
+     - 97
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 3.203
-     - 0.315
-     - 1.297
-     - 76
+     - 2.384
+     - 0.252
+     - 0.499
+     - 72
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 3.209
-     - 0.310
-     - 1.292
-     - 73
+     - 2.353
+     - 0.283
+     - 0.530
+     - 70
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 3.149
-     - 0.369
-     - 1.352
-     - 74
+     - 2.362
+     - 0.274
+     - 0.522
+     - 86
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 3.349
-     - 0.170
-     - 1.152
-     - 78
+     - 2.365
+     - 0.271
+     - 0.519
+     - 72
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 3.265
-     - 0.253
-     - 1.236
-     - 74
+     - 2.423
+     - 0.213
+     - 0.460
+     - 78
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 3.261
-     - 0.257
-     - 1.240
-     - 75
+     - 2.404
+     - 0.232
+     - 0.480
+     - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 3.208
-     - 0.310
-     - 1.293
-     - 74
+     - 2.423
+     - 0.213
+     - 0.460
+     - 70
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 3.336
-     - 0.182
-     - 1.164
-     - 68
+     - 2.387
+     - 0.250
+     - 0.497
+     - 74
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 3.277
-     - 0.241
-     - 1.224
-     - 98
+     - 2.392
+     - 0.244
+     - 0.492
+     - 92
 
 Scan shift (``shift``)
 ----------------------
@@ -272,7 +259,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 31)
+.. list-table:: Clock tree in ``shift`` (run 35)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -287,114 +274,114 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 3.168 / 3.497 / 4.501
-     - 3.149 / 3.349
-     - 1.352
-     - 0.241
-     - 113
+     - 2.454 / 2.650 / 2.884
+     - 2.353 / 2.423
+     - 0.530
+     - 0.262
+     - 121
      - 3.5 / 0.6 / - / -
-     - FAIL (insertion, skew)
+     - pass
    * - ``core_clk``
      - typical
-     - 2.259 / 2.417 / 3.256
-     - 2.184 / 2.303
-     - 1.072
-     - 0.184
-     - 95 (0 over)
+     - 1.608 / 1.731 / 1.918
+     - 1.532 / 1.624
+     - 0.386
+     - 0.166
+     - 96 (0 over)
      - 3.5 / 0.6 / - / 150
-     - FAIL (skew)
+     - pass
    * - ``core_clk``
      - fast
-     - 1.659 / 1.783 / 2.543
-     - 1.595 / 1.697
-     - 0.948
-     - 0.143
-     - 86
+     - 1.122 / 1.201 / 1.357
+     - 1.065 / 1.164
+     - 0.292
+     - 0.103
+     - 89
      - 3.5 / 0.6 / - / -
-     - FAIL (skew)
+     - pass
    * - ``pix_clk``
      - slow
-     - 3.303 / 3.374 / 3.487
+     - 2.635 / 2.738 / 2.794
      -
-     - 0.184
+     - 0.159
      -
-     - 73
+     - 83
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 2.259 / 2.310 / 2.377
+     - 1.687 / 1.760 / 1.810
      -
-     - 0.118
+     - 0.123
      -
-     - 55 (0 over)
+     - 63 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 1.659 / 1.686 / 1.731
+     - 1.154 / 1.195 / 1.226
      -
      - 0.072
      -
-     - 45
+     - 52
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 3.450 / 3.460 / 3.489
+     - 2.614 / 2.629 / 2.651
      -
-     - 0.039
+     - 0.037
      -
-     - 74
+     - 86
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 2.362 / 2.370 / 2.391
+     - 1.699 / 1.718 / 1.728
      -
      - 0.029
      -
-     - 51 (0 over)
+     - 63 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 1.739 / 1.746 / 1.764
+     - 1.183 / 1.202 / 1.213
      -
-     - 0.025
+     - 0.031
      -
-     - 40
+     - 50
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 3.608 / 3.684 / 3.703
+     - 2.697 / 2.698 / 2.700
      -
-     - 0.095
+     - 0.003
      -
-     - 45
+     - 38
      - 3.5 / 0.6 / - / -
-     - FAIL (insertion)
+     - pass
    * - ``evt_clk``
      - typical
-     - 2.439 / 2.512 / 2.530
+     - 1.767 / 1.769 / 1.770
      -
-     - 0.091
+     - 0.002
      -
-     - 32 (0 over)
+     - 26 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.774 / 1.844 / 1.861
+     - 1.244 / 1.246 / 1.247
      -
-     - 0.088
+     - 0.002
      -
-     - 24
+     - 20
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 31, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 35, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -406,64 +393,64 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 3.305
-     - 0.192
-     - 1.196
-     - 96
+     - 2.393
+     - 0.257
+     - 0.490
+     - 97
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 3.203
-     - 0.294
-     - 1.297
-     - 76
+     - 2.384
+     - 0.266
+     - 0.499
+     - 72
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 3.209
-     - 0.288
-     - 1.292
-     - 73
+     - 2.353
+     - 0.297
+     - 0.530
+     - 70
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 3.149
-     - 0.348
-     - 1.352
-     - 74
+     - 2.362
+     - 0.288
+     - 0.522
+     - 86
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 3.349
-     - 0.148
-     - 1.152
-     - 78
+     - 2.365
+     - 0.285
+     - 0.519
+     - 72
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 3.265
-     - 0.232
-     - 1.236
-     - 74
+     - 2.423
+     - 0.227
+     - 0.460
+     - 78
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 3.261
-     - 0.236
-     - 1.240
-     - 75
+     - 2.404
+     - 0.246
+     - 0.480
+     - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 3.208
-     - 0.289
-     - 1.293
-     - 74
+     - 2.423
+     - 0.227
+     - 0.460
+     - 70
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 3.336
-     - 0.161
-     - 1.164
-     - 68
+     - 2.387
+     - 0.264
+     - 0.497
+     - 74
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 3.277
-     - 0.220
-     - 1.224
-     - 98
+     - 2.392
+     - 0.259
+     - 0.492
+     - 92
 
 Memory BIST (``mbist``)
 -----------------------
@@ -472,7 +459,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 31)
+.. list-table:: Clock tree in ``mbist`` (run 35)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -487,114 +474,114 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 3.168 / 3.518 / 4.501
-     - 3.149 / 3.349
-     - 1.352
-     - 0.262
-     - 113
+     - 2.454 / 2.636 / 2.884
+     - 2.353 / 2.423
+     - 0.531
+     - 0.247
+     - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
-     - FAIL (insertion, skew)
+     - pass
    * - ``core_clk``
      - typical
-     - 2.275 / 2.436 / 3.256
-     - 2.184 / 2.303
-     - 1.072
-     - 0.203
-     - 95 (0 over)
+     - 1.608 / 1.726 / 1.918
+     - 1.532 / 1.624
+     - 0.386
+     - 0.161
+     - 96 (0 over)
      - 3.5 / 0.6 / - / 150
-     - FAIL (skew)
+     - pass
    * - ``core_clk``
      - fast
-     - 1.685 / 1.799 / 2.543
-     - 1.594 / 1.697
-     - 0.949
-     - 0.160
-     - 86
+     - 1.122 / 1.202 / 1.357
+     - 1.065 / 1.164
+     - 0.292
+     - 0.104
+     - 89
      - 3.5 / 0.6 / - / -
-     - FAIL (skew)
+     - pass
    * - ``pix_clk``
      - slow
-     - 2.065 / 2.136 / 2.249
+     - 2.250 / 2.352 / 2.404
      -
-     - 0.184
+     - 0.155
      -
-     - 73
+     - 83
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.320 / 1.370 / 1.433
+     - 1.437 / 1.509 / 1.550
      -
      - 0.113
      -
-     - 55 (0 over)
+     - 63 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.897 / 0.924 / 0.969
+     - 0.977 / 1.019 / 1.049
      -
      - 0.072
      -
-     - 45
+     - 52
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.214 / 1.223 / 1.253
+     - 1.297 / 1.312 / 1.334
      -
-     - 0.039
+     - 0.037
      -
-     - 74
+     - 86
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.794 / 0.801 / 0.823
+     - 0.840 / 0.859 / 0.869
      -
      - 0.029
      -
-     - 51 (0 over)
+     - 63 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 0.546 / 0.553 / 0.571
+     - 0.573 / 0.592 / 0.603
      -
-     - 0.025
+     - 0.031
      -
-     - 40
+     - 50
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 3.608 / 3.684 / 3.703
+     - 2.697 / 2.698 / 2.700
      -
-     - 0.095
+     - 0.003
      -
-     - 45
+     - 38
      - 3.5 / 0.6 / - / -
-     - FAIL (insertion)
+     - pass
    * - ``evt_clk``
      - typical
-     - 2.439 / 2.512 / 2.530
+     - 1.767 / 1.769 / 1.770
      -
-     - 0.091
+     - 0.002
      -
-     - 32 (0 over)
+     - 26 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``evt_clk``
      - fast
-     - 1.774 / 1.844 / 1.861
+     - 1.244 / 1.246 / 1.247
      -
-     - 0.088
+     - 0.002
      -
-     - 24
+     - 20
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 31, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 35, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -606,121 +593,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 3.305
-     - 0.214
-     - 1.196
-     - 96
+     - 2.393
+     - 0.243
+     - 0.490
+     - 97
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.305
-     - 0.214
-     - 1.196
-     - 96
+     - 2.393
+     - 0.243
+     - 0.490
+     - 97
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 3.203
-     - 0.315
-     - 1.297
-     - 76
+     - 2.384
+     - 0.252
+     - 0.499
+     - 72
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.203
-     - 0.315
-     - 1.297
-     - 76
+     - 2.384
+     - 0.252
+     - 0.499
+     - 72
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 3.209
-     - 0.310
-     - 1.292
-     - 73
+     - 2.353
+     - 0.283
+     - 0.530
+     - 70
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.209
-     - 0.310
-     - 1.292
-     - 73
+     - 2.353
+     - 0.283
+     - 0.531
+     - 70
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 3.149
-     - 0.369
-     - 1.352
-     - 74
+     - 2.362
+     - 0.274
+     - 0.522
+     - 86
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.149
-     - 0.369
-     - 1.352
-     - 74
+     - 2.362
+     - 0.274
+     - 0.522
+     - 86
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 3.349
-     - 0.170
-     - 1.152
-     - 78
+     - 2.365
+     - 0.271
+     - 0.519
+     - 72
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.348
-     - 0.170
-     - 1.152
+     - 2.365
+     - 0.271
+     - 0.519
+     - 72
+   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.423
+     - 0.213
+     - 0.460
      - 78
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
-     - ``A_CLK``
-     - 3.265
-     - 0.253
-     - 1.236
-     - 74
-   * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.265
-     - 0.253
-     - 1.236
-     - 74
+     - 2.423
+     - 0.213
+     - 0.460
+     - 78
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 3.261
-     - 0.257
-     - 1.240
-     - 75
+     - 2.404
+     - 0.232
+     - 0.480
+     - 67
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.261
-     - 0.257
-     - 1.240
-     - 75
+     - 2.404
+     - 0.232
+     - 0.480
+     - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 3.208
-     - 0.310
-     - 1.293
-     - 74
+     - 2.423
+     - 0.213
+     - 0.460
+     - 70
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.208
-     - 0.310
-     - 1.293
+     - 2.423
+     - 0.213
+     - 0.460
+     - 70
+   * - ``u_core.u_line_buffer_7.u_sram.u_macro``
+     - ``A_CLK``
+     - 2.387
+     - 0.250
+     - 0.497
      - 74
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
-     - ``A_CLK``
-     - 3.336
-     - 0.182
-     - 1.164
-     - 68
-   * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.336
-     - 0.182
-     - 1.164
-     - 68
+     - 2.386
+     - 0.250
+     - 0.497
+     - 74
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 3.277
-     - 0.241
-     - 1.224
-     - 98
+     - 2.392
+     - 0.244
+     - 0.492
+     - 92
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 3.277
-     - 0.241
-     - 1.224
-     - 98
+     - 2.392
+     - 0.244
+     - 0.492
+     - 92

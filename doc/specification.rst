@@ -906,21 +906,22 @@ These parts are closed:
   placement, clock tree, routing, ECO, seal ring and fill, with no router
   violation
 * one ``make signoff`` of a single commit from a clean checkout, run
-  through in one command (run 31, commit 4736750)
-* in run 31: hold and removal in every mode and corner, the clock-pin
-  slew, slew, capacitance and fanout, routing and parasitics of every net,
-  the event outputs at the board, the skew at the port registers,
-  equivalence, crossings, antennas, the power grid, IR drop, placement,
-  macros, the constraints and port budgets, LVS, DRC with seal ring and
-  fill, and the own checks but ``make clocks``
+  through in one command to ``SIGNOFF PASS`` (run 35, commit 77d53b5)
+* in run 35: setup, hold and removal in every mode and corner, the
+  clock-pin slew, slew, capacitance and fanout, routing and parasitics of
+  every net, the event outputs at the board, the skew at the port
+  registers, equivalence, crossings, antennas, the power grid, IR drop,
+  placement, macros, the constraints and port budgets, LVS, DRC with seal
+  ring and fill, and every own check with its planted faults, ``make
+  clocks`` among them (``core_clk`` flops from 2.454 to 2.884 ns and a skew
+  of 0.530 ns at the slow corner, SRAM pins 0.247 ns ahead)
 
-These parts are open, each with its figure in ``signoff/pending``:
-
-* setup in ``func`` and ``mbist`` at the slow corner (-0.258 ns at five
-  ``quartic`` endpoints in run 31, -0.504 ns in run 25) on the binomial
-  column's adder, 7.4 ns deep behind about 3.6 ns of clock insertion
-* the clock tree in ``make clocks`` (run 31: ``core_clk`` flops from 3.168
-  to 4.501 ns, skew 1.352 ns at the slow corner, SRAM pins 0.262 ns ahead)
+These parts are open: mutant survivor 9 (the BIST's nibble compare stuck
+at 1, which no bench test catches from outside the design), and the skew aim
+of about 0.45 ns at the slow corner, which run 35 misses at 0.530 ns
+within the limit of 0.6 ns; the write-data flops in the channel between
+line buffers 2 and 3 stand up to 0.25 ns above the register mean behind a
+leaf of the line writer's write-gate tree that runs round line buffer 3.
 
 .. list-table:: Measured values
    :header-rows: 1

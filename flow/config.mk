@@ -149,9 +149,11 @@ export CLOCK_TRUNK_SPACING_UM = 600
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 # Buffers for clock sinks on long wires, here and in the ECO. In run 34's
-# first ECO round an sg13g2_buf_4 at the end of a 0.254 pF leaf route took
-# 0.360 ns into 0.042 pF, and its five write-data flops came 0.26 ns above
-# the register mean (3.291 against 3.028 ns, slow corner, no derates).
+# first ECO round the output of an sg13g2_buf_4 at the end of a 0.254 pF
+# leaf route came 0.360 ns after the leaf's (the route's wire and the cell),
+# and its five write-data flops 0.26 ns above the register mean (3.291
+# against 3.028 ns, slow corner, no derates). With sg13g2_buf_8 the same
+# stage took 0.374 ns in trial 35t, so the wire sets it, not the cell.
 export CLOCK_SINK_BUFFER = sg13g2_buf_8
 export CLOCK_SINK_SLEW_NS = 0.2
 export CLOCK_SINK_REACH_UM = 150

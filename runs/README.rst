@@ -492,3 +492,53 @@ standard cells without pads and macros.
      - -
      - not run
      - -
+   * - 34t
+     - Trial 34t: f1bea11's working tree (table east of the spine's mouth, buffered clock trunks) on run 31's synthesis (*Runs 34 and 35*)
+     - global route
+     - -0.278 (global-route estimate; +0.153 after the tree stage)
+     - -2.3
+     - -
+     - +0.050 (global-route stage's repair)
+     - 0
+     - not run
+     - -
+   * - 34
+     - Clean ``make signoff`` of f1bea11 (*Runs 34 and 35*)
+     - GDS with seal ring and fill, signoff in all modes, own checks
+     - +0.206
+     - 0
+     - +0.895
+     - +0.121
+     - 0
+     - 0
+     - 740,277
+   * - 35t
+     - Trial 35t: fcebae3's tree settings (trunk buffers every 600 um, larger sink buffers) on run 34's placement (*Runs 34 and 35*)
+     - ECO, ``make clocks``' script on its database
+     - +0.173 (ECO first round, routed)
+     - 0
+     - -
+     - +0.062 (ECO first round, routed)
+     - 0
+     - not run
+     - -
+   * - 36t
+     - Trial 36t: fcebae3's working tree to placement, floorplan check (*Runs 34 and 35*)
+     - placement, ``make check``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - -
+   * - 35
+     - Clean ``make signoff`` of 77d53b5 (*Runs 34 and 35*)
+     - GDS with seal ring and fill, signoff in all modes (``SIGNOFF PASS``), own checks, ``make handoff``
+     - +0.282
+     - 0
+     - +0.918
+     - +0.111
+     - 0
+     - 0
+     - 740,047
