@@ -325,7 +325,7 @@ lockup latch.
 The stock tree builder makes the tree, with leaf clusters of at most 8 sinks
 because the kit's fanout limit of 8 binds clock nets too. It balances each
 clock gate's subtree on its own, so the branches of one clock first land up
-to 0.8 ns apart at the slow corner. Our balancing step after it delays each
+to 0.8 ns apart at the slow corner. The flow's balancing step after it delays each
 branch at its root with plain buffers (``sg13g2_buf_2``), so that the delay
 tracks the tree from corner to corner, until the branch meets the latest
 branch of its clock. The SRAM clock pins are aimed 0.25 ns ahead of the
@@ -356,6 +356,24 @@ spacing, 1.462 ns at 350 um, 1.431 ns at 800 um, 1.557 ns at 1,200 um and
 own drive. Sinks that the tree builder leaves on long wires, and routed
 leaf nets whose sinks see too much slew, get an ``sg13g2_buf_8`` of their
 own by their sinks.
+
+The tree builder also lays its buffers out without regard to the macros,
+and the legaliser moves a buffer that lands on one to the nearest free row.
+In run 35 the leaf buffers of the line writer's write-gate tree stood so
+above line buffer 3, while their write-data flops sit in the channel below
+it. The routes round the macro's end, which the ECO then ended with sink
+buffers, put 20 of those flops up to 0.25 ns above the register mean and
+set the skew at 0.530 ns. The flow (``clock_sides.tcl``, before the trunks)
+therefore moves each tree buffer whose every load lies behind a macro (the
+way round the macro's nearer end adds over 100 um) to the centre of its
+loads, where the buffer's input comes from another buffer, so that the way
+round lies once on the net above, which its loads share. A flop that lies
+behind a macro from its leaf, on a net whose other loads do not, moves to
+a leaf of the same gate or pad and clock sense on its own side, within
+150 um. On run 35's placement this moved 7 buffers and 4 flops; trial 37t
+then routed no clock net that needed a sink buffer (run 35: 7), and the
+``core_clk`` skew at the slow corner came to 0.381 ns in ``func`` and 0.437
+ns in ``shift`` (run 35: 0.530 ns in both).
 
 Balanced on estimated wires, the tree does not stay balanced once it is
 routed. In run 12 the estimate at the clock-tree stage put the latest branch

@@ -140,6 +140,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MANDREL_SCRIPTS)/post_cts.tcl
+# Clock buffers and flops behind a macro from their driver, by more than
+# this much detour, move to their loads' side (clock_sides.tcl).
+export CLOCK_MACRO_DETOUR_UM = 100
 # Trunks from the clock pads to their trees' roots (clock_trunk.tcl). On
 # the tree of trial 34t (placement estimate, slow corner, no derates) the
 # core_clk root's output came at 1.462 ns with a buffer every 350 um, 1.403

@@ -46,17 +46,8 @@ set views {
   fast    {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
 }
 
-proc driver_of { net } {
-  if { $net == "NULL" } {
-    return NULL
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
+# driver_of and is_buffer, shared with the flow's clock scripts
+source [file join [file dirname [file normalize [info script]]] .. flow scripts clock_nets.tcl]
 
 proc input_net { inst pin } {
   set iterm [$inst findITerm $pin]

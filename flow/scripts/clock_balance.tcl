@@ -13,21 +13,7 @@ set step 0.09
 set tolerance 0.04
 set passes 3
 
-proc driver_of { net } {
-  if { $net == "NULL" } {
-    return NULL
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_buffer { inst } {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
+source $::env(MANDREL_SCRIPTS)/clock_nets.tcl
 
 # Buffers up from a net whose only pin is its driver, which a moved load
 # left behind, are removed with their nets. Returns how many went.

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MANDREL_SDC)
 source $::env(MANDREL_SCRIPTS)/timing_summary.tcl
 
+source $::env(MANDREL_SCRIPTS)/clock_sides.tcl
 source $::env(MANDREL_SCRIPTS)/clock_trunk.tcl
 source $::env(MANDREL_SCRIPTS)/clock_fanout.tcl
 source $::env(MANDREL_SCRIPTS)/clock_balance.tcl
