@@ -130,7 +130,7 @@ CLOCK_DB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
 # RUN_NAME, since a variable on make's command line enters the stage keys.
 RUN_NAME ?= latest build
 CLOCK_RUN ?= $(RUN_NAME)
-CLOCK_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+CLOCK_COMMIT ?= $(shell git describe --always --dirty --exclude='*' 2>/dev/null)
 
 clocks:
 	status=0; \
@@ -144,7 +144,7 @@ clocks:
 # pad list, bond table and board timing of the final database
 PADS_DB ?= $(RESULTS)/6_final.odb
 PADS_RUN ?= $(RUN_NAME)
-PADS_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+PADS_COMMIT ?= $(shell git describe --always --dirty --exclude='*' 2>/dev/null)
 PADS_OUT ?= doc/pads.rst
 
 pads: finish
@@ -191,7 +191,7 @@ OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault l
 # The generated documents name the commit as it stood when the command
 # began, before the run's own records changed the tree.
 signoff: finish
-	status=0; commit=$$(git describe --always --dirty 2>/dev/null); \
+	status=0; commit=$$(git describe --always --dirty --exclude='*' 2>/dev/null); \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
 	  echo "== $$target"; \

@@ -312,7 +312,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     commit = os.environ.get("CLOCK_COMMIT", "")
     if not commit:
-        commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=root, check=True,
+        commit = subprocess.run(["git", "describe", "--always", "--dirty", "--exclude=*"], cwd=root, check=True,
                                 capture_output=True, text=True).stdout.strip()
     run = os.environ.get("CLOCK_RUN", "") or "the latest build"
     if run.isdigit():
