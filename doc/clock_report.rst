@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 35, measured on
-``6_final.odb`` (commit 77d53b5) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 37, measured on
+``6_final.odb`` (commit 3f93ffe) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -32,9 +32,9 @@ Hold buffers
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 2.87% of the standard-cell area, against a limit of 10%.
+they take 2.83% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 35)
+.. list-table:: Hold-buffer share (run 37)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -42,14 +42,14 @@ they take 2.87% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 941
-     - 15,366
+     - 922
+     - 15,056
    * - Planned delay cells
      - 360
      - 5,879
    * - All standard cells
      -
-     - 740,047
+     - 739,502
 
 Functional mode (``func``)
 --------------------------
@@ -58,7 +58,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 35)
+.. list-table:: Clock tree in ``func`` (run 37)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -73,88 +73,88 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.454 / 2.636 / 2.884
-     - 2.353 / 2.423
-     - 0.530
-     - 0.247
+     - 2.444 / 2.633 / 2.741
+     - 2.360 / 2.426
+     - 0.381
+     - 0.250
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.608 / 1.726 / 1.918
-     - 1.532 / 1.624
-     - 0.386
-     - 0.161
-     - 96 (0 over)
+     - 1.602 / 1.723 / 1.793
+     - 1.528 / 1.615
+     - 0.265
+     - 0.164
+     - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.122 / 1.202 / 1.357
-     - 1.065 / 1.164
-     - 0.292
-     - 0.104
-     - 89
+     - 1.119 / 1.198 / 1.264
+     - 1.057 / 1.155
+     - 0.207
+     - 0.106
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.250 / 2.352 / 2.404
+     - 2.239 / 2.326 / 2.399
      -
-     - 0.155
+     - 0.160
      -
-     - 83
+     - 62
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.437 / 1.509 / 1.550
+     - 1.430 / 1.493 / 1.541
      -
-     - 0.113
+     - 0.111
      -
-     - 63 (0 over)
+     - 44 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.977 / 1.019 / 1.049
+     - 0.972 / 1.007 / 1.039
      -
-     - 0.072
+     - 0.067
      -
-     - 52
+     - 33
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.297 / 1.312 / 1.334
+     - 1.289 / 1.306 / 1.325
      -
-     - 0.037
+     - 0.036
      -
-     - 86
+     - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.840 / 0.859 / 0.869
-     -
-     - 0.029
-     -
-     - 63 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 0.573 / 0.592 / 0.603
+     - 0.834 / 0.854 / 0.865
      -
      - 0.031
      -
-     - 50
+     - 62 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 0.568 / 0.589 / 0.601
+     -
+     - 0.033
+     -
+     - 49
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.697 / 2.698 / 2.700
+     - 2.683 / 2.685 / 2.686
      -
      - 0.003
      -
@@ -163,7 +163,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - typical
-     - 1.767 / 1.769 / 1.770
+     - 1.756 / 1.758 / 1.759
      -
      - 0.002
      -
@@ -172,7 +172,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - fast
-     - 1.244 / 1.246 / 1.247
+     - 1.235 / 1.236 / 1.237
      -
      - 0.002
      -
@@ -180,7 +180,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 35, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 37, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -192,64 +192,64 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.393
-     - 0.243
-     - 0.490
-     - 97
+     - 2.399
+     - 0.234
+     - 0.342
+     - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.384
-     - 0.252
-     - 0.499
-     - 72
+     - 2.385
+     - 0.248
+     - 0.356
+     - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.353
-     - 0.283
-     - 0.530
-     - 70
+     - 2.370
+     - 0.263
+     - 0.370
+     - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
-     - 0.274
-     - 0.522
-     - 86
+     - 2.361
+     - 0.273
+     - 0.380
+     - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.365
-     - 0.271
-     - 0.519
-     - 72
+     - 2.360
+     - 0.273
+     - 0.381
+     - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.213
-     - 0.460
-     - 78
+     - 2.426
+     - 0.207
+     - 0.315
+     - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.404
-     - 0.232
-     - 0.480
+     - 2.374
+     - 0.259
+     - 0.367
      - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.213
-     - 0.460
-     - 70
+     - 2.413
+     - 0.220
+     - 0.327
+     - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.387
-     - 0.250
-     - 0.497
-     - 74
+     - 2.374
+     - 0.260
+     - 0.367
+     - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.392
-     - 0.244
-     - 0.492
-     - 92
+     - 2.370
+     - 0.264
+     - 0.371
+     - 76
 
 Scan shift (``shift``)
 ----------------------
@@ -259,7 +259,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 35)
+.. list-table:: Clock tree in ``shift`` (run 37)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -274,88 +274,88 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.454 / 2.650 / 2.884
-     - 2.353 / 2.423
-     - 0.530
-     - 0.262
+     - 2.444 / 2.646 / 2.797
+     - 2.360 / 2.426
+     - 0.437
+     - 0.263
      - 121
      - 3.5 / 0.6 / - / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.608 / 1.731 / 1.918
-     - 1.532 / 1.624
-     - 0.386
-     - 0.166
-     - 96 (0 over)
+     - 1.602 / 1.727 / 1.809
+     - 1.528 / 1.615
+     - 0.282
+     - 0.167
+     - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.122 / 1.201 / 1.357
-     - 1.065 / 1.164
-     - 0.292
-     - 0.103
-     - 89
+     - 1.119 / 1.197 / 1.264
+     - 1.057 / 1.155
+     - 0.207
+     - 0.104
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.635 / 2.738 / 2.794
+     - 2.637 / 2.724 / 2.797
      -
-     - 0.159
+     - 0.160
      -
-     - 83
+     - 62
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.687 / 1.760 / 1.810
+     - 1.688 / 1.751 / 1.809
      -
-     - 0.123
+     - 0.121
      -
-     - 63 (0 over)
+     - 44 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 1.154 / 1.195 / 1.226
+     - 1.154 / 1.189 / 1.221
      -
-     - 0.072
+     - 0.067
      -
-     - 52
+     - 33
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 2.614 / 2.629 / 2.651
+     - 2.591 / 2.608 / 2.627
      -
-     - 0.037
+     - 0.036
      -
-     - 86
+     - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 1.699 / 1.718 / 1.728
-     -
-     - 0.029
-     -
-     - 63 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 1.183 / 1.202 / 1.213
+     - 1.680 / 1.700 / 1.711
      -
      - 0.031
      -
-     - 50
+     - 62 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 1.167 / 1.187 / 1.199
+     -
+     - 0.033
+     -
+     - 49
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.697 / 2.698 / 2.700
+     - 2.683 / 2.685 / 2.686
      -
      - 0.003
      -
@@ -364,7 +364,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - typical
-     - 1.767 / 1.769 / 1.770
+     - 1.756 / 1.758 / 1.759
      -
      - 0.002
      -
@@ -373,7 +373,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - fast
-     - 1.244 / 1.246 / 1.247
+     - 1.235 / 1.236 / 1.237
      -
      - 0.002
      -
@@ -381,7 +381,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 35, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 37, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -393,64 +393,64 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.393
-     - 0.257
-     - 0.490
-     - 97
+     - 2.399
+     - 0.247
+     - 0.398
+     - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.384
-     - 0.266
-     - 0.499
-     - 72
+     - 2.385
+     - 0.261
+     - 0.412
+     - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.353
-     - 0.297
-     - 0.530
-     - 70
+     - 2.370
+     - 0.275
+     - 0.426
+     - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
-     - 0.288
-     - 0.522
-     - 86
+     - 2.361
+     - 0.285
+     - 0.436
+     - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.365
-     - 0.285
-     - 0.519
-     - 72
+     - 2.360
+     - 0.286
+     - 0.437
+     - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.227
-     - 0.460
-     - 78
+     - 2.426
+     - 0.220
+     - 0.371
+     - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.404
-     - 0.246
-     - 0.480
+     - 2.374
+     - 0.272
+     - 0.423
      - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.227
-     - 0.460
-     - 70
+     - 2.413
+     - 0.232
+     - 0.383
+     - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.387
-     - 0.264
-     - 0.497
-     - 74
+     - 2.374
+     - 0.272
+     - 0.423
+     - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.392
-     - 0.259
-     - 0.492
-     - 92
+     - 2.370
+     - 0.276
+     - 0.427
+     - 76
 
 Memory BIST (``mbist``)
 -----------------------
@@ -459,7 +459,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 35)
+.. list-table:: Clock tree in ``mbist`` (run 37)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -474,88 +474,88 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.454 / 2.636 / 2.884
-     - 2.353 / 2.423
-     - 0.531
-     - 0.247
+     - 2.444 / 2.633 / 2.741
+     - 2.360 / 2.426
+     - 0.381
+     - 0.250
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.608 / 1.726 / 1.918
-     - 1.532 / 1.624
-     - 0.386
-     - 0.161
-     - 96 (0 over)
+     - 1.602 / 1.723 / 1.793
+     - 1.528 / 1.615
+     - 0.266
+     - 0.164
+     - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.122 / 1.202 / 1.357
-     - 1.065 / 1.164
-     - 0.292
-     - 0.104
-     - 89
+     - 1.119 / 1.198 / 1.264
+     - 1.057 / 1.155
+     - 0.207
+     - 0.106
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.250 / 2.352 / 2.404
+     - 2.239 / 2.326 / 2.399
      -
-     - 0.155
+     - 0.160
      -
-     - 83
+     - 62
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.437 / 1.509 / 1.550
+     - 1.430 / 1.493 / 1.541
      -
-     - 0.113
+     - 0.111
      -
-     - 63 (0 over)
+     - 44 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.977 / 1.019 / 1.049
+     - 0.972 / 1.007 / 1.039
      -
-     - 0.072
+     - 0.067
      -
-     - 52
+     - 33
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.297 / 1.312 / 1.334
+     - 1.289 / 1.306 / 1.325
      -
-     - 0.037
+     - 0.036
      -
-     - 86
+     - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.840 / 0.859 / 0.869
-     -
-     - 0.029
-     -
-     - 63 (0 over)
-     - 3.5 / 0.6 / - / 150
-     - pass
-   * - ``ring_clk``
-     - fast
-     - 0.573 / 0.592 / 0.603
+     - 0.834 / 0.854 / 0.865
      -
      - 0.031
      -
-     - 50
+     - 62 (0 over)
+     - 3.5 / 0.6 / - / 150
+     - pass
+   * - ``ring_clk``
+     - fast
+     - 0.568 / 0.589 / 0.601
+     -
+     - 0.033
+     -
+     - 49
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.697 / 2.698 / 2.700
+     - 2.683 / 2.685 / 2.686
      -
      - 0.003
      -
@@ -564,7 +564,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - typical
-     - 1.767 / 1.769 / 1.770
+     - 1.756 / 1.758 / 1.759
      -
      - 0.002
      -
@@ -573,7 +573,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - fast
-     - 1.244 / 1.246 / 1.247
+     - 1.235 / 1.236 / 1.237
      -
      - 0.002
      -
@@ -581,7 +581,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 35, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 37, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -593,121 +593,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.393
-     - 0.243
-     - 0.490
-     - 97
+     - 2.399
+     - 0.234
+     - 0.342
+     - 98
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.393
-     - 0.243
-     - 0.490
-     - 97
+     - 2.399
+     - 0.234
+     - 0.342
+     - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.384
-     - 0.252
-     - 0.499
-     - 72
+     - 2.385
+     - 0.248
+     - 0.356
+     - 71
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.384
-     - 0.252
-     - 0.499
-     - 72
+     - 2.385
+     - 0.248
+     - 0.356
+     - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.353
-     - 0.283
-     - 0.530
-     - 70
+     - 2.370
+     - 0.263
+     - 0.370
+     - 69
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.353
-     - 0.283
-     - 0.531
-     - 70
+     - 2.370
+     - 0.263
+     - 0.370
+     - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
-     - 0.274
-     - 0.522
-     - 86
+     - 2.361
+     - 0.273
+     - 0.380
+     - 83
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.362
-     - 0.274
-     - 0.522
-     - 86
+     - 2.360
+     - 0.273
+     - 0.380
+     - 82
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.365
-     - 0.271
-     - 0.519
-     - 72
+     - 2.360
+     - 0.273
+     - 0.381
+     - 77
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.365
-     - 0.271
-     - 0.519
-     - 72
+     - 2.360
+     - 0.273
+     - 0.381
+     - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.213
-     - 0.460
-     - 78
+     - 2.426
+     - 0.207
+     - 0.315
+     - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.423
-     - 0.213
-     - 0.460
-     - 78
+     - 2.426
+     - 0.207
+     - 0.315
+     - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.404
-     - 0.232
-     - 0.480
+     - 2.374
+     - 0.259
+     - 0.367
      - 67
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.404
-     - 0.232
-     - 0.480
+     - 2.374
+     - 0.259
+     - 0.367
      - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.423
-     - 0.213
-     - 0.460
-     - 70
+     - 2.413
+     - 0.220
+     - 0.327
+     - 72
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.423
-     - 0.213
-     - 0.460
-     - 70
+     - 2.413
+     - 0.220
+     - 0.327
+     - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.387
-     - 0.250
-     - 0.497
-     - 74
+     - 2.374
+     - 0.260
+     - 0.367
+     - 73
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.386
-     - 0.250
-     - 0.497
-     - 74
+     - 2.374
+     - 0.260
+     - 0.367
+     - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.392
-     - 0.244
-     - 0.492
-     - 92
+     - 2.370
+     - 0.264
+     - 0.371
+     - 76
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.392
-     - 0.244
-     - 0.492
-     - 92
+     - 2.370
+     - 0.264
+     - 0.371
+     - 76

@@ -59,7 +59,7 @@ traces should match in length to keep the margins that the table gives.
 From commit 8d3bf02 on, the flow delays ``evt_clk`` by a chain of eight
 buffers ahead of its pad drive (about 0.8 ns at the slow corner), so that
 at the pads the clock's edge stands later in the data's valid window than
-half a period. Release 1.1 (run 35) has it, and sign-off finds the event
+half a period. Release 1.2 (run 37) has it, and sign-off finds the event
 outputs within the receiver's window there.
 
 Since ``ring_din`` may change as early as the ``ring_clk`` edge at the
@@ -264,7 +264,7 @@ the routed database. Nothing has been measured on silicon or on a board.
      - Not covered
    * - Power-up, resets, ``ready`` and acceptance
      - Bench runs ``ready``, ``resets`` and ``test_mode`` on the RTL and on
-       the netlists in run 35's sign-off
+       the netlists in run 37's sign-off
      - The order in which the two supplies come up
    * - Register ring
      - Bench run ``ring``, one chip with back-to-back frames
@@ -279,12 +279,12 @@ the routed database. Nothing has been measured on silicon or on a board.
      - A failing macro. Each ``BIST_FAIL`` bit is checked only at 0, and its
        assignment above is read from the RTL.
    * - Scan
-     - Shift through all four chains of the final netlist (run 35,
+     - Shift through all four chains of the final netlist (run 37,
        ``make scan-shift-final``), and ``signoff`` timing in ``shift``,
-       which passes in run 35
+       which passes in run 37
      - Capture patterns, which this project does not generate
    * - Board timing
-     - ``scripts/pad_table.py`` on run 35's database, slow and fast corners,
+     - ``scripts/pad_table.py`` on run 37's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints
      - The typical corner, the package and the board traces, and the noise
        of the ten event pads switching together
@@ -298,20 +298,21 @@ reads each of them back as its user would. The folder is never committed.
 With the results of another build, ``make handoff RESULTS=folder`` takes
 them as they are and does not run the flow.
 
-Release 1.1 is the set of views made this way from run 35's database, in
-the clean checkout of commit 77d53b5 in which ``make signoff`` ran to
+Release 1.2 is the set of views made this way from run 37's database, in
+the clean checkout of commit 3f93ffe in which ``make signoff`` ran to
 ``SIGNOFF PASS`` (``make handoff`` after it). Its read-back passed every
 item: the LEF (outline, 47 signal pins on TopMetal2, the supply pads), the
 three Liberty views (107 arc sets, 47 ports each) with the board delays at
-10 pF (``evt_clk`` 8.15, 5.11 and 3.59 ns at the slow, typical and fast
+10 pF (``evt_clk`` 8.13, 5.10 and 3.57 ns at the slow, typical and fast
 corners), the netlist with its SPEF under the ``func``, ``shift`` and
-``mbist`` constraints (44,240 instances, every driver annotated but the 47
+``mbist`` constraints (44,231 instances, every driver annotated but the 47
 bond connections and the tree builder's 496 dummy loads), the netlist with
 supply pins, and the GDS (top cell, outline against the abstract, 75 pin
-rectangles on drawn metal). Release 1.0 was the same set of views from run
-31's database (commit 4736750), made while that run's setup miss and
-``make clocks`` stood open. The 39 placement buffers
-without parasitics that stopped run 23's SPEF read-back are gone since
+rectangles on drawn metal). Release 1.1 was the same set of views from run
+35's database (commit 77d53b5), and release 1.0 from run 31's (commit
+4736750), made while that run's setup miss and ``make clocks`` stood open.
+The 39 placement buffers without parasitics that stopped run 23's SPEF
+read-back are gone since
 commit 81ff705 removes buffers that drive nothing after global placement.
 The views of runs 19 and 23 came before it; both stopped in the SPEF
 read-back (four and 39 drivers without parasitics).

@@ -357,9 +357,9 @@ own drive. Sinks that the tree builder leaves on long wires, and routed
 leaf nets whose sinks see too much slew, get an ``sg13g2_buf_8`` of their
 own by their sinks.
 
-The tree builder also lays its buffers out without regard to the macros,
-and the legaliser moves a buffer that lands on one to the nearest free row.
-In run 35 the leaf buffers of the line writer's write-gate tree stood so
+The tree builder also lays its buffers out by the sinks' geometry, without
+regard to the macros, and the legaliser puts each on a free row, which can
+lie on the far side of a macro from its loads. In run 35 the leaf buffers of the line writer's write-gate tree stood so
 above line buffer 3, while their write-data flops sit in the channel below
 it. The routes round the macro's end, which the ECO then ended with sink
 buffers, put 20 of those flops up to 0.25 ns above the register mean and
@@ -403,7 +403,7 @@ and aims a register branch that captures setup misses up to 0.3 ns later
 than the others, where the paths that its flops launch keep 0.1 ns of
 slack.
 
-.. list-table:: Clock tree, routed and extracted (run 15, ``make clocks``)
+.. list-table:: Clock tree, routed and extracted (run 37, ``make clocks``, ``func``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -412,27 +412,29 @@ slack.
      - Typical
      - Fast
    * - ``core_clk`` insertion, worst flop or SRAM pin (limit 3.5 ns)
-     - 3.410 ns
-     - 2.300 ns
-     - 1.675 ns
+     - 2.741 ns
+     - 1.793 ns
+     - 1.264 ns
    * - ``core_clk`` skew over flops and SRAM pins (limit 0.6 ns)
-     - 0.572 ns
-     - 0.445 ns
-     - 0.369 ns
+     - 0.381 ns
+     - 0.265 ns
+     - 0.207 ns
    * - SRAM clock pins ahead of the register mean (aim 0.2 to 0.3 ns)
-     - 0.245 ns
-     - 0.185 ns
-     - 0.142 ns
+     - 0.250 ns
+     - 0.164 ns
+     - 0.106 ns
    * - Hold buffers and planned delay cells, share of cell area (limit 10%)
-     - 2.39%
+     - 2.83%
      -
      -
 
-In ``shift`` the ``pix_clk`` and ``ring_clk`` flops land at 3.134 to 3.244
-ns and 2.989 to 3.035 ns at the slow corner, inside the core tree's range.
-The SRAM pins lead by less than 0.2 ns at the typical and fast corners,
-because the lead is set at the slow corner and shrinks with the delays at the
-faster corners.
+In ``shift`` the ``pix_clk`` and ``ring_clk`` flops land at 2.637 to 2.797
+ns and 2.591 to 2.627 ns at the slow corner, against the core tree's 2.444
+to 2.741 ns in ``func``; the ``core_clk`` skew in ``shift``, over all of
+them, is 0.437 ns. Run 15, the first routed tree, read 3.410 ns and 0.572 ns at the
+slow corner. The SRAM pins lead by less than 0.2 ns at the typical and fast
+corners, because the lead is set at the slow corner and shrinks with the
+delays at the faster corners.
 
 SRAM inputs
 -----------
@@ -924,22 +926,20 @@ These parts are closed:
   placement, clock tree, routing, ECO, seal ring and fill, with no router
   violation
 * one ``make signoff`` of a single commit from a clean checkout, run
-  through in one command to ``SIGNOFF PASS`` (run 35, commit 77d53b5)
-* in run 35: setup, hold and removal in every mode and corner, the
+  through in one command to ``SIGNOFF PASS`` (run 37, commit 3f93ffe)
+* in run 37: setup, hold and removal in every mode and corner, the
   clock-pin slew, slew, capacitance and fanout, routing and parasitics of
   every net, the event outputs at the board, the skew at the port
   registers, equivalence, crossings, antennas, the power grid, IR drop,
   placement, macros, the constraints and port budgets, LVS, DRC with seal
   ring and fill, and every own check with its planted faults, ``make
-  clocks`` among them (``core_clk`` flops from 2.454 to 2.884 ns and a skew
-  of 0.530 ns at the slow corner, SRAM pins 0.247 ns ahead)
+  clocks`` among them (``core_clk`` flops from 2.444 to 2.741 ns and a skew
+  of 0.381 ns at the slow corner in ``func``, 0.437 ns in ``shift``, SRAM
+  pins 0.250 ns ahead), which meets the clock tree's aims
 
-These parts are open: mutant survivor 9 (the BIST's nibble compare stuck
-at 1, which no bench test catches from outside the design), and the skew aim
-of about 0.45 ns at the slow corner, which run 35 misses at 0.530 ns
-within the limit of 0.6 ns; the write-data flops in the channel between
-line buffers 2 and 3 stand up to 0.25 ns above the register mean behind a
-leaf of the line writer's write-gate tree that runs round line buffer 3.
+This part is open: mutant survivor 9 (the BIST's nibble compare stuck at
+pass), which no bench test catches from outside the design, since the
+kit's macro model never fails a read.
 
 .. list-table:: Measured values
    :header-rows: 1

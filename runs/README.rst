@@ -542,3 +542,23 @@ standard cells without pads and macros.
      - 0
      - 0
      - 740,047
+   * - 37t
+     - Trial 37t: 3f93ffe's tree step (clock buffers and flops moved to their loads' side of the macros) on run 35's placement (*Run 37*)
+     - final database, ``make clocks``, ``make final-check``
+     - +0.177 (ECO's last round, the flow's extraction)
+     - 0
+     - -
+     - +0.090 (ECO's last round)
+     - 0
+     - not run
+     - 739,502
+   * - 37
+     - Clean ``make signoff`` of 3f93ffe (*Run 37*)
+     - GDS with seal ring and fill, signoff in all modes (``SIGNOFF PASS``), own checks, ``make handoff``, ``signoff run --release``
+     - +0.234
+     - 0
+     - +0.914
+     - +0.118
+     - 0
+     - 0
+     - 739,502

@@ -3,17 +3,17 @@ mandrel_chip,bench_latency_cycles,58
 mandrel_chip,bench_lines_per_s,47348
 mandrel_chip,bench_traffic_end_ns,1.79859e+06
 mandrel_chip,bench_traffic_start_ns,1.38655e+06
-mandrel_chip,cell_area_um2,740047
+mandrel_chip,cell_area_um2,739502
 mandrel_chip,core_area_um2,3.9986e+06
 mandrel_chip,die_area_um2,7.42977e+06
 mandrel_chip,excepted_endpoints,666
 mandrel_chip,exceptions,21
-mandrel_chip,hold_slack_ns,0.111363
+mandrel_chip,hold_slack_ns,0.118207
 mandrel_chip,max_delays_ns,25.5
 mandrel_chip,multicycles,1
 mandrel_chip,period_ns,8.5
-mandrel_chip,power_mw,32.5192
-mandrel_chip,setup_slack_ns,0.281897
+mandrel_chip,power_mw,32.507
+mandrel_chip,setup_slack_ns,0.234348
 mandrel_chip,synth_cells,41135
 mandrel_chip,timed_endpoints,51601
-mandrel_chip,wire_length_um,2.51551e+06
+mandrel_chip,wire_length_um,2.50987e+06
