@@ -241,6 +241,87 @@ make target.
      - ``ring_busy``, chained after ``ready`` in the bench run
        ``ready,ring_busy``
 
+Scale enable
+------------
+
+The ``SCALE_ENABLE`` register of release 1.3 changes the architecture, so
+its plan was reviewed in the same way and then fixed. The review read the
+requirements, the plan of the change, the released interface and
+specification, the RTL around the scores and the registers, and sign-off's
+rules for ``[frozen]`` and ``equiv``. Rows E1 to
+E5 are its findings. ``mandrel_chip_eco1`` is the ECO's own sign-off
+configuration, and its checks are named as sign-off names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``[frozen]`` counts every start cell that the ECO deletes as removed,
+       such as the old input logic of the ``best_score``, ``best_scale``
+       and ``response_hold_reg`` registers and any repair buffers on it,
+       and only ``except`` excuses such a cell. Without ``clock_tree`` in
+       the keep list, an exception for the new flops matches nothing and
+       fails as well.
+     - serious
+     - ``clock_tree`` is kept with the placement, pins, pin order, outline
+       and ports. The new gates are spliced onto existing nets, so that no
+       cell is removed, and the new flops, with any cell that must still
+       go, are listed under ``except`` by name with the reason.
+     - ``frozen`` of ``mandrel_chip_eco1``, with the cells added, removed
+       and moved in the run record
+   * - E2
+     - An ECO configuration that keeps the released design file runs the
+       bench, coverage, mutants and the ``rtl`` comparison on the unpatched
+       RTL. After reset 0x000E reads 0x000F from the ECO netlist and 0 from
+       the released RTL, so ``rtl`` fails, and no check ever simulates a
+       disabled scale. ``equiv`` only shows that the layout matches the
+       resynthesised netlist. A new bench run would be a thirteenth, over
+       the limit of twelve.
+     - serious
+     - Make writes a design file for the patched copy, and
+       ``mandrel_chip_eco1`` names it. The new test joins an existing bench
+       run. ``equiv`` is no longer taken as proof of the patch.
+     - ``design``, ``bench``, ``gatesim``, ``coverage``, ``mutants``,
+       ``rtl`` and ``equiv`` of ``mandrel_chip_eco1``
+   * - E3
+     - The bench compares events with cases that the model made for the
+       mask 0xF only. With scale 0 disabled and a pixel scoring 200 at
+       scale 0 and 120 at scale 1, the design gives an event at scale 1,
+       while a patch that masks after the maximum gives none. Without
+       model output the bench cannot tell them apart.
+     - serious
+     - The model and the case generator take the mask, 0xF by default,
+       and the released cases regenerate byte for byte. A new generated
+       case covers the masks 0xF, 0xE, 0x7 and 0x0 and writes in
+       traffic.
+     - ``tests/cases/scale_enable`` in the patched bench, compared event
+       by event with the model
+   * - E4
+     - Eight new flops in the shortest chain make it 1,231 flops long
+       against 1,223 to 1,224, a spread of 8 where the floorplan check
+       allows 1, and the shift length in the integration notes changes.
+     - serious
+     - Two new flops in each chain, stitched by placement, ahead of chain
+       3's falling-edge tail. The chains hold 1,225 and 1,226 flops.
+     - ``make final-check`` and the scan shift simulation on the ECO
+       database, *Mandrel-MFD integration notes*, section Scan test
+   * - E5
+     - An active copy loaded on the line-start tag of the registered scores
+       changes one edge late, so column 0 of each line uses the previous
+       line's mask. A defect at column 0 can then be detected at a disabled
+       scale and adds to column 18's left sum.
+     - minor
+     - The active copy loads when the normalizer's last stage shows a valid
+       first column, on the edge that registers column 0's scores.
+     - the writes in traffic of ``tests/cases/scale_enable``, each with a
+       target at column 0 of the first line after the write takes effect
+
 Checks
 ------
 

@@ -82,7 +82,8 @@ Power-up and reset
 #. Read ``ID`` (0x4D46) from every chip to check the chain. The responses
    come back while the next frame is shifted in.
 #. Write ``PAD_VALUE``, ``CFAR_SCALE`` and ``SCORE_FLOOR`` where the reset
-   values do not suit.
+   values do not suit, and on release 1.3 ``SCALE_ENABLE`` as well (see
+   Scale enable).
 #. Load the reciprocal-sigma table (see Table calibration).
 #. Write ``CONTROL`` = 0x0001 to set ``table_loaded``.
 #. Wait for ``ready``, and start the first line at least 60 ns after it
@@ -143,6 +144,24 @@ within 256 cycles at the specified pixel rates, and every later lookup reads
 the new value. Pixels in the pipeline at that moment may be decided with
 either value.
 
+Scale enable
+------------
+
+Release 1.3 adds ``SCALE_ENABLE`` (0x000E, reset 0xF), one bit per scale,
+which takes a scale out of the cross-scale maximum. The host can use it to
+leave out the narrowest scale (bit 0) while a detector's single-pixel
+defects are not yet mapped, or the widest one (bit 3) on products with slow
+density changes, without rewriting the reciprocal-sigma table. For example,
+writing 0x000E (binary 1110) leaves out scale 0, and 0x0007 leaves out
+scale 3.
+
+The register can be written during traffic. Each centre line is decided
+with one value, and the lines that use the new value are given in
+*Mandrel-MFD interface*, section Where requests meet. Release 1.2 has no
+such register. Host software that serves both releases can tell them apart
+by reading 0x000E after a chip reset, as *Mandrel-MFD interface*, section
+Registers, describes.
+
 Memory BIST
 -----------
 
@@ -195,36 +214,45 @@ Scan test
 The chip has full scan with four chains. Chain *N* runs from ``scan_in[N]``
 to ``scan_out[N]``, and every chain shifts on ``core_clk`` in test mode.
 
-.. list-table:: Scan chains of run 15 (``make scan-shift-final``)
+.. list-table:: Scan chains (release 1.2 from run 37's ``make scan-shift-final``)
    :header-rows: 1
-   :widths: 12 18 18 52
+   :widths: 10 15 15 14 46
 
    * - Chain
-     - Scan flops
+     - Scan flops, release 1.2
+     - Scan flops, release 1.3
      - Lockup latches
      - Notes
    * - 0
      - 1,223
+     - 1,225
      - 1
      - Starts in the ring domain
    * - 1
      - 1,224
+     - 1,226
      - 0
      -
    * - 2
      - 1,223
+     - 1,225
      - 0
      -
    * - 3
      - 1,224
+     - 1,226
      - 1
      - Ends on the 18 falling-edge capture flops of the pixel input, so
        ``scan_out[3]`` changes after the falling edge of ``core_clk``
 
-The lockup latches sit where a chain changes clock domain (see
-*Mandrel-MFD specification*, section Test) and add no shift cycle. A full
-load therefore takes 1,224 shift cycles, 49.0 us at 25 MHz, and the tester
-pads chains 0 and 2 with one leading bit. The SRAM macros are not on the
+Release 1.3 adds two flops of the ``SCALE_ENABLE`` logic to each chain, in
+chain 3 ahead of the falling-edge flops. Its lengths are those that the ECO
+stitches, and the scan shift simulation on the ECO's database checks them.
+The lockup latches sit where a chain changes clock domain (see *Mandrel-MFD
+specification*, section Test) and add no shift cycle. A full load therefore
+takes 1,224 shift cycles on release 1.2 (48.96 us at 25 MHz) and 1,226 on
+release 1.3 (49.04 us). On both, the tester pads chains 0 and 2, which are
+one flop shorter, with one leading bit. The SRAM macros are not on the
 chains.
 
 #. With ``core_clk`` stopped and ``rst_n`` low, set ``test_mode`` high and
@@ -253,7 +281,9 @@ What was run
 ------------
 
 Everything in these notes was simulated or timed on the RTL, the netlists or
-the routed database. Nothing has been measured on silicon or on a board.
+the routed database of release 1.2. Release 1.3 has not been built yet, and
+its row says what will cover it. Nothing has been measured on silicon or on
+a board.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +313,12 @@ the routed database. Nothing has been measured on silicon or on a board.
        ``make scan-shift-final``), and ``signoff`` timing in ``shift``,
        which passes in run 37
      - Capture patterns, which this project does not generate
+   * - ``SCALE_ENABLE`` (release 1.3)
+     - Not run yet. The case ``tests/cases/scale_enable`` in the patched
+       bench and the ECO's own sign-off, with the scan shift simulation on
+       the ECO's database
+     - Everything until the ECO's run, and host software that switches
+       scales on a running scanner
    * - Board timing
      - ``scripts/pad_table.py`` on run 37's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints
@@ -311,6 +347,8 @@ supply pins, and the GDS (top cell, outline against the abstract, 75 pin
 rectangles on drawn metal). Release 1.1 was the same set of views from run
 35's database (commit 77d53b5), and release 1.0 from run 31's (commit
 4736750), made while that run's setup miss and ``make clocks`` stood open.
+Release 1.3 will be the same set of views, made from the final database of
+the scale enable ECO on run 37's database, and it has not been built yet.
 The 39 placement buffers without parasitics that stopped run 23's SPEF
 read-back are gone since
 commit 81ff705 removes buffers that drive nothing after global placement.
@@ -405,6 +443,121 @@ mode is therefore read once on the final database with the tree built and
 latency, and ``scan_en`` held at 0 in ``func`` and ``mbist``. Times are in
 ns and capacitances in pF, the units of the kit's Liberty. The written
 reasons for the exceptions stay in ``constraints/``.
+
+DRC markers in the pad cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran the kit's DRC deck on run 37's GDS, with seal ring and fill,
+and found no violation. It reads the kit's pad cells, bond pads and SRAMs as
+black boxes and checks the spacing and shorts to their metal, but not their
+inside. Where each bond pad meets its I/O cell, the deck marks the kit's
+recommended rule Pad.fR, a metal exit length of at least 7.0 um from the
+pad, on Metal2 to TopMetal2. Sign-off notes these 980 markers and does not
+count them. Anyone who runs the kit's deck on the GDS will find the same
+markers, all of them in a 4 um strip that begins 143 to 143.76 um inside
+the die edge, along the inner edge of a bond pad.
+
+The counts below are taken from run 37's own marker database
+(``back.lyrdb`` in sign-off's ``drc`` folder), with each marker assigned to
+the nearest bond pad of *Mandrel-MFD pad list and board timing*.
+
+.. list-table:: Pad.fR markers by rule (run 37)
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Rule
+     - Layer
+     - Markers
+     - Pads
+   * - ``Pad.fR_M2``
+     - Metal2
+     - 563
+     - 75
+   * - ``Pad.fR_M3``
+     - Metal3
+     - 75
+     - 75
+   * - ``Pad.fR_M4``
+     - Metal4
+     - 75
+     - 75
+   * - ``Pad.fR_M5``
+     - Metal5
+     - 75
+     - 75
+   * - ``Pad.fR_TM1``
+     - TopMetal1
+     - 75
+     - 75
+   * - ``Pad.fR_TM2``
+     - TopMetal2
+     - 117
+     - 75
+   * - Total
+     -
+     - 980
+     - 75
+
+Every pad has one marker on each of Metal3 to TopMetal1. On Metal2 and
+TopMetal2 the count depends only on the pad cell, as the next table shows.
+
+.. list-table:: Pad.fR markers per pad (run 37)
+   :header-rows: 1
+   :widths: 28 10 14 20 14 14
+
+   * - Pad cell
+     - Pads
+     - Metal2
+     - Metal3 to TopMetal1, each
+     - TopMetal2
+     - Markers, all pads of the cell
+   * - ``sg13g2_IOPadIn``
+     - 30
+     - 3
+     - 1
+     - 1
+     - 240
+   * - ``sg13g2_IOPadOut16mA``
+     - 10
+     - 6
+     - 1
+     - 1
+     - 110
+   * - ``sg13g2_IOPadOut4mA``
+     - 7
+     - 3
+     - 1
+     - 1
+     - 56
+   * - ``sg13g2_IOPadVdd``
+     - 8
+     - 24
+     - 1
+     - 4
+     - 256
+   * - ``sg13g2_IOPadVss``
+     - 8
+     - 4
+     - 1
+     - 1
+     - 72
+   * - ``sg13g2_IOPadIOVdd``
+     - 6
+     - 24
+     - 1
+     - 4
+     - 192
+   * - ``sg13g2_IOPadIOVss``
+     - 6
+     - 4
+     - 1
+     - 1
+     - 54
+
+The same run's well rules add 66 markers of NW.b1 (1.8 um of PWell between
+NWell regions on different nets), all inside the outline of the
+reciprocal-sigma table's macro, which is also a black box. Sign-off does not
+count them either, and its report does not mention them.
 
 Read-back
 ~~~~~~~~~

@@ -7,6 +7,10 @@ reference model (``model/mandrel_model.py``) computes exactly the events that
 it defines. Times are given in periods of the clock named, and a "cycle"
 without a clock name is a ``core_clk`` cycle.
 
+The document covers releases 1.2 and 1.3. They differ only in the
+``SCALE_ENABLE`` register, which release 1.3 adds, and a statement that
+names no release holds for both.
+
 Pads
 ----
 
@@ -257,8 +261,21 @@ The host writes ``R = min(65535, round(2^17 / (n_0 * sigma)))``, where
 read noise, from calibration). A score of 8 is then one standard deviation of
 the scale's own noise.
 
+**Scale enable.** From release 1.3, the clamped score ``P_s`` of a scale
+whose bit *s* in ``SCALE_ENABLE`` is 0 is replaced by 0 before the
+cross-scale maximum. Everything after the maximum, the CFAR reference, the
+score floor and the neighbour rule included, sees only the resulting
+``score[c]``. Release 1.2 has no mask. It behaves as ``SCALE_ENABLE`` = 0xF,
+the reset value, and a release 1.3 chip with all scales enabled makes the
+same events as release 1.2.
+
 **Cross-scale maximum.** ``score[c]`` is the largest of the scale scores, and
 ``scale[c]`` is its scale number, the smallest one on a tie.
+
+A disabled scale scores 0 and can win only where all enabled scales score 0
+as well. Such a cell never passes the floor, and an event therefore always
+names an enabled scale. With no scale enabled, ``score[c]`` is 0 in all
+columns and nothing is detected.
 
 **CFAR.** For a cell under test *c* in a window of length *L*, the left
 reference sum ``Lsum`` is the sum of ``score[c-18]`` to ``score[c-3]`` and
@@ -284,6 +301,16 @@ scores 255 on all twelve. Columns 1,000 and 1,001 fail the CFAR, because
 nine and eight cells of 255 stand in their right references. Column 1,002
 passes and is detected, and columns 1,003 to 1,009 pass but are blocked by
 their passing left neighbours.
+
+As an example of the scale enable, take a pixel whose scale 0 scores 200 and
+whose scale 1 scores 120, with scales 2 and 3 below 120. With all scales
+enabled it has ``score[c]`` = 200 at scale 0. With ``SCALE_ENABLE`` = 0xE
+(scale 0 disabled) it has ``score[c]`` = 120 at scale 1, and it makes an event
+at scale 1 with score 120 if 120 exceeds ``SCORE_FLOOR``, passes the CFAR and
+is not blocked by a neighbour. The reference cells are masked in the same
+way. Disabling a scale can therefore also lower the reference of nearby
+cells, and a cell that failed the CFAR with all scales enabled may pass with
+fewer.
 
 Events
 ------
@@ -481,6 +508,12 @@ Reads of an unlisted address return 0, and writes to one are ignored.
      - Centre lines *n*-4 decided only in part, because line *n* (*n* >= 8)
        was shorter than line *n*-4, since the last reset, modulo 65,536. A
        line is counted when line *n* ends.
+   * - 0x000E
+     - ``SCALE_ENABLE``
+     - R/W
+     - 0xF
+     - Bits 3:0, bit *s* enables scale *s* in the cross-scale maximum
+       (release 1.3 and later)
    * - 0x1000 to 0x11FF
      - ``TABLE``
      - W
@@ -492,6 +525,13 @@ Reads of an unlisted address return 0, and writes to one are ignored.
 ``input_overflow`` is cleared by a pipeline reset. The ``overflow`` pad is
 ``event_overflow`` or ``input_overflow``. ``bist_done`` and ``bist_fail`` are
 cleared by the next ``bist_start``.
+
+``SCALE_ENABLE`` has one bit for each of the ``GAUSSIANS`` - 1 scales, which
+is bits 3:0 on this chip, and its upper bits read as 0. A chip reset sets it
+to 0xF, and a pipeline reset leaves it as it is. Release 1.2 has no such
+register. There 0x000E is an unlisted address, which reads 0 and ignores
+writes. A read after a chip reset therefore gives 0x000F on release 1.3 and 0
+on release 1.2.
 
 Where requests meet
 -------------------
@@ -506,6 +546,14 @@ Where requests meet
   ``CFAR_SCALE`` or ``SCORE_FLOOR`` takes effect within 4 cycles. Pixels that
   are in the pipeline at that time may be decided with either value, and the
   order is free.
+* **Scale enable write against traffic (release 1.3).** Every centre line is
+  decided with one value of ``SCALE_ENABLE``. The chip copies the register
+  on the cycle in which it scores column 0 of a line and keeps the copy
+  until column 0 of the next line. The centre line that is being decided
+  when the write completes may use the old or the new value, and every later
+  centre line uses the new one. A write whose response with ``done`` = 1 has
+  been loaded before line *n* starts at the pads therefore applies to centre
+  line *n*-4 and all later lines.
 * **Ring command against traffic.** No command stalls the pipeline or loses a
   pixel, except a pipeline reset or a BIST start.
 * **Ring load against an outstanding command.** The load is refused, as under

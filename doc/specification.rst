@@ -125,9 +125,10 @@ in two multiplier stages. The host computes the table with n_0 = 0.80039,
 the noise gain of the narrowest scale's kernel (order 2 minus order 0).
 
 **Detector.** The cross-scale maximum keeps the best scale score and its
-scale number. The CFAR keeps 16 reference cells and 2 guard cells on each
-side of the cell under test, and averages only cells that lie inside the
-line. Its delay line is restarted at every line start. A detected pixel
+scale number. From release 1.3 it first sets the scores of disabled scales
+to 0 (see Scale enable). The CFAR keeps 16 reference cells and 2 guard cells
+on each side of the cell under test, and averages only cells that lie inside
+the line. Its delay line is restarted at every line start. A detected pixel
 becomes an event word, which goes through a 256-entry FIFO in the 256x32
 SRAM to the byte serializer and the forwarded clock.
 
@@ -878,6 +879,136 @@ minus order 6.
      - 32,702
      - 1,702
 
+Scale enable
+------------
+
+Release 1.3 adds ``SCALE_ENABLE`` at ring address 0x000E, which lets the host
+leave scales out of the cross-scale maximum without rewriting the
+reciprocal-sigma table. Its behaviour at the ring and in the detection
+arithmetic is defined in *Mandrel-MFD interface*, sections Detection,
+Registers and Where requests meet. Release 1.2 is signed off and its RTL,
+bench, cases and design file stay frozen. The change is therefore made as an
+ECO on release 1.2's routed database. Because the chip has not been taped
+out, the ECO may add cells on the base layers, but no cell of release 1.2
+moves.
+
+Three modules change:
+
+* ``control_registers`` holds the register (``scale_enable_reg``, one bit
+  per scale, set to all ones by ``rst_n``), decodes writes to 0x000E and
+  returns the register on reads, with the upper bits at 0. The pipeline
+  reset does not reach it.
+* ``noise_normalizer`` holds the active copy (``score_enable``), which all
+  columns of a line use. It loads from the register when the tags of the
+  normalizer's last stage show a valid first column, which is the edge at
+  which the score registers take column 0.
+* ``scale_max`` replaces the score of each disabled scale by 0 ahead of its
+  comparisons. The gates sit between the score registers and the
+  ``best_score`` and ``best_scale`` registers, one gate level inside that
+  stage, and the latency does not change.
+
+The active copy must not load from the score registers' own line-start tag
+(``score_first``). That tag is registered on the same edge as column 0's
+scores. The copy would then change one edge late, and column 0 of each line
+would be decided with the previous line's value. A defect in column 0 could
+then make an event at a disabled scale and also enter column 18's left CFAR
+sum.
+
+The plan estimated 60 to 80 cells before scan, hold and repair buffers. The
+ECO script adds 99, because the synthesised load enables and read
+multiplexing take more gates than the estimate allowed.
+
+.. list-table:: Cells added by the functional ECO
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Part
+     - Estimate
+     - ECO script
+   * - Register and active-copy flops, as scan flops
+     - 8
+     - 8
+   * - Their write decode, data inversion and load enables, from the
+       synthesised patched netlist
+     - about 15 (decode) and 8 (enables)
+     - 39
+   * - Mask gates on the four 8-bit scores
+     - 32
+     - 32
+   * - Read-back of 0x000E into the response register
+     - with the decode
+     - 20
+   * - Total, before hold and repair buffers
+     - 60 to 80
+     - 99
+
+**Build.** The RTL and bench changes are a patch in ``eco/``, which make
+applies to a copy of the sources under ``build/``. Make also writes a design
+file for the patched copy, so that the released ``design.json`` stays as it
+is. The bench keeps its twelve runs, and the new test joins one of them. The
+reference model and the case generator take the register, with 0xF as the
+default, and the released cases regenerate byte for byte. A new generated
+case, ``tests/cases/scale_enable``, covers the masks 0xF, 0xE, 0x7 and 0x0,
+the later ones written in traffic, with a target at column 0 of the first
+line that uses each new value. The bench then compares each event of a
+masked line with the model.
+
+The patched copy is synthesised as usual, and the ECO script
+(``flow/scripts/eco_function.tcl``) then works on release 1.2's final
+database in these steps:
+
+#. The eight new registers come with their fan-in cones from the
+   synthesised patched netlist (``flow/scripts/eco_cones.py``). A cone ends
+   at registers, macros and pads, which are found in the database by name,
+   and synthesis's buffers are taken as wires.
+#. The changed registers keep their cells, and new gates are spliced onto
+   their nets, so that no cell of release 1.2 is removed. Their cones in the
+   patched netlist hold 292 cells for bits 3:0 of the response register and
+   207 for the cross-scale maximum, and copying them would have replaced as
+   many released cells. Each score bit
+   gets a gate that passes it while its scale's active enable is set, and
+   every load of the bit except the next scan flop moves behind that gate.
+   The read-back ORs the register into bits 3:0 of the ring bridge's
+   response register (``response_hold_reg``). This is exact, because the
+   response register loads 0 for an unmapped address, and 0x000E was
+   unmapped in release 1.2. The OR is enabled by the same condition as that
+   load: primed, a read, address 0x000E, and either the command executes or
+   a table write completes.
+#. The new cells start at the centre of the cells that they connect to and
+   are legalised in free rows, with every cell of release 1.2 locked.
+#. The eight new flops become scan flops, two in each chain, stitched at the
+   link between two rising-edge ``core_clk`` flops nearest to them. Chain 3
+   ends in the pixel side's falling-edge flops, which stay last. The chains
+   then hold 1,225 and 1,226 flops (4,902 in all) and stay within one flop
+   of each other.
+#. The new flops hang on existing leaves of the ``core_clk`` tree that have
+   room under the fanout limit of 8. Of the 20 nearest such leaves, a flop
+   takes the one whose registers see the clock closest to the mean of the
+   register tree on release 1.2's extraction, so that the skew stays as it
+   was. The tree is not rebuilt or balanced again.
+#. Only the changed nets are routed again, followed by the antenna rounds
+   of the main flow.
+
+One repair round of the main flow's ECO (``flow/scripts/eco.tcl``) follows
+on the extraction of the result, without clock balancing. Every cell of
+release 1.2 keeps its place there too. A released cell that the repair makes
+wider keeps its new size only where the row beside it is free, and gets its
+old size back otherwise. Fill, the final report, the GDS with seal ring and
+fill, and the hand-off views then follow as for release 1.2.
+
+**Sign-off.** The ECO has its own sign-off configuration,
+``mandrel_chip_eco1``, with the same locked limits. Its ``design`` is the
+patched copy's design file, so the bench, gate simulation, coverage, mutants
+and the ``rtl`` comparison all run on the patched design. Its
+``files.synth`` is the synthesised patched copy, which ``equiv`` compares
+with the layout. ``equiv`` therefore shows only that the layout matches the
+patched RTL, and the bench with the new case shows that the patch does what
+the interface says. The ``[frozen]`` table starts from release 1.2's final
+database and keeps ``placement``, ``pins``, ``pin_order``, ``outline``,
+``ports`` and ``clock_tree``. The new flops, and any cell that the ECO
+removes, are listed under ``except`` by name with the reason. ``make
+final-check`` and the scan shift simulation run on the ECO's database too.
+
 Status
 ------
 
@@ -892,8 +1023,8 @@ RTL.
 The chip has been built from the sources to a GDS with seal ring and fill,
 and whole sign-off runs have been made in ``func``, ``shift`` and ``mbist``
 at the slow, typical and fast corners (runs 12, 15 and 16, the last as one
-``make signoff`` from a clean checkout). It is not signed off. The limits
-are the specification's and are not relaxed.
+``make signoff`` from a clean checkout). Run 37 signed it off as release
+1.2. The limits are the specification's and are not relaxed.
 
 .. list-table:: Outline at RTL freeze (runs 12 and 15, um)
    :header-rows: 1
@@ -940,6 +1071,9 @@ These parts are closed:
 This part is open: mutant survivor 9 (the BIST's nibble compare stuck at
 pass), which no bench test catches from outside the design, since the
 kit's macro model never fails a read.
+
+Release 1.3 (see Scale enable) has not been built yet, so none of the
+figures below belongs to it.
 
 .. list-table:: Measured values
    :header-rows: 1
