@@ -23,6 +23,17 @@ DEFAULT_CFAR_SCALE = 64
 DEFAULT_SCORE_FLOOR = 16
 CLEAN_SCORE_FLOOR = 40
 
+# Bench timing that places a SCALE_ENABLE write in traffic
+CORE_PERIOD_NS = 8.5
+SAMPLE_NS = 10.0
+BLANKING_SAMPLES = 64
+LAUNCH_LATEST_NS = 5.0
+RING_PERIOD_NS = 80.0
+FRAME_PERIODS = (32, 35)
+DECISION_CYCLES = 64
+COMMAND_CYCLES = 256
+WRITE_MARGIN_NS = 2000.0
+
 
 @dataclass
 class Target:
@@ -43,6 +54,16 @@ class Case:
     cfar_scale: int = DEFAULT_CFAR_SCALE
     score_floor: int = DEFAULT_SCORE_FLOOR
     notes: tuple = ()
+    scale_enable: int = model.ALL_SCALES_ENABLED
+    writes: tuple = ()
+
+
+@dataclass
+class Write:
+    line: int
+    value: int
+    column: int
+    same_events: bool = True
 
 
 # Noise model and table
@@ -99,11 +120,25 @@ def events_per_line(events, line_count):
     return counts
 
 
-def write_case(case, table):
-    events = model.run(case.lines, table, case.pad_value, case.cfar_scale, case.score_floor, GAUSSIANS)
+def centre_masks(case, during_write="old"):
+    """SCALE_ENABLE that decides each line, taking the old or the new value on a line during which a
+    write completes."""
+    masks = []
+    for line in range(len(case.lines)):
+        mask = case.scale_enable
+        for write in case.writes:
+            if write.line < line or (write.line == line and during_write == "new"):
+                mask = write.value
+        masks.append(mask)
+    return masks
+
+
+def write_case(case, table, root=CASES_DIR):
+    events = model.run(case.lines, table, case.pad_value, case.cfar_scale, case.score_floor, GAUSSIANS,
+                       centre_masks(case))
     assert all(event.line >= 4 for event in events)
 
-    folder = CASES_DIR / case.name
+    folder = root / case.name
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -118,6 +153,17 @@ def write_case(case, table):
     write_words(folder / "pixels.hex", pixels, 4)
     write_words(folder / "table.hex", table, 4)
     write_words(folder / "events.hex", [event.word for event in events] or [0], 8)
+    scheduled = case.writes or case.scale_enable != model.ALL_SCALES_ENABLED
+    if scheduled:
+        during = {write.line for write in case.writes}
+        new_events = [event for event in model.run(case.lines, table, case.pad_value, case.cfar_scale,
+                                                   case.score_floor, GAUSSIANS, centre_masks(case, "new"))
+                      if event.line in during]
+        schedule = [case.scale_enable, len(case.writes), len(new_events)]
+        for write in case.writes:
+            schedule += [write.line, write.value, write.column]
+        write_words(folder / "scale_enable.hex", schedule, 8)
+        write_words(folder / "events_new.hex", [event.word for event in new_events] or [0], 8)
 
     info = [
         f"Case {case.name}, written by model/gen_cases.py.",
@@ -143,6 +189,24 @@ def write_case(case, table):
     info += ["", "Events per line:"]
     for line, count in enumerate(events_per_line(events, len(case.lines))):
         info.append(f"  line {line:2d}: {count}")
+    if scheduled:
+        info += ["", "scale_enable.hex holds SCALE_ENABLE before the traffic, the number of writes in traffic, "
+                     "the number of events in events_new.hex, and three words for each write: the centre line "
+                     "during which it completes, the value, and the column of that line + 4 at whose launch "
+                     "the ring frame starts. events_new.hex lists the events of those lines when the new value "
+                     "decides them."]
+        info += ["", f"SCALE_ENABLE {case.scale_enable:#x} before the traffic, then written in traffic:"]
+        for write in case.writes:
+            info.append(f"  {write.value:#x} from the start of column {write.column} of line {write.line + 4}, "
+                        f"completing while line {write.line} is decided")
+        old, new = centre_masks(case, "old"), centre_masks(case, "new")
+        info += ["", "SCALE_ENABLE that decides each centre line:"]
+        for line in range(4, len(case.lines) - 4):
+            either = ""
+            if new[line] != old[line]:
+                same = [write.same_events for write in case.writes if write.line == line][0]
+                either = f" or {new[line]:#x}, " + ("same events" if same else "events in events_new.hex")
+            info.append(f"  line {line:2d}: {old[line]:#x}{either}")
     if case.notes:
         info += [""] + list(case.notes)
     info += ["", "Events (line, column, scale, score):"]
@@ -356,6 +420,185 @@ def bist_after():
     return Case("bist_after", lines, targets)
 
 
+# Scale enable
+
+def write_column():
+    """Column of line W + 4 at whose launch the bench starts the frame of a write that must complete
+    while line W is decided."""
+    line_period = (model.LINE_PIXELS + BLANKING_SAMPLES) * SAMPLE_NS
+
+    # Line W has copied the register by the edge that registers its column 0 scores, which comes
+    # before its decision reaches the encoder. Line W + 1 cannot copy it before line W + 5 starts.
+    earliest = LAUNCH_LATEST_NS + DECISION_CYCLES * CORE_PERIOD_NS
+    latest = line_period
+
+    # The load edge comes 32 to 35 ring periods after the frame starts, and the write completes
+    # within a command's time of it.
+    first = FRAME_PERIODS[0] * RING_PERIOD_NS
+    last = FRAME_PERIODS[1] * RING_PERIOD_NS + COMMAND_CYCLES * CORE_PERIOD_NS
+    column = int(round(((earliest + latest) - (first + last)) / 2 / SAMPLE_NS))
+    start = column * SAMPLE_NS
+    if start + first - earliest < WRITE_MARGIN_NS or latest - (start + last) < WRITE_MARGIN_NS:
+        raise RuntimeError("a write in traffic cannot be placed inside one decided line")
+    return column
+
+
+def split_columns(column):
+    """Columns of line W that the normalizer may hold when a write started at column `column` of line
+    W + 4 completes."""
+    first = column * SAMPLE_NS + FRAME_PERIODS[0] * RING_PERIOD_NS
+    last = column * SAMPLE_NS + FRAME_PERIODS[1] * RING_PERIOD_NS + COMMAND_CYCLES * CORE_PERIOD_NS
+
+    # Column c is normalized after column c + 4 of line W + 4 arrives and before its decision is due.
+    due = LAUNCH_LATEST_NS + DECISION_CYCLES * CORE_PERIOD_NS
+    return int((first - due) // SAMPLE_NS), int(last // SAMPLE_NS) - 4
+
+
+def reading_scores(scores, mask, previous, reading):
+    """score[c] and scale[c] of one centre line as the chip computes them, or as a faulty design would."""
+    if reading == "ignored":
+        enabled = scores
+    elif reading == "after":
+        best, scale = scores.max(axis=0), scores.argmax(axis=0)
+        return best * ((mask >> scale) & 1), scale
+    else:
+        enabled = model.enabled_scores(scores, mask)
+        if reading == "late":
+            enabled[:, 0] = model.enabled_scores(scores[:, :1], previous)[:, 0]
+    return enabled.max(axis=0), enabled.argmax(axis=0)
+
+
+def reading_events(case, scores, masks, reading="before"):
+    events = []
+    for centre in sorted(scores):
+        score, scale = reading_scores(scores[centre], masks[centre], masks[centre - 1], reading)
+        for column in model.detections(score, case.cfar_scale, case.score_floor):
+            events.append(model.Event(centre, int(column), int(scale[column]), int(score[column])))
+    return events
+
+
+def scale_enable():
+    column = write_column()
+    writes = (Write(7, 0xE, column), Write(13, 0x7, column), Write(19, 0x0, column),
+              Write(23, 0xF, column, same_events=False))
+    point, small, medium, wide, saturated = (1500, 0.3), (1500, 0.5), (1200, 0.7), (1000, 1.5), (5000, 0.5)
+
+    # A dark pixel at column 0 alone scores almost alike at every scale, because the edge extension
+    # repeats it to the left. A bright pixel beside it holds the wider scales down, so column 0 follows
+    # the mask, and the line above, decided with either value, stays below the floor.
+    bright = (-2500, 0.3)
+    kinds = ((point, "point"), (small, "small"), (medium, "medium"), (wide, "wide"), (saturated, "saturated"))
+    every = [(150 + 400 * k, kind, label) for k, (kind, label) in enumerate(kinds)]
+    edge = "column 0, first line after the write"
+    placed = {
+        4: [(600, medium), (1400, wide)],
+        5: every,
+        6: [(300, point), (900, medium)],
+        7: [(500, medium), (1300, wide)],
+        8: [(0, point, edge), (1, bright, "bright pixel beside it"), (1000, point)],
+        9: [(400, small), (1200, saturated)],
+        10: every,
+        11: [(700, small)],
+        12: [(1500, point)],
+        13: [(500, medium)],
+        14: [(0, point, edge), (1, bright, "bright pixel beside it")],
+        15: [(300, point), (1100, small)],
+        16: every,
+        17: [(900, medium)],
+        18: [(1300, point)],
+        20: [(0, point, edge), (1, bright, "bright pixel beside it")],
+        21: every,
+        22: [(700, wide), (1500, saturated)],
+        23: [(300, point, "before the write completes"), (600, medium, "before the write completes"),
+             (1500, point, "after the write completes"), (1800, medium, "after the write completes")],
+        24: [(0, point, edge), (1, bright, "bright pixel beside it"), (1000, small)],
+    }
+    targets = [Target(1, 1000, 1000, 1.5, "line below 4"), Target(26, 800, 1000, 1.5, "line not decided")]
+    for line, row in placed.items():
+        for entry in row:
+            (contrast, sigma), label = entry[1], entry[2] if len(entry) > 2 else ""
+            targets.append(Target(line, entry[0], contrast, sigma, label))
+    lines = make_scene([2048] * 29, targets, seed=111)
+    case = Case("scale_enable", lines, targets, score_floor=CLEAN_SCORE_FLOOR, writes=writes)
+
+    table = reciprocal_table()
+    stored = model.stored_lines(lines)
+    scores = {}
+    for newest in range(model.FIRST_EVENT_LINE, len(stored)):
+        rows, _ = model.window_rows(stored, newest, case.pad_value)
+        scores[newest - model.CENTRE_ROW] = model.scale_scores(rows, table, GAUSSIANS)
+    old, new = centre_masks(case, "old"), centre_masks(case, "new")
+    events = reading_events(case, scores, old)
+    if events != model.run(lines, table, case.pad_value, case.cfar_scale, case.score_floor, GAUSSIANS, old):
+        raise RuntimeError("scale_enable case: own reading differs from the model")
+    either = reading_events(case, scores, new)
+    split_notes = []
+    for write in writes:
+        old_line = [e for e in events if e.line == write.line]
+        new_line = [e for e in either if e.line == write.line]
+        if write.same_events and new_line != old_line:
+            raise RuntimeError(f"scale_enable case: line {write.line} depends on the value written during it")
+        if not write.same_events:
+            # A design that applied the write at once would decide the line's first part with the old
+            # value and the rest with the new one, which must match neither list.
+            low, high = split_columns(write.column)
+            reach = model.CFAR_REACH + 2
+            for part in (range(0, low - reach), range(high + reach, model.LINE_PIXELS)):
+                old_part = {e for e in old_line if e.column in part}
+                new_part = {e for e in new_line if e.column in part}
+                if old_part == new_part:
+                    raise RuntimeError(f"scale_enable case: line {write.line} would not show a split line")
+            split_notes.append(f"A design that applied the write of {write.value:#x} at once would decide "
+                               f"line {write.line} with the old value up to a column from {low} to {high} and "
+                               f"with the new one after it, which matches neither list.")
+
+    # Readings of a faulty design
+    unmasked = reading_events(case, scores, old, "ignored")
+    after = reading_events(case, scores, old, "after")
+    late = reading_events(case, scores, old, "late")
+    for write in writes:
+        following = write.line + 1
+        if [e for e in late if e.line == following] == [e for e in events if e.line == following]:
+            raise RuntimeError(f"scale_enable case: line {following} does not show a copy loaded one edge late")
+
+    during = {write.line for write in writes}
+    for bit in range(GAUSSIANS - 1):
+        for stuck in (0, 1 << bit):
+            masks = [(mask & ~(1 << bit)) | stuck for mask in old]
+            stuck_events = reading_events(case, scores, masks)
+            if {e for e in stuck_events if e.line not in during} == {e for e in events if e.line not in during}:
+                raise RuntimeError(f"scale_enable case does not show enable bit {bit} stuck at {stuck >> bit}")
+
+    notes = ["Lines whose events differ from the case's in a design that ignores the mask, applies it after "
+             "the maximum, or loads its copy one edge late:"]
+    for reading, other in (("ignored", unmasked), ("after the maximum", after), ("one edge late", late)):
+        changed = sorted(set(events) ^ set(other))
+        if not changed:
+            raise RuntimeError(f"scale_enable case does not separate the mask {reading}")
+        lines_changed = " ".join(str(line) for line in sorted({e.line for e in changed}))
+        notes.append(f"  {reading}: lines {lines_changed}, {len(changed)} events differ")
+
+    # Events that the mask moves to another scale or makes
+    notes.append("Events whose scale or presence depends on the mask (line, column, scale, score, "
+                 "with every scale enabled):")
+    reference = {(e.line, e.column): e for e in unmasked}
+    for mask in sorted({old[line] for line in scores} - {model.ALL_SCALES_ENABLED}, reverse=True):
+        masked_lines = [line for line in scores if old[line] == mask and new[line] == mask]
+        moved = [e for e in events if e.line in masked_lines and reference.get((e.line, e.column)) != e]
+        lost = [e for e in unmasked if e.line in masked_lines and e not in events]
+        if (mask and not moved) or not lost:
+            raise RuntimeError(f"scale_enable case: mask {mask:#x} moves or removes no event")
+        notes.append(f"  mask {mask:#x}, lines {masked_lines[0]} to {masked_lines[-1]}: {len(moved)} events "
+                     f"changed or added, {len(lost)} events of the unmasked reading not made")
+        for e in moved:
+            was = reference.get((e.line, e.column))
+            unmasked_text = f"scale {was.scale} score {was.score}" if was else "no event"
+            notes.append(f"    {e.line:2d} {e.column:4d} {e.scale} {e.score:3d}  ({unmasked_text})  "
+                         f"[{' '.join(f'{v:3d}' for v in scores[e.line][:, e.column])}]")
+    case.notes = tuple(notes + split_notes)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -367,18 +610,20 @@ BUILDERS = {
     "reset_before": reset_before,
     "reset_after": reset_after,
     "bist_after": bist_after,
+    "scale_enable": scale_enable,
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="case names, all when none")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder that receives the case folders")
     args = parser.parse_args()
 
     table = reciprocal_table()
     for name in args.cases or list(BUILDERS):
         case = BUILDERS[name]()
-        events = write_case(case, table)
+        events = write_case(case, table, args.out)
         print(f"{name}: {len(case.lines)} lines, {len(events)} events")
 
 

@@ -16,6 +16,8 @@ GUARD_CELLS = 2
 REFERENCE_CELLS = 16
 CFAR_REACH = GUARD_CELLS + REFERENCE_CELLS
 
+ALL_SCALES_ENABLED = 0xF
+
 
 class Event(NamedTuple):
     line: int
@@ -131,8 +133,15 @@ def scale_scores(rows: np.ndarray, table: Sequence[int], gaussians: int) -> np.n
     return np.stack(scores)
 
 
-def line_scores(rows: np.ndarray, table: Sequence[int], gaussians: int) -> tuple[np.ndarray, np.ndarray]:
-    scores = scale_scores(rows, table, gaussians)
+def enabled_scores(scores: np.ndarray, scale_enable: int) -> np.ndarray:
+    """Scale scores with every disabled scale's score replaced by 0."""
+    enabled = np.array([(scale_enable >> s) & 1 for s in range(scores.shape[0])], dtype=np.int64)
+    return scores * enabled[:, None]
+
+
+def line_scores(rows: np.ndarray, table: Sequence[int], gaussians: int,
+                scale_enable: int = ALL_SCALES_ENABLED) -> tuple[np.ndarray, np.ndarray]:
+    scores = enabled_scores(scale_scores(rows, table, gaussians), scale_enable)
 
     # argmax keeps the first maximum, which is the smallest scale on a tie
     return scores.max(axis=0), scores.argmax(axis=0)
@@ -193,14 +202,29 @@ def check_table(table: Sequence[int]) -> None:
         raise ValueError("table entry outside 16 bits")
 
 
-def centre_scores(lines, table, pad_value=0, gaussians=4):
+def line_masks(scale_enable, line_count: int) -> list[int]:
+    """SCALE_ENABLE that decides each line as the centre line, from one value or one per line."""
+    if isinstance(scale_enable, (int, np.integer)):
+        masks = [int(scale_enable)] * line_count
+    else:
+        masks = [int(mask) for mask in scale_enable]
+        if len(masks) != line_count:
+            raise ValueError(f"scale_enable needs one mask per line, got {len(masks)} for {line_count} lines")
+    if any(not 0 <= mask <= 0xF for mask in masks):
+        raise ValueError("scale_enable out of range")
+    return masks
+
+
+def centre_scores(lines, table, pad_value=0, gaussians=4, scale_enable=ALL_SCALES_ENABLED):
     """Score and scale of every centre line that the scene decides, keyed by line number."""
     check_table(table)
     stored = stored_lines(lines)
+    masks = line_masks(scale_enable, len(stored))
     result = {}
     for newest in range(FIRST_EVENT_LINE, len(stored)):
         rows, _ = window_rows(stored, newest, pad_value)
-        result[newest - CENTRE_ROW] = line_scores(rows, table, gaussians)
+        centre = newest - CENTRE_ROW
+        result[centre] = line_scores(rows, table, gaussians, masks[centre])
     return result
 
 
@@ -218,15 +242,20 @@ def cut_lines(lengths: Sequence[int]) -> int:
                if stored[newest] < stored[newest - CENTRE_ROW])
 
 
-def run(lines, table, pad_value=0, cfar_scale=64, score_floor=16, gaussians=4) -> list[Event]:
-    """Events of a scene sent after a reset, in output order."""
+def run(lines, table, pad_value=0, cfar_scale=64, score_floor=16, gaussians=4,
+        scale_enable=ALL_SCALES_ENABLED) -> list[Event]:
+    """Events of a scene sent after a reset, in output order.
+
+    scale_enable is one SCALE_ENABLE value for the scene, or a list with one value per line sent, which
+    applies while that line is the centre line.
+    """
     for name, value in (("pad_value", pad_value), ("cfar_scale", cfar_scale), ("score_floor", score_floor)):
         limit = 0xFFFF if name == "pad_value" else 0xFF
         if not 0 <= value <= limit:
             raise ValueError(f"{name} out of range: {value}")
 
     events = []
-    for centre, (score, scale) in centre_scores(lines, table, pad_value, gaussians).items():
+    for centre, (score, scale) in centre_scores(lines, table, pad_value, gaussians, scale_enable).items():
         for column in detections(score, cfar_scale, score_floor):
             events.append(Event(centre % LINE_PIXELS, int(column), int(scale[column]), int(score[column])))
     return events

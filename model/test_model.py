@@ -389,3 +389,173 @@ def test_table_gives_eight_per_sigma():
     scores = model.scale_scores(rows, gen_cases.reciprocal_table(), gen_cases.GAUSSIANS)
     mean_square = (scores[:, 100:-100].astype(float) ** 2).mean(axis=1)
     assert np.all(np.abs(mean_square - expected) < 1.5)
+
+
+# Scale enable
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+RELEASED_CASES = ["workload", "latency", "scales", "edges", "malformed", "burst", "burst_small",
+                  "reset_before", "reset_after", "bist_after"]
+
+
+def case_words(name, file):
+    return [int(word, 16) for word in (CASES / name / file).read_text().split()]
+
+
+def case_events(case, table, scale_enable=model.ALL_SCALES_ENABLED):
+    return model.run(case.lines, table, case.pad_value, case.cfar_scale, case.score_floor, gen_cases.GAUSSIANS,
+                     scale_enable)
+
+
+@pytest.mark.parametrize("name", RELEASED_CASES)
+def test_all_scales_give_released_events(name):
+    case = gen_cases.BUILDERS[name]()
+    table = gen_cases.reciprocal_table()
+    expected = case_words(name, "events.hex")
+    events = case_events(case, table, 0xF)
+    assert [event.word for event in events] == expected[:len(events)]
+    assert len(events) == case_words(name, "params.hex")[2]
+    assert case_events(case, table, [0xF] * len(case.lines)) == events
+
+
+@pytest.mark.parametrize("mask", [0x0, 0x8, 0x1])
+def test_no_scale_or_one_scale(mask):
+    case = gen_cases.scales()
+    events = case_events(case, gen_cases.reciprocal_table(), mask)
+    if mask == 0:
+        assert events == []
+    else:
+        assert events and all(event.scale == mask.bit_length() - 1 for event in events)
+
+
+def test_no_scale_detects_nothing_at_any_threshold():
+    lines = spot_scene(14, 7, 1000, depth=4000)
+    assert model.run(lines, constant_table(65535), score_floor=0, cfar_scale=0, gaussians=5) != []
+    assert model.run(lines, constant_table(65535), score_floor=0, cfar_scale=0, gaussians=5, scale_enable=0) == []
+
+
+@pytest.mark.parametrize("mask", range(16))
+def test_disabled_scale_is_never_chosen(mask):
+    events = case_events(gen_cases.scales(), gen_cases.reciprocal_table(), mask)
+    assert all((mask >> event.scale) & 1 for event in events)
+
+
+def test_disabled_scale_gives_way_to_the_next():
+    # Scale 0 scores 200 and scale 1 120, so with scale 0 disabled the event moves to scale 1
+    scores = np.zeros((4, FULL), dtype=np.int64)
+    scores[0, 1000] = 200
+    scores[1, 1000] = 120
+    for mask, scale, value in ((0xF, 0, 200), (0xE, 1, 120), (0xC, 0, 0)):
+        masked = model.enabled_scores(scores, mask)
+        score, chosen = masked.max(axis=0), masked.argmax(axis=0)
+        assert score[1000] == value
+        hits = list(model.detections(score, 64, 40))
+        assert hits == ([1000] if value else [])
+        if value:
+            assert chosen[1000] == scale
+
+
+def test_dark_pixel_moves_to_scale_one():
+    # With five Gaussians and R = 4096 the dark pixel scores 96, 79, 65 and 55
+    rows = dark_pixel_rows(512)
+    table = constant_table(4096)
+    assert list(model.scale_scores(rows, table, 5)[:, 30]) == [96, 79, 65, 55]
+    score, scale = model.line_scores(rows, table, 5)
+    assert (score[30], scale[30]) == (96, 0)
+    score, scale = model.line_scores(rows, table, 5, 0xE)
+    assert (score[30], scale[30]) == (79, 1)
+    score, scale = model.line_scores(rows, table, 5, 0x4)
+    assert (score[30], scale[30]) == (65, 2)
+
+
+def test_tie_goes_to_smallest_enabled_scale():
+    scores = np.full((4, 8), 255, dtype=np.int64)
+    for mask, scale in ((0xF, 0), (0xE, 1), (0xC, 2), (0x8, 3), (0xA, 1)):
+        assert np.all(model.enabled_scores(scores, mask).argmax(axis=0) == scale)
+
+
+def test_disabled_scale_does_not_block_neighbour():
+    # Column 1000 scores 200 at scale 0 and keeps column 1001, at 150 on scale 1, from being detected
+    scores = np.zeros((4, FULL), dtype=np.int64)
+    scores[0, 1000] = 200
+    scores[1, 1001] = 150
+    assert list(model.detections(model.enabled_scores(scores, 0xF).max(axis=0), 64, 40)) == [1000]
+    assert list(model.detections(model.enabled_scores(scores, 0xE).max(axis=0), 64, 40)) == [1001]
+
+
+def test_disabled_scale_leaves_cfar_reference():
+    # Scale 0 noise of 30 in the reference cells hides the target until scale 0 is disabled
+    scores = np.zeros((4, FULL), dtype=np.int64)
+    scores[0, 900:1100] = 30
+    scores[0, 998:1003] = 0
+    scores[3, 1000] = 100
+    assert 1000 not in model.detections(model.enabled_scores(scores, 0xF).max(axis=0), 64, 40)
+    assert 1000 in model.detections(model.enabled_scores(scores, 0xE).max(axis=0), 64, 40)
+
+
+def test_mask_changes_between_lines():
+    # The lines and columns beside each dark pixel score 32 at most, under the floor of 40
+    lines = flat_scene(14)
+    lines[6][500] -= 512
+    lines[8][1500] -= 512
+    masks = [0xF] * 7 + [0xE] * 7
+    events = model.run(lines, constant_table(4096), score_floor=40, gaussians=5, scale_enable=masks)
+    assert events == [model.Event(6, 500, 0, 96), model.Event(8, 1500, 1, 79)]
+
+
+def test_mask_list_needs_every_line():
+    with pytest.raises(ValueError):
+        model.run(flat_scene(14), constant_table(16384), scale_enable=[0xF] * 13)
+    with pytest.raises(ValueError):
+        model.run(flat_scene(14), constant_table(16384), scale_enable=0x10)
+
+
+def test_three_scales_ignore_bit_three():
+    case = gen_cases.scales()
+    lines, table = case.lines, gen_cases.reciprocal_table(4)
+    assert model.run(lines, table, score_floor=40, gaussians=4, scale_enable=0x7) == \
+        model.run(lines, table, score_floor=40, gaussians=4)
+
+
+# Scale enable case
+
+def test_write_lands_inside_one_line():
+    column = gen_cases.write_column()
+    line_period = (FULL + gen_cases.BLANKING_SAMPLES) * gen_cases.SAMPLE_NS
+    load_first = column * gen_cases.SAMPLE_NS + gen_cases.FRAME_PERIODS[0] * gen_cases.RING_PERIOD_NS
+    done_last = (column * gen_cases.SAMPLE_NS + gen_cases.FRAME_PERIODS[1] * gen_cases.RING_PERIOD_NS
+                 + gen_cases.COMMAND_CYCLES * gen_cases.CORE_PERIOD_NS)
+    assert load_first > gen_cases.LAUNCH_LATEST_NS + gen_cases.DECISION_CYCLES * gen_cases.CORE_PERIOD_NS
+    assert done_last < line_period
+
+
+def test_centre_masks_follow_writes():
+    case = gen_cases.Case("masks", flat_scene(12), [], scale_enable=0xF,
+                          writes=(gen_cases.Write(5, 0xE, 0), gen_cases.Write(7, 0x0, 0)))
+    assert gen_cases.centre_masks(case, "old") == [0xF] * 6 + [0xE] * 2 + [0x0] * 4
+    assert gen_cases.centre_masks(case, "new") == [0xF] * 5 + [0xE] * 2 + [0x0] * 5
+
+
+def test_scale_enable_case_matches_its_files():
+    case = gen_cases.scale_enable()
+    table = gen_cases.reciprocal_table()
+    masks = gen_cases.centre_masks(case)
+    events = case_events(case, table, masks)
+    assert [event.word for event in events] == case_words("scale_enable", "events.hex")
+    schedule = case_words("scale_enable", "scale_enable.hex")
+    during = {write.line for write in case.writes}
+    new_events = [event for event in case_events(case, table, gen_cases.centre_masks(case, "new"))
+                  if event.line in during]
+    assert schedule[:3] == [case.scale_enable, len(case.writes), len(new_events)]
+    assert schedule[3:] == [word for write in case.writes for word in (write.line, write.value, write.column)]
+    assert case_words("scale_enable", "events_new.hex") == [event.word for event in new_events]
+
+    # A line with a write that keeps its events, and one that does not
+    for write in case.writes:
+        kept = [e for e in events if e.line == write.line] == [e for e in new_events if e.line == write.line]
+        assert kept == write.same_events
+
+    # Every mask of the case decides lines of its own, and none makes an event at a disabled scale
+    assert {0xF, 0xE, 0x7, 0x0} <= set(masks[4:len(masks) - 4])
+    assert all((masks[event.line] >> event.scale) & 1 for event in events)
+    assert not [event for event in events if masks[event.line] == 0]
