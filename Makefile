@@ -17,8 +17,42 @@ REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/mandrel_chip/base
 STAMPS := $(WORK_HOME)/stamps
 SIGNOFF_CONFIG := signoff/mandrel_chip.toml
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
-       WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+# ORFS in a work home
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
+       WORK_HOME=$(1) NUM_CORES=$(NUM_CORES)
+ORFS = $(call orfs,$(WORK_HOME))
+
+# ECO of release 1.2 (scripts/eco.mk)
+ECO_WORK := build/eco1
+ECO_HOME := $(abspath $(ECO_WORK)/flow)
+ECO_RESULTS := $(ECO_HOME)/results/ihp-sg13g2/mandrel_chip/base
+ECO_REPORTS := $(ECO_HOME)/reports/ihp-sg13g2/mandrel_chip/base
+ECO_SIGNOFF_CONFIG := signoff/mandrel_chip_eco1.toml
+
+# Chip of the own checks and the hand-off views: CHIP=base is release 1.2,
+# CHIP=eco1 its ECO. Release 1.2's generated documents stay in its reports,
+# and doc/ gets the ECO's. make signoff clears CHIP_FLOW in the environment
+# for its own checks, since it has built both chips before them.
+CHIP ?= eco1
+ifeq ($(CHIP),base)
+CHIP_HOME := $(WORK_HOME)
+CHIP_NAME := mandrel_chip
+CHIP_DESIGN := design.json
+CHIP_SOURCES :=
+CHIP_FLOW ?= finish
+CHIP_DOCS := $(REPORTS)
+else ifeq ($(CHIP),eco1)
+CHIP_HOME := $(ECO_HOME)
+CHIP_NAME := mandrel_chip-eco1
+CHIP_DESIGN := $(ECO_WORK)/design.json
+CHIP_SOURCES := eco-rtl
+CHIP_FLOW ?= eco-finish
+CHIP_DOCS := doc
+else
+$(error CHIP is base or eco1, not $(CHIP))
+endif
+CHIP_RESULTS := $(CHIP_HOME)/results/ihp-sg13g2/mandrel_chip/base
+CHIP_REPORTS := $(CHIP_HOME)/reports/ihp-sg13g2/mandrel_chip/base
 
 # Stage keys
 # A stage's key hashes the previous stage's key, the content of its own input
@@ -27,8 +61,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
 # setting must sit under the config heading of the first stage that reads it.
 # The first key also holds the tool and kit versions.
 TOOL_VERSIONS = { yosys -V; openroad -version; cat $(PDK_ROOT)/ihp-sg13g2/versions.txt; } 2>/dev/null
-OVERRIDES := $(sort $(filter-out NUM_CORES=% WORK=%,$(MAKEOVERRIDES)))
-section = awk -v from='$(1)' -v to='$(2)' 'BEGIN { on = from == "" } to != "" && $$0 == to { on = 0 } from != "" && $$0 == from { on = 1 } on' $(CONFIG)
+OVERRIDES := $(sort $(filter-out NUM_CORES=% WORK=% CHIP=%,$(MAKEOVERRIDES)))
+section = awk -v from='$(1)' -v to='$(2)' 'BEGIN { on = from == "" && to != "" } to != "" && $$0 == to { on = 0 } from != "" && $$0 == from { on = 1 } on' $(CONFIG)
 
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard constraints/*)) $(MANDREL_RTL) $(MANDREL_SDC) \
                flow/scripts/keep_pads.tcl
@@ -48,21 +82,23 @@ FINAL_INPUTS =
 GDS_INPUTS = flow/scripts/gds_finish.sh flow/scripts/layout_fill.py
 
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) and $(5) the config
-# headings that open this stage's settings and the next stage's, $(6) result
-# that must exist afterwards, $(7) command
+# headings that open this stage's settings and the next stage's (both empty
+# for none), $(6) result that must exist afterwards, $(7) command, $(8) folder
+# of the stage's and the previous stage's keys if not $(STAMPS)
 define run_stage
-	@mkdir -p $(STAMPS)
-	@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null || $(TOOL_VERSIONS); \
+	@stamps=$(strip $(or $(8),$(STAMPS))); \
+	mkdir -p $$stamps; \
+	key=$$( { cat $$stamps/$(2).key 2>/dev/null || $(TOOL_VERSIONS); \
 	          for file in $(3); do echo "$$file"; cat "$$file"; done; \
 	          $(call section,$(4),$(5)); \
 	          echo '$(OVERRIDES)'; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(6) ] && [ "$$(cat $(STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	if [ -f $(6) ] && [ "$$(cat $$stamps/$(1).key 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1): unchanged, keeping $(6)"; \
 	else \
-	  rm -f $(STAMPS)/$(1).key; \
+	  rm -f $$stamps/$(1).key; \
 	  $(7); \
 	  test -f $(6); \
-	  echo "$$key" > $(STAMPS)/$(1).key; \
+	  echo "$$key" > $$stamps/$(1).key; \
 	fi
 endef
 
@@ -101,16 +137,18 @@ route: grt
 # are estimated from placement. Run 19's single round met hold with 0.1 ns to
 # spare before routing and missed it by 0.069 ns (func) and 0.187 ns (shift)
 # after.
-eco_round = ECO_IN=$(1) ECO_OUT=$(2) $(ORFS) ECO_BALANCE_CLOCKS=$(3) run \
+# $(1) input, $(2) output, $(3) clock balancing 1 or 0, $(4) work home
+eco_round = ECO_IN=$(1) ECO_OUT=$(2) $(call orfs,$(4)) ECO_BALANCE_CLOCKS=$(3) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(2)
-eco_extract = ECO_IN=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)
+# $(1) input, $(2) log, $(3) work home
+eco_extract = ECO_IN=$(1) $(call orfs,$(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)
 
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),# eco,# finishing,$(RESULTS)/6_1_fill.odb,\
-	  $(call eco_extract,5_route,5_4_eco_extract) && \
-	  $(call eco_round,5_route,6_1_eco1,1) && \
-	  $(call eco_extract,6_1_eco1,6_1_eco1_extract) && \
-	  $(call eco_round,6_1_eco1,6_1_fill,0))
+	  $(call eco_extract,5_route,5_4_eco_extract,$(WORK_HOME)) && \
+	  $(call eco_round,5_route,6_1_eco1,1,$(WORK_HOME)) && \
+	  $(call eco_extract,6_1_eco1,6_1_eco1_extract,$(WORK_HOME)) && \
+	  $(call eco_round,6_1_eco1,6_1_fill,0,$(WORK_HOME)))
 
 # ORFS's final report writes 6_final.odb, .def, .v and .spef, and its GDS
 # merge the design with the kit's cells as 6_1_merged.gds.
@@ -123,9 +161,9 @@ finish: final
 	$(call run_stage,finish,final,$(GDS_INPUTS),# finishing,,$(RESULTS)/6_final.gds,\
 	  flow/scripts/gds_finish.sh $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds)
 
-# clock insertion, skew, slew and hold-buffer share of the latest database,
-# and doc/clock_report.rst from them, written even where a figure misses
-CLOCK_DB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
+# clock insertion, skew, slew and hold-buffer share of the chip's latest
+# database, and its clock report from them, written even where a figure misses
+CLOCK_DB = $(lastword $(wildcard $(CHIP_RESULTS)/4_cts.odb $(CHIP_RESULTS)/6_final.odb))
 # The generated documents name the run, given in the environment as
 # RUN_NAME, since a variable on make's command line enters the stage keys.
 RUN_NAME ?= latest build
@@ -134,22 +172,22 @@ CLOCK_COMMIT ?= $(shell git describe --always --dirty --exclude='*' 2>/dev/null)
 
 clocks:
 	status=0; \
-	CLOCK_DB=$(CLOCK_DB) CLOCK_WORK=$(REPORTS)/clocks CLOCK_THREADS=4 CLOCK_JOBS=2 \
-	  $(if $(wildcard $(RESULTS)/6_final.spef),CLOCK_SPEF=$(RESULTS)/6_final.spef) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_WORK=$(CHIP_REPORTS)/clocks CLOCK_THREADS=4 CLOCK_JOBS=2 \
+	  $(if $(wildcard $(CHIP_RESULTS)/6_final.spef),CLOCK_SPEF=$(CHIP_RESULTS)/6_final.spef) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	CLOCK_RUN='$(CLOCK_RUN)' CLOCK_COMMIT='$(CLOCK_COMMIT)' \
-	  python3 scripts/clock_doc.py $(REPORTS)/clocks/clock_report.csv doc/clock_report.rst || status=1; \
+	  python3 scripts/clock_doc.py $(CHIP_REPORTS)/clocks/clock_report.csv $(CHIP_DOCS)/clock_report.rst || status=1; \
 	exit $$status
 
 # pad list, bond table and board timing of the final database
-PADS_DB ?= $(RESULTS)/6_final.odb
+PADS_DB ?= $(CHIP_RESULTS)/6_final.odb
 PADS_RUN ?= $(RUN_NAME)
 PADS_COMMIT ?= $(shell git describe --always --dirty --exclude='*' 2>/dev/null)
-PADS_OUT ?= doc/pads.rst
+PADS_OUT ?= $(CHIP_DOCS)/pads.rst
 
-pads: finish
+pads: $(CHIP_FLOW)
 	PADS_DB=$(PADS_DB) PADS_SPEF=$(basename $(PADS_DB)).spef PADS_RUN="$(PADS_RUN)" PADS_COMMIT=$(PADS_COMMIT) \
-	  PADS_WORK=$(REPORTS)/pads PADS_THREADS=2 PADS_OUT=$(abspath $(PADS_OUT)) \
+	  PADS_WORK=$(CHIP_REPORTS)/pads PADS_THREADS=2 PADS_OUT=$(abspath $(PADS_OUT)) \
 	  openroad -python -no_splash -exit scripts/pad_table.py 2>&1 | grep -v 'ORD-0039'
 
 # Checks
@@ -164,14 +202,23 @@ check: place
 
 # The same check must fail on the placed database with one deliberate error
 # made in memory: a line buffer moved out of its pair, a cell moved into the
-# notch, two pads of different sides swapped.
+# notch, two pads of different sides swapped. The ECO has no placement of
+# its own, so its faults go into its final database.
 FAULTS = move_line_buffer:macro_pairs cell_in_notch:notch_cells swap_pads:pad_sides
+ifeq ($(CHIP),base)
+FAULT_FLOW = place
+FAULT_CHECK = $(CHECK)
+else
+FAULT_FLOW = $(CHIP_FLOW)
+FAULT_CHECK = CHECK_DB=$(CHIP_RESULTS)/6_final.odb CHECK_STAGE=final \
+              CHECK_VARS=$(CHIP_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl $(OPENROAD) scripts/check_floorplan.tcl
+endif
 
-fault: place
-	$(ORFS) vars
+fault: $(FAULT_FLOW)
+	$(call orfs,$(CHIP_HOME)) vars
 	for fault in $(FAULTS); do \
-	  log=$(REPORTS)/check_fault_$${fault%%:*}.log; \
-	  if CHECK_FAULT=$${fault%%:*} $(CHECK) > $$log 2>&1; then \
+	  log=$(CHIP_REPORTS)/check_fault_$${fault%%:*}.log; \
+	  if CHECK_FAULT=$${fault%%:*} $(FAULT_CHECK) > $$log 2>&1; then \
 	    echo "check passed with fault $${fault%%:*}"; exit 1; \
 	  fi; \
 	  grep "FAIL $${fault##*:}" $$log; \
@@ -180,33 +227,78 @@ fault: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
 
+# floorplan targets and scan chains on the final database
+final-check: $(CHIP_FLOW)
+	$(call orfs,$(CHIP_HOME)) vars
+	CHECK_DB=$(CHIP_RESULTS)/6_final.odb CHECK_STAGE=final CHECK_VARS=$(CHIP_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(CHIP_REPORTS)/check_floorplan_final.log
+
+scan-shift-final: $(CHIP_FLOW)
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHIP_RESULTS)/6_final.odb
+
 # sign-off
-# The whole chain from the sources to the GDS, then signoff with every check
-# in all modes, then the project's own checks on the same results and on
-# their planted faults. Each runs even where one before it failed, and the
-# target fails if any did. signoff's figures go to runs/signoff.csv.
+# Release 1.2 from the sources to the GDS, then its signoff run beside the
+# ECO's stages, the ECO's signoff run as soon as its GDS is there, and the
+# project's own checks and their planted faults on each chip once its signoff
+# run has ended. Each part runs even where one before it failed, and the
+# target fails if any did. Both signoff runs write their figures to
+# runs/signoff.csv when they end, about 40 minutes apart, and the target fails
+# if either's rows are missing afterwards.
 OWN_CHECKS = xsim clocks pads em tm2 layers fill final-check scan-shift-final
 OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault fill-fault pads-fault handoff-fault fault
 
+# threads of the parallel parts, beside each other on 15 cores
+SIGNOFF_JOBS ?= 7
+ECO_JOBS ?= 8
+PART_LOGS = build/logs
+
+# shell function that runs one part and prints its wall time
+TIMED = timed() { \
+	  local part=$$1 start=$$SECONDS result=0; shift; \
+	  "$$@" || result=1; \
+	  local seconds=$$(( SECONDS - start )); \
+	  echo "== $$part: $$(( seconds / 60 )) min $$(( seconds % 60 )) s, $$( [ $$result = 0 ] && echo passed || echo FAILED)"; \
+	  return $$result; \
+	}
+
 # The generated documents name the commit as it stood when the command
 # began, before the run's own records changed the tree.
-signoff: finish
-	status=0; commit=$$(git describe --always --dirty --exclude='*' 2>/dev/null); \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
-	  echo "== $$target"; \
-	  CLOCK_COMMIT="$$commit" PADS_COMMIT="$$commit" $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; status=1; }; \
+signoff:
+	@status=0; commit=$$(git describe --always --dirty --exclude='*' 2>/dev/null); start=$$SECONDS; \
+	mkdir -p $(PART_LOGS); \
+	$(TIMED); \
+	own_checks() { \
+	  local failed=0; \
+	  for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
+	    echo "== $$1 $$target"; \
+	    CHIP_FLOW= CLOCK_COMMIT="$$commit" PADS_COMMIT="$$commit" \
+	      $(MAKE) --no-print-directory $$target CHIP=$$1 NUM_CORES=$$2 || { echo "$$target FAILED"; failed=1; }; \
+	  done; \
+	  return $$failed; \
+	}; \
+	flow=0; eco_signoff=; \
+	timed "release 1.2 flow" $(MAKE) --no-print-directory finish || { flow=1; status=1; }; \
+	timed "release 1.2 signoff" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record \
+	  > $(PART_LOGS)/signoff_base.log 2>&1 & base_signoff=$$!; \
+	if [ $$flow = 0 ] && timed "ECO stages" $(MAKE) --no-print-directory eco-finish NUM_CORES=$(ECO_JOBS); then \
+	  timed "ECO signoff" signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_JOBS) --record \
+	    > $(PART_LOGS)/signoff_eco1.log 2>&1 & eco_signoff=$$!; \
+	else \
+	  echo "== ECO signoff: not run, the ECO's database is not built"; status=1; \
+	fi; \
+	wait $$base_signoff || status=1; \
+	cat $(PART_LOGS)/signoff_base.log; \
+	timed "release 1.2 own checks" own_checks base $(SIGNOFF_JOBS) || status=1; \
+	if [ -n "$$eco_signoff" ]; then \
+	  wait $$eco_signoff || status=1; \
+	  cat $(PART_LOGS)/signoff_eco1.log; \
+	  timed "ECO own checks" own_checks eco1 $(NUM_CORES) || status=1; \
+	fi; \
+	for name in mandrel_chip mandrel_chip-eco1; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no row for $$name"; status=1; }; \
 	done; \
+	echo "== make signoff: $$(( (SECONDS - start) / 60 )) min"; \
 	exit $$status
-
-# floorplan targets and scan chains on the final database
-final-check: finish
-	$(ORFS) vars
-	CHECK_DB=$(RESULTS)/6_final.odb CHECK_STAGE=final CHECK_VARS=$(WORK_HOME)/objects/ihp-sg13g2/mandrel_chip/base/vars.tcl \
-	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan_final.log
-
-scan-shift-final: finish
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb
 
 # Each partial run gets its own folder, because a run empties its folder.
 # From the RTL freeze on, coverage runs with the bench.
@@ -216,18 +308,40 @@ bench:
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-ci: model-test bench check fault early
+# CI
+# The function checks of release 1.2 and of the ECO run side by side, with
+# the threads split between them, beside release 1.2's flow through
+# placement with its checks.
+CI_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
+ci: model-test
+	@status=0; \
+	mkdir -p $(PART_LOGS); \
+	$(TIMED); \
+	timed "release 1.2 function checks" $(MAKE) --no-print-directory bench NUM_CORES=$(CI_JOBS) \
+	  > $(PART_LOGS)/ci_bench.log 2>&1 & bench=$$!; \
+	timed "ECO function checks" $(MAKE) --no-print-directory eco-bench NUM_CORES=$(CI_JOBS) \
+	  > $(PART_LOGS)/ci_eco_bench.log 2>&1 & eco_bench=$$!; \
+	timed "release 1.2 placement and its checks" $(MAKE) --no-print-directory check fault early CHIP=base || status=1; \
+	wait $$bench || status=1; \
+	cat $(PART_LOGS)/ci_bench.log; \
+	wait $$eco_bench || status=1; \
+	cat $(PART_LOGS)/ci_eco_bench.log; \
+	exit $$status
 
 image: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/3_place.png \
 	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
 
-final_image: finish
-	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_IMAGE=$(REPORTS)/6_final.png LAYOUT_PIXELS=800 \
+final_image: $(CHIP_FLOW)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(CHIP_RESULTS)/6_final.odb LAYOUT_IMAGE=$(CHIP_REPORTS)/6_final.png LAYOUT_PIXELS=800 \
 	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
 
 clean:
-	rm -rf $(WORK_HOME)
+	rm -rf $(WORK_HOME) $(ECO_WORK)
+
+# ECO stages
+include scripts/eco.mk
 
 # Own checks beside signoff
 include scripts/checks.mk

@@ -13,48 +13,56 @@ RESULTS ?= $(abspath $(WORK))/results/ihp-sg13g2/mandrel_chip/base
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
-CHECK_WORK := build/checks
+# The Makefile names the chip. On their own these checks take release 1.2.
+CHIP ?= base
+CHIP_RESULTS ?= $(RESULTS)
+CHIP_NAME ?= mandrel_chip
+CHIP_DESIGN ?= design.json
+CHIP_SOURCES ?=
+
+CHECK_WORK := build/checks/$(CHIP)
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_PYTHON_OPENROAD = openroad -python -no_splash -exit
 
-SCAN_DB ?= $(RESULTS)/3_place.odb
-CLOCK_DB ?= $(RESULTS)/4_cts.odb
+SCAN_DB ?= $(CHIP_RESULTS)/3_place.odb
+CLOCK_DB ?= $(CHIP_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
-EM_DB ?= $(RESULTS)/6_final.odb
-EM_IR_DIR ?= build/signoff/mandrel_chip/ir
-TM2_GDS ?= $(RESULTS)/6_final.gds
-LAYERS_DB ?= $(RESULTS)/6_final.odb
+EM_DB ?= $(CHIP_RESULTS)/6_final.odb
+EM_IR_DIR ?= build/signoff/$(CHIP_NAME)/ir
+TM2_GDS ?= $(CHIP_RESULTS)/6_final.gds
+LAYERS_DB ?= $(CHIP_RESULTS)/6_final.odb
 
 # The planted faults need only the placed database, whatever stage the
-# real checks are at.
-FAULT_DB ?= $(RESULTS)/3_place.odb
+# real checks are at. The ECO has no placement of its own and takes its
+# final database.
+FAULT_DB ?= $(if $(filter base,$(CHIP)),$(CHIP_RESULTS)/3_place.odb,$(CHIP_RESULTS)/6_final.odb)
 
-XSIM_SOURCES := tests/xsim/xsim_tb.sv $(wildcard rtl/*.sv) $(wildcard tests/cases/latency/*)
+# RTL of the chip's design file
+XSIM_SOURCES := tests/xsim/xsim_tb.sv $(if $(filter base,$(CHIP)),$(wildcard rtl/*.sv)) $(wildcard tests/cases/latency/*)
+DESIGN_RTL = python3 -c 'import json; print(" ".join(json.load(open("$(CHIP_DESIGN)"))["files"]))'
 
 .PHONY: pads-fault xsim scan-shift clock-report em tm2 layers xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault \
         layers-fault
 
 # four-state reset
-xsim: scripts/xsim_reset.sh $(XSIM_SOURCES)
+xsim: scripts/xsim_reset.sh $(XSIM_SOURCES) $(CHIP_SOURCES)
 	@mkdir -p $(CHECK_WORK)
-	scripts/xsim_reset.sh | tee $(CHECK_WORK)/xsim.log
+	rtl=$$($(DESIGN_RTL)); \
+	XSIM_WORK=$(CHECK_WORK)/xsim XSIM_RTL="$$rtl" scripts/xsim_reset.sh | tee $(CHECK_WORK)/xsim.log
 
 # Each define in a scratch copy of mandrel_chip turns one control output
 # unknown, the first during traffic and the second from reset release.
-xsim-fault: scripts/xsim_reset.sh tests/xsim/xsim_faults.svh $(XSIM_SOURCES)
+xsim-fault: scripts/xsim_reset.sh tests/xsim/xsim_faults.svh $(XSIM_SOURCES) $(CHIP_SOURCES)
 	rm -rf $(CHECK_WORK)/xsim_fault
-	mkdir -p $(CHECK_WORK)/xsim_fault
-	files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
-	for file in $$files; do \
-	  mkdir -p $(CHECK_WORK)/xsim_fault/$$(dirname $$file); \
-	  cp $$file $(CHECK_WORK)/xsim_fault/$$file; \
-	done; \
+	mkdir -p $(CHECK_WORK)/xsim_fault/rtl
+	files=$$($(DESIGN_RTL)); \
+	cp $$files $(CHECK_WORK)/xsim_fault/rtl; \
 	sed -i 's|^endmodule|`include "$(CURDIR)/tests/xsim/xsim_faults.svh"\n\nendmodule|' $(CHECK_WORK)/xsim_fault/rtl/mandrel_chip.sv; \
 	for fault in XSIM_FAULT_EVENT XSIM_FAULT_OVERFLOW; do \
 	  log=$(CHECK_WORK)/xsim_fault/$$fault.log; \
 	  if XSIM_WORK=$(CHECK_WORK)/xsim_fault/$$fault XSIM_DEFINES=$$fault \
-	     XSIM_RTL="$$(for file in $$files; do printf '%s ' $(CHECK_WORK)/xsim_fault/$$file; done)" \
+	     XSIM_RTL="$$(for file in $$files; do printf '%s ' $(CHECK_WORK)/xsim_fault/rtl/$$(basename $$file); done)" \
 	     scripts/xsim_reset.sh > $$log; then \
 	    echo "xsim passed with $$fault"; exit 1; \
 	  fi; \
@@ -65,7 +73,7 @@ xsim-fault: scripts/xsim_reset.sh tests/xsim/xsim_faults.svh $(XSIM_SOURCES)
 # scan shift
 scan-shift: scripts/scan_shift.sh tests/scan/scan_tb.sv tests/scan/scan_chains.py tests/scan/write_netlist.tcl $(SCAN_DB)
 	@mkdir -p $(CHECK_WORK)
-	SCAN_DB=$(SCAN_DB) scripts/scan_shift.sh | tee $(CHECK_WORK)/scan_shift.log
+	SCAN_DB=$(SCAN_DB) SCAN_WORK=$(CHECK_WORK)/scan scripts/scan_shift.sh | tee $(CHECK_WORK)/scan_shift.log
 
 # An inverter in a link of chain 2 must fail the simulation, and a link of
 # chain 2 tied low must fail the trace, while the other chains pass.
@@ -125,7 +133,8 @@ clock-report-fault: scripts/clock_report.tcl scripts/clock_doc.py $(CLOCK_DB)
 # current density
 em: scripts/em_check.py
 	@mkdir -p $(CHECK_WORK)
-	EM_DB=$(EM_DB) EM_IR_DIR=$(EM_IR_DIR) $(CHECK_PYTHON_OPENROAD) scripts/em_check.py 2>&1 \
+	EM_DB=$(EM_DB) EM_IR_DIR=$(EM_IR_DIR) EM_REPORT=$(CHECK_WORK)/em/em_report.txt \
+	  $(CHECK_PYTHON_OPENROAD) scripts/em_check.py 2>&1 \
 	  | grep -v 'ORD-0039' | tee $(CHECK_WORK)/em.log
 
 # One VDD segment at 40 mA/um on TopMetal2 must be the only miss.
@@ -197,7 +206,7 @@ layers-fault: scripts/routing_layers.tcl tests/layers/plant_wire.tcl flow/config
 	grep "^LAYERS FAIL: missing database" $$log
 
 # fill kept out of the pad ring and the SRAMs
-FILL_GDS ?= $(RESULTS)/6_final.gds
+FILL_GDS ?= $(CHIP_RESULTS)/6_final.gds
 FILL_SRAMS ?= 10
 FILL_PADS ?= 75
 
@@ -236,7 +245,7 @@ fill-fault: scripts/fill_check.py tests/fill/bad_gds.py
 
 # A bond pad moved off its pad cell and a lost line of the board timing
 # report must each fail the pad table, for its own reason.
-PADS_DB ?= $(RESULTS)/6_final.odb
+PADS_DB ?= $(CHIP_RESULTS)/6_final.odb
 
 pads-fault: scripts/pad_table.py scripts/board_timing.tcl $(PADS_DB)
 	rm -rf $(CHECK_WORK)/pads_fault

@@ -13,7 +13,12 @@ RESULTS ?= $(abspath $(WORK))/results/ihp-sg13g2/mandrel_chip/base
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
-HANDOFF_DIR ?= build/handoff
+# The Makefile names the chip, the ECO unless CHIP=base. On their own these
+# targets take release 1.2.
+CHIP ?= base
+CHIP_RESULTS ?= $(RESULTS)
+
+HANDOFF_DIR ?= build/handoff/$(CHIP)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -43,9 +48,9 @@ HANDOFF_SUPPLIES = VDD VSS IOVDD IOVSS
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/mandrel_chip,.gds .lef .v _pwr.v .spef \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-# From the Makefile the views follow the flow's own results, which finish
+# From the Makefile the views follow the chip's own results, which its flow
 # brings up to date. Results named on the command line are taken as they are.
-HANDOFF_FLOW = $(if $(ORFS),$(if $(filter command line,$(origin RESULTS)),,finish))
+HANDOFF_FLOW = $(if $(ORFS),$(if $(filter command line,$(origin CHIP_RESULTS)),,$(CHIP_FLOW)))
 
 # Every step fails on a warning or error of the tool, and a read also on its
 # own FAIL lines. A step that fails removes what it wrote, so that the next
@@ -65,30 +70,30 @@ handoff: $(HANDOFF_FLOW)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-read
 
 # GDS with pad ring, seal ring and fill
-$(HANDOFF_DIR)/mandrel_chip.gds: $(RESULTS)/6_final.gds
+$(HANDOFF_DIR)/mandrel_chip.gds: $(CHIP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	TIMEFORMAT="gds: %R s"; time cp $< $@
 
 # abstract and netlists
 $(HANDOFF_DIR)/mandrel_chip.lef $(HANDOFF_DIR)/mandrel_chip.v $(HANDOFF_DIR)/mandrel_chip_pwr.v &: \
-    $(RESULTS)/6_final.odb scripts/handoff_abstract.tcl
+    $(CHIP_RESULTS)/6_final.odb scripts/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call handoff_run,abstract and netlists,abstract,$(HANDOFF_DIR)/mandrel_chip.lef $(HANDOFF_DIR)/mandrel_chip.v $(HANDOFF_DIR)/mandrel_chip_pwr.v,\
 	  HANDOFF_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS="$(HANDOFF_LIBS_typ_1p20V_25C)" \
 	  $(HANDOFF_OPENROAD) scripts/handoff_abstract.tcl)
 
 # parasitics
-$(HANDOFF_DIR)/mandrel_chip.spef: $(RESULTS)/6_final.odb $(HANDOFF_RULES) scripts/handoff_spef.tcl
+$(HANDOFF_DIR)/mandrel_chip.spef: $(CHIP_RESULTS)/6_final.odb $(HANDOFF_RULES) scripts/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call handoff_run,spef,spef,$@,\
 	  HANDOFF_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES=$(HANDOFF_RULES) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_spef.tcl)
 
 # constraints by mode
-$(HANDOFF_DIR)/mandrel_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(RESULTS)/6_final.odb scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/mandrel_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(CHIP_RESULTS)/6_final.odb scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call handoff_run,sdc $*,sdc_$*,$@,\
-	  HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_LIBS="$(HANDOFF_LIBS_typ_1p20V_25C)" \
+	  HANDOFF_DB=$(CHIP_RESULTS)/6_final.odb HANDOFF_LIBS="$(HANDOFF_LIBS_typ_1p20V_25C)" \
 	  HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_OUT=$@ $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
 
 # constraints of the timing models
@@ -104,7 +109,7 @@ $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_DIR)/mandrel_chip_func.sdc
 	     { print }' $< > $@ || { rm -f $@; exit 1; }
 
 # timing models, one OpenROAD run a corner
-$(HANDOFF_DIR)/mandrel_chip_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_DIR)/mandrel_chip.spef $(HANDOFF_WORK)/func_model.sdc \
+$(HANDOFF_DIR)/mandrel_chip_%.lib: $(CHIP_RESULTS)/6_final.odb $(HANDOFF_DIR)/mandrel_chip.spef $(HANDOFF_WORK)/func_model.sdc \
     scripts/handoff_liberty.tcl
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "no kit libraries for the corner $*"; exit 1; }
 	$(call handoff_run,liberty $*,liberty_$*,$@,\
