@@ -52,10 +52,12 @@ eco-function: finish eco-synth
 
 # repair round on the extraction of the changed database, as the second
 # round of release 1.2's ECO, with every start cell in place
+# (eco_frozen.tcl around the released eco.tcl)
 eco-repair: eco-function
-	$(call run_stage,eco-repair,eco-function,$(ECO_INPUTS),# eco,# finishing,$(ECO_RESULTS)/6_1_fill.odb,\
+	$(call run_stage,eco-repair,eco-function,flow/scripts/eco_frozen.tcl $(ECO_INPUTS),# eco,# finishing,$(ECO_RESULTS)/6_1_fill.odb,\
 	  $(call eco_extract,6_0_function,6_0_function_extract,$(ECO_HOME)) && \
-	  ECO_FROZEN=1 $(call eco_round,6_0_function,6_1_fill,0,$(ECO_HOME)),\
+	  ECO_IN=6_0_function ECO_OUT=6_1_fill $(call orfs,$(ECO_HOME)) ECO_BALANCE_CLOCKS=0 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_frozen.tcl RUN_LOG_NAME_STEM=6_1_fill,\
 	  $(ECO_STAMPS))
 
 # final report and GDS merge

@@ -124,22 +124,6 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# On the signed-off chip (ECO_FROZEN) no released cell may move. The
-# functional ECO lists its own cells in eco_changes.txt, and only those and
-# the cells that the repairs add are legalised.
-set frozen [expr { [info exists ::env(ECO_FROZEN)] && $::env(ECO_FROZEN) }]
-set own [dict create]
-if { $frozen } {
-  set changes [open $::env(REPORTS_DIR)/eco_changes.txt]
-  while { [gets $changes line] >= 0 } {
-    if { [lindex $line 0] == "added" } {
-      dict set own [lindex $line 1] 1
-    }
-  }
-  close $changes
-  utl::info FLW 1020 "[dict size $own] cells of the functional ECO, the rest of the chip held in place"
-}
-
 # repair
 remove_fillers
 global_route -start_incremental
@@ -371,40 +355,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A released cell that a repair made wider keeps its place only where the
-# row beside it is free. Where it is not, the old size comes back, since the
-# cell would have to move.
-if { $frozen } {
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set restored 0
-  dict for {name master} $placed_before {
-    set inst [$block findInst $name]
-    if { [dict exists $own $name] || $inst == "NULL" || [[$inst getMaster] getName] == $master } {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x0 x1 other
-      if { $other != $inst && $x0 < [$box xMax] && $x1 > [$box xMin] } {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr restored
-        break
-      }
-    }
-  }
-  utl::info FLW 1022 "$restored resized released cells given back their size for want of room"
-  foreach inst [$block getInsts] {
-    if { [dict exists $placed_before [$inst getName]] && ![dict exists $own [$inst getName]]
-         && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -464,34 +414,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 set unwired [unwired_nets $block]
 if { [llength $unwired] > 0 } {
   utl::warn FLW 962 "[llength $unwired] nets left without wire: [lrange $unwired 0 19]"
-}
-
-# The frozen check's exceptions: the new flops, and every released cell
-# that is gone.
-if { $frozen } {
-  set now [dict create]
-  foreach inst [$block getInsts] {
-    dict set now [$inst getName] 1
-  }
-  set except [open $::env(REPORTS_DIR)/eco_frozen_except.txt w]
-  set changes [open $::env(REPORTS_DIR)/eco_changes.txt]
-  while { [gets $changes line] >= 0 } {
-    if { [lindex $line 0] == "flop" } {
-      puts $except $line
-    }
-  }
-  close $changes
-  set released [open $::env(REPORTS_DIR)/eco_released_cells.txt]
-  set gone 0
-  while { [gets $released name] >= 0 } {
-    if { ![dict exists $now $name] } {
-      puts $except [list removed $name]
-      incr gone
-    }
-  }
-  close $released
-  close $except
-  utl::info FLW 1021 "$gone released cells removed in all, listed in eco_frozen_except.txt"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
