@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 37, measured on
-``6_final.odb`` (commit 3f93ffe) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 38, measured on
+``6_final.odb`` (commit 3997c78) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -34,7 +34,7 @@ The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
 they take 2.83% of the standard-cell area, against a limit of 10%.
 
-.. list-table:: Hold-buffer share (run 37)
+.. list-table:: Hold-buffer share (run 38)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -42,23 +42,23 @@ they take 2.83% of the standard-cell area, against a limit of 10%.
      - Count
      - Area (um²)
    * - Hold repair
-     - 922
-     - 15,056
+     - 924
+     - 15,089
    * - Planned delay cells
      - 360
      - 5,879
    * - All standard cells
      -
-     - 739,502
+     - 740,928
 
 Functional mode (``func``)
 --------------------------
 
-``core_clk`` reaches 4,133 flops and 10 SRAM clock pins, ``pix_clk`` 688 flops
+``core_clk`` reaches 4,141 flops and 10 SRAM clock pins, ``pix_clk`` 688 flops
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 37)
+.. list-table:: Clock tree in ``func`` (run 38)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -73,10 +73,10 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.444 / 2.633 / 2.741
+     - 2.444 / 2.634 / 2.740
      - 2.360 / 2.426
-     - 0.381
-     - 0.250
+     - 0.380
+     - 0.251
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
@@ -91,9 +91,9 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``core_clk``
      - fast
-     - 1.119 / 1.198 / 1.264
-     - 1.057 / 1.155
-     - 0.207
+     - 1.119 / 1.199 / 1.264
+     - 1.058 / 1.155
+     - 0.206
      - 0.106
      - 74
      - 3.5 / 0.6 / - / -
@@ -127,7 +127,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``ring_clk``
      - slow
-     - 1.289 / 1.306 / 1.325
+     - 1.295 / 1.312 / 1.330
      -
      - 0.036
      -
@@ -136,7 +136,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``ring_clk``
      - typical
-     - 0.834 / 0.854 / 0.865
+     - 0.838 / 0.859 / 0.869
      -
      - 0.031
      -
@@ -145,7 +145,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``ring_clk``
      - fast
-     - 0.568 / 0.589 / 0.601
+     - 0.571 / 0.592 / 0.604
      -
      - 0.033
      -
@@ -180,7 +180,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 37, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 38, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -193,14 +193,14 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
      - 2.399
-     - 0.234
-     - 0.342
+     - 0.235
+     - 0.341
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
      - 2.385
-     - 0.248
-     - 0.356
+     - 0.249
+     - 0.355
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
@@ -217,25 +217,25 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
      - 2.360
-     - 0.273
-     - 0.381
+     - 0.274
+     - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
      - 2.426
-     - 0.207
-     - 0.315
+     - 0.208
+     - 0.314
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
      - 2.374
-     - 0.259
+     - 0.260
      - 0.367
      - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
      - 2.413
-     - 0.220
+     - 0.221
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
@@ -246,20 +246,20 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.370
-     - 0.264
-     - 0.371
+     - 2.371
+     - 0.263
+     - 0.369
      - 76
 
 Scan shift (``shift``)
 ----------------------
 
-``core_clk`` reaches 4,894 flops and 10 SRAM clock pins, ``pix_clk`` 688 flops
+``core_clk`` reaches 4,902 flops and 10 SRAM clock pins, ``pix_clk`` 688 flops
 and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 37)
+.. list-table:: Clock tree in ``shift`` (run 38)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -293,8 +293,8 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
    * - ``core_clk``
      - fast
      - 1.119 / 1.197 / 1.264
-     - 1.057 / 1.155
-     - 0.207
+     - 1.058 / 1.155
+     - 0.206
      - 0.104
      - 74
      - 3.5 / 0.6 / - / -
@@ -328,7 +328,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``ring_clk``
      - slow
-     - 2.591 / 2.608 / 2.627
+     - 2.596 / 2.614 / 2.632
      -
      - 0.036
      -
@@ -337,7 +337,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``ring_clk``
      - typical
-     - 1.680 / 1.700 / 1.711
+     - 1.684 / 1.704 / 1.715
      -
      - 0.031
      -
@@ -346,7 +346,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``ring_clk``
      - fast
-     - 1.167 / 1.187 / 1.199
+     - 1.169 / 1.190 / 1.202
      -
      - 0.033
      -
@@ -381,7 +381,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 37, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 38, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -406,13 +406,13 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
      - 2.370
-     - 0.275
+     - 0.276
      - 0.426
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
      - 2.361
-     - 0.285
+     - 0.286
      - 0.436
      - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
@@ -436,7 +436,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
      - 2.413
-     - 0.232
+     - 0.233
      - 0.383
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
@@ -447,19 +447,19 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.370
-     - 0.276
-     - 0.427
+     - 2.371
+     - 0.275
+     - 0.426
      - 76
 
 Memory BIST (``mbist``)
 -----------------------
 
-``core_clk`` reaches 4,133 flops and 20 SRAM clock pins, ``pix_clk`` 688 flops
+``core_clk`` reaches 4,141 flops and 20 SRAM clock pins, ``pix_clk`` 688 flops
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 37)
+.. list-table:: Clock tree in ``mbist`` (run 38)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -474,10 +474,10 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.444 / 2.633 / 2.741
+     - 2.444 / 2.634 / 2.740
      - 2.360 / 2.426
-     - 0.381
-     - 0.250
+     - 0.380
+     - 0.251
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
@@ -485,16 +485,16 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - typical
      - 1.602 / 1.723 / 1.793
      - 1.528 / 1.615
-     - 0.266
+     - 0.265
      - 0.164
      - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.119 / 1.198 / 1.264
-     - 1.057 / 1.155
-     - 0.207
+     - 1.119 / 1.199 / 1.264
+     - 1.058 / 1.155
+     - 0.206
      - 0.106
      - 74
      - 3.5 / 0.6 / - / -
@@ -528,7 +528,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``ring_clk``
      - slow
-     - 1.289 / 1.306 / 1.325
+     - 1.295 / 1.312 / 1.330
      -
      - 0.036
      -
@@ -537,7 +537,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``ring_clk``
      - typical
-     - 0.834 / 0.854 / 0.865
+     - 0.838 / 0.859 / 0.869
      -
      - 0.031
      -
@@ -546,7 +546,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``ring_clk``
      - fast
-     - 0.568 / 0.589 / 0.601
+     - 0.571 / 0.592 / 0.604
      -
      - 0.033
      -
@@ -581,7 +581,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 37, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 38, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -594,26 +594,26 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
      - 2.399
-     - 0.234
-     - 0.342
+     - 0.235
+     - 0.341
      - 98
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.399
-     - 0.234
-     - 0.342
+     - 0.235
+     - 0.341
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
      - 2.385
-     - 0.248
-     - 0.356
+     - 0.249
+     - 0.355
      - 71
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.385
-     - 0.248
-     - 0.356
+     - 0.249
+     - 0.355
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
@@ -624,7 +624,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.370
-     - 0.263
+     - 0.264
      - 0.370
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
@@ -642,49 +642,49 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
      - 2.360
-     - 0.273
-     - 0.381
+     - 0.274
+     - 0.380
      - 77
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.360
-     - 0.273
-     - 0.381
+     - 0.274
+     - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
      - 2.426
-     - 0.207
-     - 0.315
+     - 0.208
+     - 0.314
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.426
-     - 0.207
-     - 0.315
+     - 0.208
+     - 0.314
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
      - 2.374
-     - 0.259
+     - 0.260
      - 0.367
      - 67
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.374
-     - 0.259
+     - 0.260
      - 0.367
      - 67
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
      - 2.413
-     - 0.220
+     - 0.221
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.413
-     - 0.220
+     - 0.221
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
@@ -701,13 +701,13 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.370
-     - 0.264
-     - 0.371
+     - 2.371
+     - 0.263
+     - 0.369
      - 76
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.370
-     - 0.264
-     - 0.371
+     - 2.371
+     - 0.263
+     - 0.369
      - 76

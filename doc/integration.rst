@@ -281,8 +281,8 @@ What was run
 ------------
 
 Everything in these notes was simulated or timed on the RTL, the netlists or
-the routed database of release 1.2. Release 1.3 has not been built yet, and
-its row says what will cover it. Nothing has been measured on silicon or on
+the routed database of release 1.2 or, for ``SCALE_ENABLE``, of release
+1.3 (run 38). Nothing has been measured on silicon or on
 a board.
 
 .. list-table::
@@ -314,11 +314,10 @@ a board.
        which passes in run 37
      - Capture patterns, which this project does not generate
    * - ``SCALE_ENABLE`` (release 1.3)
-     - Not run yet. The case ``tests/cases/scale_enable`` in the patched
-       bench and the ECO's own sign-off, with the scan shift simulation on
-       the ECO's database
-     - Everything until the ECO's run, and host software that switches
-       scales on a running scanner
+     - The case ``tests/cases/scale_enable`` in the patched bench on the
+       RTL and the netlists, and the scan shift through chains of 1,225 and
+       1,226 flops on the ECO's database, in run 38's sign-off
+     - Host software that switches scales on a running scanner
    * - Board timing
      - ``scripts/pad_table.py`` on run 37's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints
@@ -347,8 +346,10 @@ supply pins, and the GDS (top cell, outline against the abstract, 75 pin
 rectangles on drawn metal). Release 1.1 was the same set of views from run
 35's database (commit 77d53b5), and release 1.0 from run 31's (commit
 4736750), made while that run's setup miss and ``make clocks`` stood open.
-Release 1.3 will be the same set of views, made from the final database of
-the scale enable ECO on run 37's database, and it has not been built yet.
+Release 1.3 is the same set of views made from run 38's ECO database
+(commit 3997c78, ``make handoff`` after its ``make signoff``), whose
+read-back passed every item (44,345 instances, ``evt_clk`` 8.13, 5.10 and
+3.57 ns at 10 pF).
 The 39 placement buffers without parasitics that stopped run 23's SPEF
 read-back are gone since
 commit 81ff705 removes buffers that drive nothing after global placement.

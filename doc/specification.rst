@@ -1072,8 +1072,8 @@ This part is open: mutant survivor 9 (the BIST's nibble compare stuck at
 pass), which no bench test catches from outside the design, since the
 kit's macro model never fails a read.
 
-Release 1.3 (see Scale enable) has not been built yet, so none of the
-figures below belongs to it.
+Release 1.3 (see Scale enable) was built and signed off in run 38, with
+the same figures as below but 4,902 registers and 740,928 um2 of cells.
 
 .. list-table:: Measured values
    :header-rows: 1

@@ -562,3 +562,33 @@ standard cells without pads and macros.
      - 0
      - 0
      - 739,502
+   * - 38t1
+     - Trial 38t1: the functional ECO (``eco_function.tcl``, each new flop on the nearest clock leaf with room) and one frozen repair round on run 37's final database (*Run 38*)
+     - GDS with seal ring and fill, ``mandrel_chip_eco1`` in all modes but with an unfinished bench patch, DRC and LVS apart, ``make clocks``
+     - +0.234
+     - 0
+     - +0.914
+     - +0.118
+     - not reported (incremental route)
+     - 0
+     - 741,019
+   * - 38t2
+     - Trial 38t2: as 38t1, each new flop on the leaf nearest the register tree's mean arrival (*Run 38*)
+     - GDS with seal ring and fill, ``mandrel_chip_eco1`` but DRC and LVS, ``make clocks``
+     - +0.234
+     - 0
+     - +0.914
+     - +0.118
+     - not reported (incremental route)
+     - not run
+     - 740,928
+   * - 38
+     - Clean ``make signoff`` of 3997c78: release 1.2 rebuilt and signed off, the ECO on it signed off by ``mandrel_chip_eco1`` (*Run 38*)
+     - both GDS with seal ring and fill, signoff of both configurations (``SIGNOFF PASS``), own checks on both chips, ``make handoff`` of the ECO'd chip
+     - +0.234
+     - 0
+     - +0.914
+     - +0.118
+     - 0 (release 1.2); not reported (the ECO's incremental route)
+     - 0
+     - 740,928 (739,502 for release 1.2)

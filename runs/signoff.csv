@@ -17,3 +17,21 @@ mandrel_chip,setup_slack_ns,0.234348
 mandrel_chip,synth_cells,41135
 mandrel_chip,timed_endpoints,51601
 mandrel_chip,wire_length_um,2.50987e+06
+mandrel_chip-eco1,bench_latency_cycles,58
+mandrel_chip-eco1,bench_lines_per_s,47348
+mandrel_chip-eco1,bench_traffic_end_ns,1.79859e+06
+mandrel_chip-eco1,bench_traffic_start_ns,1.38655e+06
+mandrel_chip-eco1,cell_area_um2,740928
+mandrel_chip-eco1,core_area_um2,3.9986e+06
+mandrel_chip-eco1,die_area_um2,7.42977e+06
+mandrel_chip-eco1,excepted_endpoints,666
+mandrel_chip-eco1,exceptions,21
+mandrel_chip-eco1,hold_slack_ns,0.118207
+mandrel_chip-eco1,max_delays_ns,25.5
+mandrel_chip-eco1,multicycles,1
+mandrel_chip-eco1,period_ns,8.5
+mandrel_chip-eco1,power_mw,32.5979
+mandrel_chip-eco1,setup_slack_ns,0.234348
+mandrel_chip-eco1,synth_cells,41521
+mandrel_chip-eco1,timed_endpoints,51681
+mandrel_chip-eco1,wire_length_um,2.52374e+06
