@@ -29,11 +29,19 @@ ECO_RESULTS := $(ECO_HOME)/results/ihp-sg13g2/mandrel_chip/base
 ECO_REPORTS := $(ECO_HOME)/reports/ihp-sg13g2/mandrel_chip/base
 ECO_SIGNOFF_CONFIG := signoff/mandrel_chip_eco1.toml
 
+# ECO of release 1.3, the spare cells (scripts/eco.mk)
+ECO2_WORK := build/eco2
+ECO2_HOME := $(abspath $(ECO2_WORK)/flow)
+ECO2_RESULTS := $(ECO2_HOME)/results/ihp-sg13g2/mandrel_chip/base
+ECO2_REPORTS := $(ECO2_HOME)/reports/ihp-sg13g2/mandrel_chip/base
+ECO2_SIGNOFF_CONFIG := signoff/mandrel_chip_eco2.toml
+
 # Chip of the own checks and the hand-off views: CHIP=base is release 1.2,
-# CHIP=eco1 its ECO. Release 1.2's generated documents stay in its reports,
-# and doc/ gets the ECO's. make signoff clears CHIP_FLOW in the environment
-# for its own checks, since it has built both chips before them.
-CHIP ?= eco1
+# CHIP=eco1 release 1.3 (the scale enable) and CHIP=eco2 release 1.4 (the
+# spare cells). The earlier releases' generated documents stay in their
+# reports, and doc/ gets release 1.4's. make signoff clears CHIP_FLOW in the
+# environment for its own checks, since it has built every chip before them.
+CHIP ?= eco2
 ifeq ($(CHIP),base)
 CHIP_HOME := $(WORK_HOME)
 CHIP_NAME := mandrel_chip
@@ -47,9 +55,16 @@ CHIP_NAME := mandrel_chip-eco1
 CHIP_DESIGN := $(ECO_WORK)/design.json
 CHIP_SOURCES := eco-rtl
 CHIP_FLOW ?= eco-finish
+CHIP_DOCS := $(ECO_REPORTS)
+else ifeq ($(CHIP),eco2)
+CHIP_HOME := $(ECO2_HOME)
+CHIP_NAME := mandrel_chip-eco2
+CHIP_DESIGN := $(ECO_WORK)/design.json
+CHIP_SOURCES := eco-rtl
+CHIP_FLOW ?= eco2-finish
 CHIP_DOCS := doc
 else
-$(error CHIP is base or eco1, not $(CHIP))
+$(error CHIP is base, eco1 or eco2, not $(CHIP))
 endif
 CHIP_RESULTS := $(CHIP_HOME)/results/ihp-sg13g2/mandrel_chip/base
 CHIP_REPORTS := $(CHIP_HOME)/reports/ihp-sg13g2/mandrel_chip/base
@@ -238,18 +253,21 @@ scan-shift-final: $(CHIP_FLOW)
 
 # sign-off
 # Release 1.2 from the sources to the GDS, then its signoff run beside the
-# ECO's stages, the ECO's signoff run as soon as its GDS is there, and the
-# project's own checks and their planted faults on each chip once its signoff
-# run has ended. Each part runs even where one before it failed, and the
-# target fails if any did. Both signoff runs write their figures to
-# runs/signoff.csv when they end, about 40 minutes apart, and the target fails
-# if either's rows are missing afterwards.
+# ECO stages, each ECO's signoff run as soon as its GDS is there (ECO 2
+# starts from ECO 1's database), and the project's own checks and their
+# planted faults on each chip once its signoff run has ended. Each part runs
+# even where one before it failed, and the target fails if any did. Every
+# signoff run writes its figures to runs/signoff.csv when it ends, and the
+# target fails if any chip's rows are missing afterwards.
 OWN_CHECKS = xsim clocks pads em tm2 layers fill final-check scan-shift-final
 OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault fill-fault pads-fault handoff-fault fault
+SPARE_CHECKS = spares spares-fault spare-fault
 
-# threads of the parallel parts, beside each other on 15 cores
-SIGNOFF_JOBS ?= 7
-ECO_JOBS ?= 8
+# Threads of the parallel parts on 15 cores. A signoff run's time is mostly
+# its DRC, so five threads serve it, and up to three run beside the ECO
+# stages.
+SIGNOFF_JOBS ?= 5
+ECO_JOBS ?= 6
 PART_LOGS = build/logs
 
 # shell function that runs one part and prints its wall time
@@ -268,33 +286,47 @@ signoff:
 	mkdir -p $(PART_LOGS); \
 	$(TIMED); \
 	own_checks() { \
-	  local failed=0; \
-	  for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
-	    echo "== $$1 $$target"; \
+	  local failed=0 chip=$$1; shift; \
+	  for target in "$$@"; do \
+	    echo "== $$chip $$target"; \
 	    CHIP_FLOW= CLOCK_COMMIT="$$commit" PADS_COMMIT="$$commit" \
-	      $(MAKE) --no-print-directory $$target CHIP=$$1 NUM_CORES=$$2 || { echo "$$target FAILED"; failed=1; }; \
+	      $(MAKE) --no-print-directory $$target CHIP=$$chip NUM_CORES=$(SIGNOFF_JOBS) || { echo "$$target FAILED"; failed=1; }; \
 	  done; \
 	  return $$failed; \
 	}; \
-	flow=0; eco_signoff=; \
-	timed "release 1.2 flow" $(MAKE) --no-print-directory finish || { flow=1; status=1; }; \
-	timed "release 1.2 signoff" signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record \
-	  > $(PART_LOGS)/signoff_base.log 2>&1 & base_signoff=$$!; \
-	if [ $$flow = 0 ] && timed "ECO stages" $(MAKE) --no-print-directory eco-finish NUM_CORES=$(ECO_JOBS); then \
-	  timed "ECO signoff" signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_JOBS) --record \
-	    > $(PART_LOGS)/signoff_eco1.log 2>&1 & eco_signoff=$$!; \
+	signoff_part() { \
+	  timed "$$1 signoff" signoff run $$2 -j $(SIGNOFF_JOBS) --record > $(PART_LOGS)/signoff_$$3.log 2>&1; \
+	}; \
+	eco1=; eco2=; \
+	if timed "release 1.2 flow" $(MAKE) --no-print-directory finish; then \
+	  signoff_part "release 1.2" $(SIGNOFF_CONFIG) base & base=$$!; \
+	  if timed "ECO 1 stages" $(MAKE) --no-print-directory eco-finish NUM_CORES=$(ECO_JOBS); then \
+	    signoff_part "release 1.3" $(ECO_SIGNOFF_CONFIG) eco1 & eco1=$$!; \
+	    if timed "ECO 2 stages" $(MAKE) --no-print-directory eco2-finish NUM_CORES=$(ECO_JOBS); then \
+	      signoff_part "release 1.4" $(ECO2_SIGNOFF_CONFIG) eco2 & eco2=$$!; \
+	    else \
+	      echo "== release 1.4 signoff: not run, ECO 2's database is not built"; status=1; \
+	    fi; \
+	  else \
+	    echo "== release 1.3 and 1.4 signoff: not run, ECO 1's database is not built"; status=1; \
+	  fi; \
+	  wait $$base || status=1; \
+	  cat $(PART_LOGS)/signoff_base.log; \
+	  timed "release 1.2 own checks" own_checks base $(OWN_CHECKS) $(OWN_FAULTS) || status=1; \
 	else \
-	  echo "== ECO signoff: not run, the ECO's database is not built"; status=1; \
+	  echo "== signoff: not run, release 1.2 is not built"; status=1; \
 	fi; \
-	wait $$base_signoff || status=1; \
-	cat $(PART_LOGS)/signoff_base.log; \
-	timed "release 1.2 own checks" own_checks base $(SIGNOFF_JOBS) || status=1; \
-	if [ -n "$$eco_signoff" ]; then \
-	  wait $$eco_signoff || status=1; \
+	if [ -n "$$eco1" ]; then \
+	  wait $$eco1 || status=1; \
 	  cat $(PART_LOGS)/signoff_eco1.log; \
-	  timed "ECO own checks" own_checks eco1 $(NUM_CORES) || status=1; \
+	  timed "release 1.3 own checks" own_checks eco1 $(OWN_CHECKS) $(OWN_FAULTS) || status=1; \
 	fi; \
-	for name in mandrel_chip mandrel_chip-eco1; do \
+	if [ -n "$$eco2" ]; then \
+	  wait $$eco2 || status=1; \
+	  cat $(PART_LOGS)/signoff_eco2.log; \
+	  timed "release 1.4 own checks" own_checks eco2 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) || status=1; \
+	fi; \
+	for name in mandrel_chip mandrel_chip-eco1 mandrel_chip-eco2; do \
 	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no row for $$name"; status=1; }; \
 	done; \
 	echo "== make signoff: $$(( (SECONDS - start) / 60 )) min"; \
@@ -309,9 +341,10 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 # CI
-# The function checks of release 1.2 and of the ECO run side by side, with
+# The function checks of release 1.2 and of ECO 1 run side by side, with
 # the threads split between them, beside release 1.2's flow through
-# placement with its checks.
+# placement with its checks. ECO 2 changes no function, so its lock check
+# follows ECO 1's function checks.
 CI_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 ci: model-test
@@ -320,7 +353,8 @@ ci: model-test
 	$(TIMED); \
 	timed "release 1.2 function checks" $(MAKE) --no-print-directory bench NUM_CORES=$(CI_JOBS) \
 	  > $(PART_LOGS)/ci_bench.log 2>&1 & bench=$$!; \
-	timed "ECO function checks" $(MAKE) --no-print-directory eco-bench NUM_CORES=$(CI_JOBS) \
+	{ timed "ECO 1 function checks" $(MAKE) --no-print-directory eco-bench NUM_CORES=$(CI_JOBS) && \
+	  timed "ECO 2 lock" $(MAKE) --no-print-directory eco2-lock; } \
 	  > $(PART_LOGS)/ci_eco_bench.log 2>&1 & eco_bench=$$!; \
 	timed "release 1.2 placement and its checks" $(MAKE) --no-print-directory check fault early CHIP=base || status=1; \
 	wait $$bench || status=1; \
@@ -338,7 +372,7 @@ final_image: $(CHIP_FLOW)
 	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
 
 clean:
-	rm -rf $(WORK_HOME) $(ECO_WORK)
+	rm -rf $(WORK_HOME) $(ECO_WORK) $(ECO2_WORK)
 
 # ECO stages
 include scripts/eco.mk

@@ -83,3 +83,50 @@ eco-bench: eco-rtl
 eco-image: eco-finish
 	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_IMAGE=$(ECO_REPORTS)/eco_layout.png \
 	  ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt openroad -no_init -no_splash -exit flow/scripts/eco_image.tcl
+
+# ECO 2, the spare cells, on release 1.3's routed database
+
+.PHONY: eco2-sites eco2-spares eco2-final eco2-finish eco2-lock eco2-image
+
+ECO2_STAMPS := $(abspath $(ECO2_WORK)/stamps)
+SPARE_SITES := $(ECO2_REPORTS)/spare_sites.txt
+
+# cluster sites, chosen on release 1.3's final database
+# The key holds release 1.3's last key, so the stage runs again after any
+# change to the releases' flows.
+eco2-sites: eco-finish
+	$(call run_stage,eco2-sites,none,flow/scripts/spare_sites.py $(ECO_STAMPS)/eco-finish.key,,,$(SPARE_SITES),\
+	  mkdir -p $(ECO2_REPORTS) $(ECO2_HOME)/logs/ihp-sg13g2/mandrel_chip/base && \
+	  SPARE_SITES_DB=$(ECO_RESULTS)/6_final.odb SPARE_SITES_LIST=$(SPARE_SITES) \
+	    openroad -python -no_splash -exit flow/scripts/spare_sites.py 2>&1 | grep -v 'ORD-0039' \
+	    | tee $(ECO2_HOME)/logs/ihp-sg13g2/mandrel_chip/base/6_0_sites.log,\
+	  $(ECO2_STAMPS))
+
+# clusters, ties, incremental routing, antennas and fill
+eco2-spares: eco2-sites
+	$(call run_stage,eco2-spares,eco2-sites,flow/scripts/eco_spares.tcl flow/scripts/antenna_rounds.tcl flow/scripts/fastroute.tcl,# eco,# finishing,$(ECO2_RESULTS)/6_1_fill.odb,\
+	  ECO_BASE=$(ECO_RESULTS)/6_final SPARE_SITES_LIST=$(SPARE_SITES) $(call orfs,$(ECO2_HOME)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_spares.tcl RUN_LOG_NAME_STEM=6_1_fill,\
+	  $(ECO2_STAMPS))
+
+# final report and GDS merge, with the spare stage's constraint file
+eco2-final: eco2-spares
+	$(call run_stage,eco2-final,eco2-spares,$(FINAL_INPUTS),# finishing,,$(ECO2_RESULTS)/6_1_merged.gds,\
+	  cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc && \
+	  $(call orfs,$(ECO2_HOME)) do-6_report elapsed do-klayout_tech do-klayout do-klayout_wrap do-gds-merged,\
+	  $(ECO2_STAMPS))
+
+# seal ring and fill
+eco2-finish: eco2-final
+	$(call run_stage,eco2-finish,eco2-final,$(GDS_INPUTS),# finishing,,$(ECO2_RESULTS)/6_final.gds,\
+	  flow/scripts/gds_finish.sh $(ECO2_RESULTS)/6_1_merged.gds $(ECO2_RESULTS)/6_final.gds,\
+	  $(ECO2_STAMPS))
+
+# the lock, as CI runs it
+eco2-lock: eco-rtl
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock --out build/signoff/eco2_lock
+
+# pictures of the spare chip and of its clusters alone, for the run record
+eco2-image: eco2-finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(ECO2_RESULTS)/6_final.odb LAYOUT_IMAGE=$(ECO2_REPORTS)/spare_layout.png \
+	  openroad -no_init -no_splash -exit flow/scripts/spare_image.tcl
