@@ -528,9 +528,27 @@ proc flop_edge { inst } {
   return [expr { $inversions % 2 ? "falling" : "rising" }]
 }
 
-set scan_flops [lmap inst [$block getInsts] {
-  expr { [string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue] }
-}]
+# Spare flops, with clock pin and scan enable tied, stay out of the chains
+# and must be tied off entirely.
+source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+set scan_flops {}
+set spare_flops 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [spare_flop $inst] } {
+    incr spare_flops
+    lappend spare_faults {*}[spare_flop_faults $inst]
+  } else {
+    lappend scan_flops $inst
+  }
+}
+puts "INFO spare_flops: spare flops left out: $spare_flops (clock pin and scan enable tied),\
+  [llength $spare_faults] with an untied input or a driven output [lrange $spare_faults 0 3]"
+
+set stitched_flops [dict create]
 set chains 0
 set chain_lengths {}
 set chain_problems {}
@@ -559,6 +577,7 @@ for { set chain 0 } { $chain < [dict get $settings MANDREL_SCAN_CHAINS] } { incr
     }
     if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
       incr length
+      dict set stitched_flops $inst 1
       lappend edges [flop_edge $inst]
       set last $inst
     }
@@ -579,6 +598,11 @@ for { set chain 0 } { $chain < [dict get $settings MANDREL_SCAN_CHAINS] } { incr
   }
 }
 set stitched [expr { [tcl::mathop::+ 0 {*}$chain_lengths] }]
+set unstitched [lmap inst $scan_flops { expr { [dict exists $stitched_flops $inst] ? [continue] : [$inst getName] } }]
+if { [llength $unstitched] } {
+  lappend chain_problems "[llength $unstitched] scan flops on no chain, first [lindex $unstitched 0]"
+}
+lappend chain_problems {*}$spare_faults
 set spread [expr { [llength $chain_lengths] ? [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] : 0 }]
 result [expr { $chains == 4 && $stitched == [llength $scan_flops] && $spread <= 1 && [llength $chain_problems] == 0 }] \
   scan_chains "$chains chains of $chain_lengths flops, $stitched of [llength $scan_flops] scan flops stitched,\

@@ -43,7 +43,7 @@ XSIM_SOURCES := tests/xsim/xsim_tb.sv $(if $(filter base,$(CHIP)),$(wildcard rtl
 DESIGN_RTL = python3 -c 'import json; print(" ".join(json.load(open("$(CHIP_DESIGN)"))["files"]))'
 
 .PHONY: pads-fault xsim scan-shift clock-report em tm2 layers xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault \
-        layers-fault
+        layers-fault spares spares-fault
 
 # four-state reset
 xsim: scripts/xsim_reset.sh $(XSIM_SOURCES) $(CHIP_SOURCES)
@@ -259,5 +259,88 @@ pads-fault: scripts/pad_table.py scripts/board_timing.tcl $(PADS_DB)
 	done
 	grep "^PADS FAIL: bond pad .* abuts 0 pad cells" $(CHECK_WORK)/pads_fault/bondpad.log
 	grep "^PADS FAIL: slow corner: no figures for evt_valid" $(CHECK_WORK)/pads_fault/timing.log
+
+# Spare flops
+# Each fault goes into its own copy of the final database. A spare flop with
+# its clock pin left open must fail the clock report, the floorplan check and
+# the scan shift as a flop on no clock and no chain. A spare flop whose Q
+# drives an input of a spare gate beside it must fail all three as a spare
+# fault. A chip without a spare flop fails the target.
+CHECK_VARS ?= $(subst /results/,/objects/,$(CHIP_RESULTS))/vars.tcl
+SPARE_FAULTS = open_clock driven_output
+
+.PHONY: spare-fault
+
+spare-fault: tests/spares/plant_spare_fault.tcl scripts/spare_cells.tcl scripts/clock_report.tcl scripts/check_floorplan.tcl \
+             scripts/scan_shift.sh tests/scan/scan_chains.py $(FAULT_DB)
+	rm -rf $(CHECK_WORK)/spare_fault
+	mkdir -p $(CHECK_WORK)/spare_fault
+	test -f $(CHECK_VARS) || { echo "missing $(CHECK_VARS), which make final-check writes"; exit 1; }
+	status=0; \
+	judge() { \
+	  local check=$$1 log=$$2 reason=$$3; shift 3; \
+	  if "$$@" > $$log 2>&1; then \
+	    echo "$$fault: $$check passed"; status=1; \
+	  elif grep -q -e "$$reason" $$log; then \
+	    echo "$$fault: $$check failed: $$(grep -m1 -e "$$reason" $$log)"; \
+	  else \
+	    echo "$$fault: $$check failed, but without '$$reason' (see $$log)"; status=1; \
+	  fi; \
+	}; \
+	for fault in $(SPARE_FAULTS); do \
+	  work=$(CHECK_WORK)/spare_fault/$$fault; \
+	  mkdir -p $$work; \
+	  SPARE_DB=$(FAULT_DB) SPARE_FAULT=$$fault SPARE_FAULT_DB=$$work/$$fault.odb \
+	    $(CHECK_OPENROAD) tests/spares/plant_spare_fault.tcl > $$work/plant.log 2>&1 || { cat $$work/plant.log; exit 1; }; \
+	  grep "^planted" $$work/plant.log; \
+	  victim=$$(sed -n 's/^planted [a-z_]* at \([^:]*\):.*/\1/p' $$work/plant.log); \
+	  test -n "$$victim"; \
+	  if [ $$fault = open_clock ]; then \
+	    clock_reason="FAIL 1 flops on no clock pad, first $$victim (unclocked)"; \
+	    check_reason="^FAIL scan_chains: .*1 scan flops on no chain, first $$victim"; \
+	    scan_reason="^[0-9]* scan flops, 1 on no chain, first $$victim$$"; \
+	  else \
+	    clock_reason="^CLOCKS FAIL: 1 faults on spare flops, first spare flop $$victim: output Q drives net spare_fault_net"; \
+	    check_reason="^FAIL scan_chains: .*spare flop $$victim: output Q drives net spare_fault_net"; \
+	    scan_reason="^spare flop $$victim: output Q drives net spare_fault_net$$"; \
+	  fi; \
+	  judge "clock report" $$work/clocks.log "$$clock_reason" \
+	    env CLOCK_DB=$$work/$$fault.odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK=$$work/clocks CLOCK_THREADS=$(CHECK_THREADS) \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl; \
+	  judge "floorplan check" $$work/check_floorplan.log "$$check_reason" \
+	    env CHECK_DB=$$work/$$fault.odb CHECK_STAGE=final CHECK_VARS=$(CHECK_VARS) \
+	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl; \
+	  judge "scan shift" $$work/scan_shift.log "$$scan_reason" \
+	    env SCAN_DB=$$work/$$fault.odb SCAN_WORK=$$work/scan scripts/scan_shift.sh; \
+	done; \
+	exit $$status
+
+# spare cells by type, clusters per pair channel, reach
+SPARE_DB ?= $(CHIP_RESULTS)/6_final.odb
+
+spares: scripts/spare_check.py $(SPARE_DB)
+	@mkdir -p $(CHECK_WORK)/spares
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(CHECK_WORK)/spares/spares.txt SPARE_CSV=$(CHECK_WORK)/spares/clusters.csv \
+	  $(CHECK_PYTHON_OPENROAD) scripts/spare_check.py 2>&1 \
+	  | grep -v 'ORD-0039' | tee $(CHECK_WORK)/spares/spares.log
+
+# The channel cluster whose loss leaves the largest distance is deleted in
+# memory. The check must then fail on the channel count or the distance, and
+# its verdict must give both figures. A channel that held more than three
+# clusters passes the count, so the distance alone may fail it.
+spares-fault: scripts/spare_check.py $(SPARE_DB)
+	rm -rf $(CHECK_WORK)/spares/fault
+	mkdir -p $(CHECK_WORK)/spares/fault
+	log=$(CHECK_WORK)/spares/fault/spares.log; \
+	if SPARE_DB=$(SPARE_DB) SPARE_FAULT=remove_channel_cluster SPARE_REPORT=$(CHECK_WORK)/spares/fault/spares.txt \
+	   SPARE_CSV=$(CHECK_WORK)/spares/fault/clusters.csv $(CHECK_PYTHON_OPENROAD) scripts/spare_check.py > $$log 2>&1; then \
+	  echo "spare check passed with a channel cluster removed"; exit 1; \
+	fi; \
+	grep "^SPARES fault: removed" $$log || { tail -1 $$log; exit 1; }; \
+	channel=$$(sed -n 's/^SPARES fault: removed .* from channel \([0-9]*\),.*/\1/p' $$log); \
+	test -n "$$channel"; \
+	grep "^SPARES channel $$channel: " $$log; \
+	grep "^SPARES distance: " $$log; \
+	grep "^SPARES FAIL: .*fewest clusters in a channel [0-9]* (at least 3), largest distance [0-9.]* um (at most [0-9.]*), failed: .*\(channel $$channel\|distance\)" $$log
 
 .DEFAULT_GOAL := $(checks_default_goal)

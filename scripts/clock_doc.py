@@ -81,7 +81,8 @@ def need(figures, mode, corner, clock, figure):
 
 def check_complete(figures, pins):
     for figure in ("hold_buffers", "hold_buffer_area", "planned_delay_cells", "planned_delay_area", "cell_area",
-                   "hold_share", "database", "parasitics"):
+                   "spare_cells", "spare_cell_area", "hold_share_all_cells", "hold_share", "spare_flops",
+                   "spare_flop_faults", "database", "parasitics"):
         need(figures, "all", "all", "all", figure)
     for mode in MODES:
         for corner in CORNERS:
@@ -180,6 +181,12 @@ def misses_text(figures):
         return [paragraph("Every figure is within its limit, in every mode and at every corner."), ""]
     lines = ["These figures miss their limits, so ``make clocks`` fails:", ""]
     for (figure, clock, corner, value, unit, limit), modes in sorted(failed.items()):
+        if figure == "spare_flop_faults":
+            spares = need(figures, "all", "all", "all", "spare_flops")["value"]
+            note = need(figures, "all", "all", "all", figure)["note"]
+            lines.append(paragraph(f"{value} faults on the {spares} spare flops, which must have every input tied"
+                                   f" and no output used, the first ``{note}``.", "* ", "  "))
+            continue
         unit_text = "%" if unit == "%" else f" {unit}"
         name = FIGURE_NAMES.get(figure, figure)
         text = name[0].upper() + name[1:]
@@ -217,6 +224,7 @@ def write_document(figures, pins, run, commit):
     slew = need(figures, "func", "typical", "core_clk", "slew")["high"]
     ahead = limit_text(need(figures, "func", "slow", "core_clk", "sram_ahead"))
     hold_limit = need(figures, "all", "all", "all", "hold_share")["high"]
+    spare_flops = need(figures, "all", "all", "all", "spare_flops")
 
     lines = [
         ".. Written by scripts/clock_doc.py from the CSV of scripts/clock_report.tcl",
@@ -235,7 +243,8 @@ def write_document(figures, pins, run, commit):
                   " clock edge at the pad to the clock pin of every flop and SRAM macro, and skew is the"
                   " spread over the flops and SRAM clock pins of one clock together. The SRAM pins are"
                   " ahead by the register mean less their own mean, and the slew is the worst rise or fall"
-                  " transition at a clock pin."),
+                  " transition at a clock pin. Spare flops, whose clock pin and scan enable are tied, are on no"
+                  f" clock and are left out ({grouped(spare_flops['number'])} in this database)."),
         "",
         paragraph(f"The requirements hold insertion under {insertion} ns, skew under {skew} ns and the hold"
                   f" buffers under {hold_limit}% of the standard-cell area. Clock-pin slew may reach {slew} ps"
@@ -253,6 +262,9 @@ def write_document(figures, pins, run, commit):
     planned = need(figures, "all", "all", "all", "planned_delay_cells")
     planned_area = need(figures, "all", "all", "all", "planned_delay_area")
     area = need(figures, "all", "all", "all", "cell_area")
+    spares = need(figures, "all", "all", "all", "spare_cells")
+    spare_area = need(figures, "all", "all", "all", "spare_cell_area")
+    whole = need(figures, "all", "all", "all", "hold_share_all_cells")
     share = need(figures, "all", "all", "all", "hold_share")
     lines += [
         "Hold buffers",
@@ -260,7 +272,9 @@ def write_document(figures, pins, run, commit):
         "",
         paragraph("The flow's hold repair adds cells named ``hold<N>``. The planned delay cells of the SRAM"
                   " wrappers serve hold as well, so the share counts both. Together they take"
-                  f" {share['value']}% of the standard-cell area, against a limit of {share['high']}%."),
+                  f" {share['value']}% of the standard-cell area, against a limit of {share['high']}%. The spare"
+                  " cells (every input tied, no output used) are left out of that area, since that gives the"
+                  f" stricter figure, and with them the share is {whole['value']}%."),
         "",
     ]
     lines += list_table(
@@ -268,6 +282,7 @@ def write_document(figures, pins, run, commit):
         ["Cells", "Count", "Area (um²)"],
         [["Hold repair", grouped(hold["number"]), grouped(hold_area["number"])],
          ["Planned delay cells", grouped(planned["number"]), grouped(planned_area["number"])],
+         ["Spare cells, left out of the area", grouped(spares["number"]), grouped(spare_area["number"])],
          ["All standard cells", "", grouped(area["number"])]],
         [50, 25, 25])
 

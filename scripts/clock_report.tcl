@@ -48,6 +48,7 @@ set views {
 
 # driver_of and is_buffer, shared with the flow's clock scripts
 source [file join [file dirname [file normalize [info script]]] .. flow scripts clock_nets.tcl]
+source [file join [file dirname $script] spare_cells.tcl]
 
 proc input_net { inst pin } {
   set iterm [$inst findITerm $pin]
@@ -188,9 +189,27 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
   read_db $database
   set block [ord::get_db_block]
 
+  # spare flops
+  # A scan flop with its clock pin and scan enable tied is a spare and stays
+  # out of every clock. Each job leaves it out by the same test.
+  set spare_flops 0
+  set spare_faults {}
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_*df* [[$inst getMaster] getName]] && [spare_flop $inst] } {
+      incr spare_flops
+      lappend spare_faults {*}[spare_flop_faults $inst]
+    }
+  }
+
   # hold-buffer share
   # The flow's hold repair names its cells hold<N>. The planned delay cells
   # of the SRAM wrappers serve hold as well, so the limit takes both.
+  set spares [dict create]
+  foreach inst [spare_cells $block] {
+    dict set spares $inst 1
+  }
+  set spare_area 0.0
+  set spare_count 0
   set cell_area 0.0
   set hold_area 0.0
   set hold_count 0
@@ -211,8 +230,12 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
       set planned_area [expr { $planned_area + $area }]
       incr planned_count
     }
+    if { [dict exists $spares $inst] } {
+      set spare_area [expr { $spare_area + $area }]
+      incr spare_count
+    }
   }
-  if { $cell_area <= 0 } {
+  if { $cell_area - $spare_area <= 0 } {
     fail "no standard cells in $database"
   }
 
@@ -409,25 +432,43 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
   set hold_pct [expr { 100.0 * $hold_area / $cell_area }]
   set planned_pct [expr { 100.0 * $planned_area / $cell_area }]
   set together_pct [expr { $hold_pct + $planned_pct }]
+
+  # The limit takes the share without the spare cells, the higher of the two.
+  set used_area [expr { $cell_area - $spare_area }]
+  set used_pct [expr { 100.0 * $hold_area / $used_area + 100.0 * $planned_area / $used_area }]
   set hold_result PASS
-  if { $together_pct >= $hold_limit } {
+  if { $used_pct >= $hold_limit } {
     incr failures
     set hold_result FAIL
   }
+  set spare_result [expr { [llength $spare_faults] ? "FAIL" : "PASS" }]
   record all all all "" hold_buffers $hold_count
   record all all all "" hold_buffer_area [format %.0f $hold_area] um2
   record all all all "" planned_delay_cells $planned_count
   record all all all "" planned_delay_area [format %.0f $planned_area] um2
   record all all all "" cell_area [format %.0f $cell_area] um2
-  record all all all "" hold_share [format %.2f $together_pct] % "" $hold_limit $hold_result
+  record all all all "" spare_cells $spare_count
+  record all all all "" spare_cell_area [format %.0f $spare_area] um2
+  record all all all "" hold_share_all_cells [format %.2f $together_pct] %
+  record all all all "" hold_share [format %.2f $used_pct] % "" $hold_limit $hold_result
+  record all all all "" spare_flops $spare_flops
+  record all all all "" spare_flop_faults [llength $spare_faults] "" "" 0 $spare_result [lindex $spare_faults 0]
   record all all all "" database "" "" "" "" "" [file tail $database]
   record all all all "" parasitics "" "" "" "" "" $parasitics
   record all all all "" seconds [expr { [clock seconds] - $started }] s
 
   lappend table ""
   lappend table [format "hold buffers %d cells %.0f um2 (%.2f%%), planned delay cells %d cells %.0f um2 (%.2f%%),\
-    together %.2f%% of %.0f um2 standard-cell area, limit %.1f%%: %s" $hold_count $hold_area $hold_pct \
-    $planned_count $planned_area $planned_pct $together_pct $cell_area $hold_limit $hold_result]
+    together %.2f%% of %.0f um2 standard-cell area and %.2f%% of the %.0f um2 without spare cells, limit %.1f%%: %s" \
+    $hold_count $hold_area $hold_pct $planned_count $planned_area $planned_pct $together_pct $cell_area $used_pct \
+    $used_area $hold_limit $hold_result]
+  lappend table [format "The hold-buffer limit is judged on the share without the %d spare cells (%.0f um2, every input\
+    tied and no output used), as that is the stricter figure." $spare_count $spare_area]
+  lappend table [format "spare flops left out: %d (clock pin and scan enable tied), %d with an untied input or a driven\
+    output" $spare_flops [llength $spare_faults]]
+  foreach fault $spare_faults {
+    lappend table "  $fault"
+  }
   lappend table [format "limits: insertion under %.2f ns, skew under %.2f ns, SRAM pins ahead %.2f to %.2f ns (slow,\
     func and mbist), clock-pin slew at most %.0f ps (typical); derates off, from %s, parasitics %s" \
     $insertion_limit $skew_limit $ahead_min $ahead_max $slew_limit [file tail $database] $parasitics]
@@ -444,8 +485,13 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
   puts $out [join $csv \n]
   close $out
 
+  if { [llength $spare_faults] } {
+    puts "CLOCKS FAIL: [llength $spare_faults] faults on spare flops, first [lindex $spare_faults 0]"
+  }
   if { $failures } {
     puts "CLOCKS FAIL: $failures sections miss a limit or could not be computed"
+  }
+  if { $failures || [llength $spare_faults] } {
     exit 1
   }
   puts "CLOCKS PASS: $checked sections and the hold-buffer share within the limits"
@@ -521,6 +567,7 @@ set sram_clock_pins [expr { $mode == "mbist" ? {A_CLK A_BIST_CLK} : {A_CLK} }]
 set sinks [dict create core_clk {} pix_clk {} ring_clk {} evt_clk {}]
 set sram_pins {}
 set strays {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
@@ -534,6 +581,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if { ![string match sg13g2_*df* [$master getName]] } {
+    continue
+  }
+  if { [spare_flop $inst] } {
+    incr spares
     continue
   }
   set pad [clock_pad [input_net $inst CLK]]
@@ -552,6 +603,7 @@ foreach port {evt_clk evt_valid evt_data[0] evt_data[1] evt_data[2] evt_data[3] 
   }
   dict lappend sinks evt_clk "[$flop getName]/CLK"
 }
+puts "spare flops left out: $spares"
 if { [llength $strays] } {
   lappend job_rows [list error - "[llength $strays] flops on no clock pad, first [lindex $strays 0]"]
 }

@@ -32,7 +32,9 @@ fi
 [ -f "$netlist" ] || fail "missing input $netlist"
 
 # chains
-python3 tests/scan/scan_chains.py "$netlist" "$work/chains.txt" > "$work/chains.log" 2>&1
+kit_cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+[ -f "$kit_cells" ] || fail "missing input $kit_cells"
+python3 tests/scan/scan_chains.py "$netlist" "$work/chains.txt" "$kit_cells" > "$work/chains.log" 2>&1
 traced=$?
 [ -s "$work/chains.txt" ] || fail "no chain report, see $work/chains.log"
 read -r -a lengths < <(awk 'NR > 1 { printf "%s ", $2 }' "$work/chains.txt")
