@@ -322,6 +322,69 @@ configuration, and its checks are named as sign-off names them.
      - the writes in traffic of ``tests/cases/scale_enable``, each with a
        target at column 0 of the first line after the write takes effect
 
+Spare cells
+-----------
+
+Release 1.4 adds clusters of tied-off spare cells to release 1.3's routed
+database, so that later fixes can be made in metal only. This plan was
+reviewed as well. The review read the requirements, the whole plan, the
+released specification, integration notes and the record of run 38, the
+ECO configuration and script, the project's own check scripts and
+sign-off's rules. It found that sign-off itself accepts tied-off spare
+flops, since its clock and crossing checks skip tied clock pins and every
+spare input is driven. Rows P1 to P3 are its findings, and
+``mandrel_chip_eco2`` is the ECO's own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The own checks count every scan flop. With about 100 tied-off spare
+       ``sg13g2_sdfrbp_1``, the clock report writes an error row for flops
+       on no clock pad (the clock trace ends at a tie cell), the floorplan
+       check compares 4,902 stitched flops with 5,002 scan flops, and the
+       scan shift simulation finds 100 flops on no chain. ``make signoff``
+       then fails although sign-off passes.
+     - serious
+     - The three checks leave out a scan flop whose clock pin and scan
+       enable are both driven by a tie cell, found by connection and not
+       by name, and fail if such a flop has an input that is not tied or
+       an output that drives anything.
+     - ``make clocks``, ``make final-check`` and ``make scan-shift-final``
+       on the spare chip, and ``make spare-fault`` with a spare flop whose
+       clock pin is open and one whose output drives a net
+   * - P2
+     - A cluster of 16 logic cells has 40 inputs to tie, 38 of them low.
+       One ``sg13g2_tielo`` per cluster would drive 38 pins against the
+       fanout limit of 8.
+     - serious
+     - Five low ties and one high tie per cluster, 22 cells and about
+       314 um\ :sup:`2`. The goals on cells added and nets routed again
+       follow from that count.
+     - ``electrical`` (fanout) of ``mandrel_chip_eco2``, ``make spares``
+       (at most 8 loads per tie net), and the ``frozen`` figures in the
+       run record
+   * - P3
+     - The L's standard-cell area is 2,258,694 um\ :sup:`2`, so a 200 um
+       grid alone needs about 56 clusters, and 50 leave no margin for a
+       reach of 150 um. The four pair channels (784 by 111 um) are closed
+       pockets. A capture flop at the west end of a channel with no cluster
+       is about 460 um from the next channel and 820 um from the spine,
+       about 0.3 pF of wire on a read path with 0.86 ns of slack.
+     - serious
+     - Three clusters in each pair channel, a spread of about 200 um over
+       the rest and a few more where registers are dense, about 65 to 70
+       clusters in the plan.
+     - ``make spares`` on the final database: the largest distance from a
+       standard cell to its nearest cluster, at most 150 um, and at least
+       three clusters per pair channel, with ``make spares-fault``
+
 Checks
 ------
 
@@ -412,3 +475,8 @@ review found no fault.
      - Notch, utilization, pad sides, macro pairs, capture registers in
        their channels, supplies and scan chains, in CI
      - placed database
+   * - ``make spares``
+     - Spare cells by type and cluster, their ties and open outputs,
+       clusters per pair channel, and the largest distance from a standard
+       cell to its nearest cluster
+     - final database of release 1.4

@@ -253,7 +253,8 @@ specification*, section Test) and add no shift cycle. A full load therefore
 takes 1,224 shift cycles on release 1.2 (48.96 us at 25 MHz) and 1,226 on
 release 1.3 (49.04 us). On both, the tester pads chains 0 and 2, which are
 one flop shorter, with one leading bit. The SRAM macros are not on the
-chains.
+chains. Release 1.4 has the chains of release 1.3, since its spare flops
+stay off them.
 
 #. With ``core_clk`` stopped and ``rst_n`` low, set ``test_mode`` high and
    keep it high for the whole test. It switches the ``pix_clk`` and
@@ -276,6 +277,46 @@ the pin at the slow corner. The flow repairs removal and hold under the
 ``shift`` constraints for exactly this window (*Mandrel-MFD specification*,
 section Resets). Run 15, whose flow repaired under ``func`` only, missed
 removal by 0.874 ns at the slow corner.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.4 is release 1.3 with clusters of spare cells in free sites, and
+from it on the base layers stay as they are. A later fix of the logic is
+made in Metal1 to Metal5 and their vias only. The clusters, their mix and
+their places are given in *Mandrel-MFD specification*, section Spare
+cells, and the run record of release 1.4 lists every cluster with its
+centre. Each cluster has two scan flops with reset, twelve gates (inverters,
+a buffer, NAND, NOR, their forms with one inverted input, AOI, OAI, a mux
+and an XOR) and its own tie cells. Every spare input is tied, every output
+is open, and the cells are named ``spare_c``\ *NN*\ ``_``\ *cell*\ ``_``\ *k*.
+
+A fix follows these steps:
+
+#. Take the cells from the cluster nearest to the logic that changes. No
+   standard cell is more than 150 um from a cluster centre, and each pair
+   channel holds three clusters of its own, so a fix inside a channel
+   never reaches into another channel. A gate that the fix needs and that
+   the cluster lacks is built from NAND and NOR gates and inverters.
+#. Take each input that the fix uses off its tie net and connect it to
+   the functional net, and connect the output. A tie cell whose loads have
+   all gone stays in place with its output open.
+#. For a spare flop, connect ``CLK`` to a leaf net of its clock domain
+   nearby that has room under the fanout limit of 8, ``RESET_B`` to the
+   domain's reset, ``SCE`` to ``scan_en``, and stitch ``SCD`` and ``Q``
+   into the shortest chain between two flops of the same domain, so that
+   the chains stay within one flop of each other. The clock report, the
+   floorplan check and the scan shift simulation then count the flop again.
+#. Route the changed nets incrementally (``global_route
+   -start_incremental``, the wires of the changed nets destroyed,
+   ``global_route -end_incremental``, then ``detailed_route``) on release
+   1.4's final database, and repair antennas with jumpers only, since a
+   diode is a new cell.
+#. Sign off in a configuration of its own whose ``[frozen]`` table starts
+   from release 1.4's final database and keeps ``base_layers`` with the
+   pins, pin order, outline and ports, so that every cell, fill included,
+   stays where it stands. The spare flops that join the clock tree and the
+   chains are listed under ``except`` with the reason.
 
 What was run
 ------------
@@ -318,6 +359,9 @@ a board.
        RTL and the netlists, and the scan shift through chains of 1,225 and
        1,226 flops on the ECO's database, in run 38's sign-off
      - Host software that switches scales on a running scanner
+   * - Spare cells (release 1.4)
+     - ``make spares`` and the own checks on release 1.4's final database
+     - A metal-only fix that uses them, which no release has made yet
    * - Board timing
      - ``scripts/pad_table.py`` on run 37's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints

@@ -1009,6 +1009,138 @@ database and keeps ``placement``, ``pins``, ``pin_order``, ``outline``,
 removes, are listed under ``except`` by name with the reason. ``make
 final-check`` and the scan shift simulation run on the ECO's database too.
 
+Spare cells
+-----------
+
+Releases 1.2 and 1.3 carry no spare cells, so any later change to their
+logic would need new base layers. Release 1.4 adds clusters of tied-off
+spare cells to release 1.3's final database, as a second ECO on it, and
+from release 1.4 on its base layers (every cell and its place, fill cells
+included) are what a later fix keeps. Such a fix rewires spares in Metal1
+to Metal5 and vias only (*Mandrel-MFD integration notes*, section Spare
+cells and metal-only fixes). The function does not change, and no cell of
+release 1.3 moves.
+
+**Cluster.** Each cluster holds 16 logic cells and their ties, 22 cells and
+313.9 um\ :sup:`2`. The mix follows the cells that the scale enable needed
+(8 flops, 32 two-input masks, 20 read-back gates and 39 cone cells) and the
+common cell types of the synthesised netlist.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` low, ``RESET_B`` high
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - all low
+   * - ``sg13g2_buf_2``, ``sg13g2_nand2b_1``, ``sg13g2_nor2b_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - all low
+   * - ``sg13g2_tielo``
+     - 5
+     - each drives at most 8 of the 38 low inputs
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the two resets
+
+Every spare output stays open. The spare flops are not in the scan chains,
+since they hold no state of the function, and not on the clock tree, so the
+tree, its skew and its power stay as released. Every spare cell and tie net
+is named with the prefix ``spare_`` (``spare_c07_nand2_1_0``,
+``spare_c07_low_3``), and the spare cells are fixed and ``dont_touch``.
+
+**Sites.** The L's standard-cell area is 3,554,311 - 1,295,617 =
+2,258,694 um\ :sup:`2`. A cluster reaches the cells within 150 um of its
+centre, and a cover of the L at that reach needs at least about 2,258,694
+/ 58,000 = 39 clusters on a hexagonal pattern, more along its edges and
+round the macros. The four pair channels (784 by 111 um) are closed by
+macros on three sides and the core edge on the fourth, so each gets three
+clusters of its own, one in the middle of each third, and a channel cell
+never needs a spare from another channel. The site script
+(``flow/scripts/spare_sites.py``) then covers the rest of the L by greedy
+set cover: each new cluster goes to the candidate site (one cell of each
+20 um square) that brings the most still uncovered cells within 140 um,
+10 um inside the limit. Clusters that others cover in full are then
+dropped. A cluster that is nearest to more than 2.5 times the mean number of
+registers gets a second one at those registers' centre. The resulting clusters stand about 200 um apart.
+
+A cluster takes free sites only: no cell, hard blockage (the notch, the
+macro halos and the gaps between macro backs) or Metal1 signal wire of
+release 1.3 lies in them, so its cells short no released wire. Each tie
+and the cells that it feeds go into one free stretch of a row where one
+is near. The fill cells give way and are inserted again around the
+clusters. The 20 um core-edge strips beside the two columns are soft
+keep-outs, which only hold the global placer off, and release 1.3 has 46
+repair and hold cells in them. Where no other site brings such a cell
+within reach, a cluster stands in the strip. The strips are 36 sites wide,
+narrower than a scan flop (38 sites), so that cluster takes its flops from
+the nearest wider rows.
+
+.. list-table:: Spare set (trial 39t, on run 38's release 1.3)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Clusters
+     - Plan
+     - Site list
+   * - In the pair channels
+     - 12
+     - 12
+   * - Cover of the rest of the L
+     - about 56 on a 200 um grid
+     - 62
+   * - For cells left beyond reach, in a core-edge strip, for dense
+       registers
+     - a few
+     - 3, 1 and 1
+   * - Total
+     - 65 to 70
+     - 79
+   * - Cells, of them spare flops
+     - about 1,450, 130 to 140
+     - 1,738, 158
+   * - Area, share of release 1.3's 740,928 um\ :sup:`2`
+     - about 21,000 um\ :sup:`2`, 2.8%
+     - 24,798 um\ :sup:`2`, 3.35%
+   * - Tie nets
+     - about 400
+     - 474
+   * - Largest distance from a standard cell to its nearest cluster
+       (``make spares``, from the cell's centre to the centre of the
+       cluster's bounding box)
+     - at most 150 um
+     - 141.5 um (mean 71.0 um)
+   * - Clusters whose centre lies in each pair channel
+     - at least 3
+     - 5, 5, 4 and 5
+
+The plan's count assumed a plain grid. The cover of the L's edges (the
+band above the columns, the arm's west edge, the strips and the cells
+round the FIFO) takes more clusters than its area suggests.
+
+**Sign-off.** The ECO has its own configuration, ``mandrel_chip_eco2``,
+with the same locked limits. Its ``design`` and ``files.synth`` are release
+1.3's. Its ``[frozen]`` table starts from release 1.3's final database and
+keeps ``placement``, ``pins``, ``pin_order``, ``outline``, ``ports``,
+``clock_tree`` and ``netlist``, with the spare cells and their tie nets
+excepted by their prefix. Its goals bound the cells added by 80 clusters
+and the nets routed again by twice their tie nets, and allow no cell to
+move, go or change its size. Sign-off's clock and crossing checks skip
+tied clock pins, and every spare input is driven, so sign-off needs no
+entry for the spares. The project's clock report, floorplan check and scan
+shift simulation leave out a scan flop whose clock pin and scan enable are
+both driven by a tie cell, found by connection, and fail if such a flop
+has an input that is not tied or an output that drives anything. ``make
+spares`` measures the spare set on the final database.
+
 Status
 ------
 
@@ -1072,82 +1204,9 @@ This part is open: mutant survivor 9 (the BIST's nibble compare stuck at
 pass), which no bench test catches from outside the design, since the
 kit's macro model never fails a read.
 
-Release 1.3 (see Scale enable) was built and signed off in run 38, with
-the same figures as below but 4,902 registers and 740,928 um2 of cells.
-
-.. list-table:: Measured values
-   :header-rows: 1
-   :widths: 30 24 24 22
-
-   * - Quantity
-     - Limit or estimate
-     - Measured
-     - Run
-   * - Logic cells after synthesis, ``GAUSSIANS`` = 5
-     - about 31,000
-     - 32,866
-     - run 12
-   * - Logic cells, ``GAUSSIANS`` = 3 and 4
-     - from trial synthesis
-     - 24,285 and 27,975
-     - run 03
-   * - Standard-cell area, final
-     - 0.514 mm² (first estimate)
-     - 759,733 um²
-     - run 19
-   * - Utilization over the L
-     - 53% at the start
-     - 53.9% at placement, 56.7% final
-     - runs 12 and 15
-   * - Core setup slack, slow corner, routed
-     - 0 or better
-     - -0.331 ns (run 19), -0.328 ns (run 19b)
-     - runs 19 and 19b
-   * - Hold and removal slack, every mode and corner
-     - 0 or better
-     - +0.061 ns (run 16), -0.155 ns (run 19, ``shift``), +0.113 ns (run 19b)
-     - runs 16, 19 and 19b
-   * - SRAM read path slack to the capture registers, slow corner
-     - about 1.3 ns (estimate)
-     - 0.858 ns
-     - run 15
-   * - Event output setup slack, slow corner
-     - about 0.33 ns (estimate)
-     - 0.576 ns
-     - run 15
-   * - Planned SRAM input delay cells
-     - about 370 (first estimate)
-     - 360
-     - run 12
-   * - Scan chain length
-     - a quarter of the flops
-     - 1,223 to 1,224 of 4,894 flops
-     - run 12
-   * - Clock insertion, skew, hold-buffer share
-     - 3.5 ns, 0.6 ns, 10%
-     - 3.054 ns, 0.651 ns, 2.44% (run 17b); 3.521 ns, 0.723 ns, 4.73% (run 19), slow corner
-     - runs 17b and 19, ``make clocks``
-   * - ``FIGURE lines_per_s``
-     - at least 45,000, 47,348 expected
-     - 47,348
-     - bench ``workload``, run 12
-   * - ``FIGURE latency_cycles``
-     - at most 64, 57.4 expected (estimate)
-     - 58.0
-     - bench ``latency``, run 12
-   * - Mutants caught
-     - 85% and 70%
-     - 27 of 30 and 18 of 20
-     - run 12
-   * - Line and branch coverage
-     - 90%
-     - 99.25% and 98.75%
-     - run 12
-   * - Workload power, typical corner
-     - none
-     - 35.2 mW
-     - run 19
-   * - Static IR drop, worst rail
-     - under 2.5%
-     - 0.246%
-     - run 19
+Release 1.3 (see Scale enable) was signed off in run 38. ``make signoff``
+builds release 1.4 (see Spare cells) after releases 1.2 and 1.3 and signs
+off all three, each in its own configuration. The measured values of the current
+release, with the run that gave each, are kept in one table, *Mandrel-MFD*
+README, section Targets and results, and the runs before it are recorded
+in ``runs/``.
