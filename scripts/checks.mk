@@ -343,4 +343,19 @@ spares-fault: scripts/spare_check.py $(SPARE_DB)
 	grep "^SPARES distance: " $$log; \
 	grep "^SPARES FAIL: .*fewest clusters in a channel [0-9]* (at least 3), largest distance [0-9.]* um (at most [0-9.]*), failed: .*\(channel $$channel\|distance\)" $$log
 
+# formal equivalence of the scale enable's surviving hand-made mutants
+# with release 1.3, and a late copy and the same mutants one level too low,
+# which must be shown to differ
+MUTANT_PROOF_INPUTS = scripts/eco_mutant_proof.sh $(wildcard tests/eco_mutants/*) $(wildcard eco/*.patch) $(wildcard rtl/*.sv)
+
+.PHONY: mutant-proof mutant-proof-fault
+
+mutant-proof: $(MUTANT_PROOF_INPUTS)
+	@mkdir -p build/checks
+	scripts/eco_mutant_proof.sh | tee build/checks/eco_mutant_proof.log
+
+mutant-proof-fault: $(MUTANT_PROOF_INPUTS)
+	@mkdir -p build/checks
+	scripts/eco_mutant_proof.sh --fault | tee build/checks/eco_mutant_proof_fault.log
+
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,92 @@
+// Released against mutated normalizer behind one Gaussian bank
+module eco_miter (
+  input         clk,
+  input         rst_n,
+  input         pipe_clear,
+  input  [143:0] window_rows,
+  input         window_valid,
+  input         window_first,
+  input         window_flush,
+  input         table_wr_req,
+  input  [8:0]  table_wr_addr,
+  input  [15:0] table_wr_data,
+  input  [3:0]  scale_enable,
+  input         bist_enable,
+  input         bist_men,
+  input         bist_wen,
+  input         bist_ren,
+  input  [8:0]  bist_addr,
+  input         bist_pattern,
+  input         bist_check,
+  input         bist_clear
+);
+
+  wire [8:0]  mean_address;
+  wire [75:0] difference;
+  wire        bank_valid;
+  wire        bank_first;
+  wire        bank_inside;
+  wire        released_table_wr_done;
+  wire [31:0] released_score;
+  wire [3:0]  released_score_enable;
+  wire        released_score_valid;
+  wire        released_score_first;
+  wire        released_score_inside;
+  wire        released_bist_fail;
+  wire        mutant_table_wr_done;
+  wire [31:0] mutant_score;
+  wire [3:0]  mutant_score_enable;
+  wire        mutant_score_valid;
+  wire        mutant_score_first;
+  wire        mutant_score_inside;
+  wire        mutant_bist_fail;
+
+  // The bank is unchanged, so one copy drives both sides.
+  gaussian_bank bank (
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .pipe_clear(pipe_clear),
+    .window_rows(window_rows), .window_valid(window_valid), .window_first(window_first), .window_flush(window_flush),
+    .mean_address(mean_address), .difference(difference),
+    .bank_valid(bank_valid), .bank_first(bank_first), .bank_inside(bank_inside)
+  );
+
+  side_released released (
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .pipe_clear(pipe_clear),
+    .mean_address(mean_address), .difference(difference),
+    .bank_valid(bank_valid), .bank_first(bank_first), .bank_inside(bank_inside),
+    .table_wr_req(table_wr_req), .table_wr_addr(table_wr_addr), .table_wr_data(table_wr_data),
+    .table_wr_done(released_table_wr_done), .scale_enable(scale_enable),
+    .score(released_score), .score_enable(released_score_enable),
+    .score_valid(released_score_valid), .score_first(released_score_first), .score_inside(released_score_inside),
+    .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren),
+    .bist_addr(bist_addr), .bist_pattern(bist_pattern), .bist_check(bist_check), .bist_clear(bist_clear),
+    .bist_fail(released_bist_fail)
+  );
+
+  side_mutant mutant (
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .pipe_clear(pipe_clear),
+    .mean_address(mean_address), .difference(difference),
+    .bank_valid(bank_valid), .bank_first(bank_first), .bank_inside(bank_inside),
+    .table_wr_req(table_wr_req), .table_wr_addr(table_wr_addr), .table_wr_data(table_wr_data),
+    .table_wr_done(mutant_table_wr_done), .scale_enable(scale_enable),
+    .score(mutant_score), .score_enable(mutant_score_enable),
+    .score_valid(mutant_score_valid), .score_first(mutant_score_first), .score_inside(mutant_score_inside),
+    .bist_enable(bist_enable), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren),
+    .bist_addr(bist_addr), .bist_pattern(bist_pattern), .bist_check(bist_check), .bist_clear(bist_clear),
+    .bist_fail(mutant_bist_fail)
+  );
+
+  // Both sides start in reset, and scan stays off.
+  always @* begin
+    if ($initstate) begin
+      assume (!rst_n);
+    end
+    table_wr_done_equal: assert (released_table_wr_done == mutant_table_wr_done);
+    score_equal: assert (released_score == mutant_score);
+    score_enable_equal: assert (released_score_enable == mutant_score_enable);
+    score_valid_equal: assert (released_score_valid == mutant_score_valid);
+    score_first_equal: assert (released_score_first == mutant_score_first);
+    score_inside_equal: assert (released_score_inside == mutant_score_inside);
+    bist_fail_equal: assert (released_bist_fail == mutant_bist_fail);
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+// Normalizer alone, one side of the miter
+module eco_side (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             pipe_clear,
+  input  logic [8:0]       mean_address,
+  input  logic [3:0][18:0] difference,
+  input  logic             bank_valid,
+  input  logic             bank_first,
+  input  logic             bank_inside,
+  input  logic             table_wr_req,
+  input  logic [8:0]       table_wr_addr,
+  input  logic [15:0]      table_wr_data,
+  output logic             table_wr_done,
+  input  logic [3:0]       scale_enable,
+  output logic [3:0][7:0]  score,
+  output logic [3:0]       score_enable,
+  output logic             score_valid,
+  output logic             score_first,
+  output logic             score_inside,
+  input  logic             bist_enable,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [8:0]       bist_addr,
+  input  logic             bist_pattern,
+  input  logic             bist_check,
+  input  logic             bist_clear,
+  output logic             bist_fail
+);
+
+  noise_normalizer #(
+    .GAUSSIANS(5)
+  ) u_noise_normalizer (
+    .*
+  );
+
+endmodule
