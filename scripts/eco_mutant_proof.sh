@@ -29,7 +29,7 @@ fail() {
 for tool in sby yosys yosys-abc z3 patch; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in "$list" $inputs/equivalence.sby $inputs/cells.sv $inputs/sigma_macro.v; do
+for file in "$list" $inputs/equivalence.sby $inputs/cells.sv $inputs/sigma_macro.v $inputs/side.sv $inputs/miter.v; do
   [ -f "$file" ] || fail "missing input $file"
 done
 
@@ -50,10 +50,10 @@ while read -r name patch level; do
   case "$name" in ''|'#'*) continue ;; esac
   [ -n "$level" ] || fail "$list: no level for $name"
   case "$level" in
-    normalizer)          side=side_normalizer.sv;     miter=miter_normalizer.v ;;
-    bank_normalizer)     side=side_normalizer.sv;     miter=miter_bank_normalizer.v ;;
-    normalizer_max)      side=side_normalizer_max.sv; miter=miter_normalizer_max.v ;;
-    bank_normalizer_max) side=side_normalizer_max.sv; miter=miter_bank_normalizer_max.v ;;
+    normalizer)          defines="" ;;
+    bank_normalizer)     defines="-DWITH_BANK" ;;
+    normalizer_max)      defines="-DWITH_MAX" ;;
+    bank_normalizer_max) defines="-DWITH_BANK -DWITH_MAX" ;;
     *) fail "$list: unknown level $level for $name" ;;
   esac
   [ -f "$inputs/$patch" ] || fail "missing mutant patch $inputs/$patch"
@@ -66,10 +66,16 @@ while read -r name patch level; do
     || fail "$patch does not apply to release 1.3"
   diff -rq "$job/released/rtl" "$job/mutant/rtl" > /dev/null && fail "$patch changes nothing"
 
-  cp $inputs/cells.sv $inputs/sigma_macro.v "$job"
-  cp "$inputs/$side" "$job/side.sv"
-  cp "$inputs/$miter" "$job/miter.v"
-  sed "s/^aigsmt z3$/aigsmt z3\ntimeout $seconds/" $inputs/equivalence.sby > "$job/equivalence.sby"
+  cp $inputs/cells.sv $inputs/sigma_macro.v $inputs/side.sv $inputs/miter.v "$job"
+
+  # level defines on the reads of side.sv and miter.v
+  sed -e "s/^aigsmt z3$/aigsmt z3\ntimeout $seconds/" \
+      -e "s/ side\.sv --top eco_side$/ side.sv${defines:+ $defines} --top eco_side/" \
+      -e "s/^read_verilog -formal miter\.v$/read_verilog -formal${defines:+ $defines} miter.v/" \
+      $inputs/equivalence.sby > "$job/equivalence.sby"
+  if [ -n "$defines" ] && [ "$(grep -c -F -e " $defines " "$job/equivalence.sby")" -ne 3 ]; then
+    fail "$inputs/equivalence.sby does not read side.sv twice and miter.v once"
+  fi
   echo "$level" > "$job/level"
   names+=("$name")
 done < "$list"

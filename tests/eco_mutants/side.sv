@@ -1,4 +1,4 @@
-// Normalizer and cross-scale maximum, one side of the miter
+// Normalizer, and the cross-scale maximum under WITH_MAX, one side of the miter
 module eco_side (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,11 +14,19 @@ module eco_side (
   input  logic [15:0]      table_wr_data,
   output logic             table_wr_done,
   input  logic [3:0]       scale_enable,
+`ifdef WITH_MAX
   output logic [7:0]       best_score,
   output logic [1:0]       best_scale,
   output logic             best_valid,
   output logic             best_first,
   output logic             best_inside,
+`else
+  output logic [3:0][7:0]  score,
+  output logic [3:0]       score_enable,
+  output logic             score_valid,
+  output logic             score_first,
+  output logic             score_inside,
+`endif
   input  logic             bist_enable,
   input  logic             bist_men,
   input  logic             bist_wen,
@@ -30,11 +38,13 @@ module eco_side (
   output logic             bist_fail
 );
 
+`ifdef WITH_MAX
   logic [3:0][7:0] score;
   logic [3:0]      score_enable;
   logic            score_valid;
   logic            score_first;
   logic            score_inside;
+`endif
 
   noise_normalizer #(
     .GAUSSIANS(5)
@@ -42,10 +52,12 @@ module eco_side (
     .*
   );
 
+`ifdef WITH_MAX
   scale_max #(
     .GAUSSIANS(5)
   ) u_scale_max (
     .*
   );
+`endif
 
 endmodule
