@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 38, measured on
-``6_final.odb`` (commit 3997c78) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 39, measured on
+``6_final.odb`` (commit 77c5681) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -16,6 +16,8 @@ Insertion runs from the clock edge at the pad to the clock pin of every flop
 and SRAM macro, and skew is the spread over the flops and SRAM clock pins of
 one clock together. The SRAM pins are ahead by the register mean less their
 own mean, and the slew is the worst rise or fall transition at a clock pin.
+Spare flops, whose clock pin and scan enable are tied, are on no clock and are
+left out (158 in this database).
 
 The requirements hold insertion under 3.5 ns, skew under 0.6 ns and the hold
 buffers under 10% of the standard-cell area. Clock-pin slew may reach 150 ps
@@ -32,9 +34,11 @@ Hold buffers
 
 The flow's hold repair adds cells named ``hold<N>``. The planned delay cells
 of the SRAM wrappers serve hold as well, so the share counts both. Together
-they take 2.83% of the standard-cell area, against a limit of 10%.
+they take 2.83% of the standard-cell area, against a limit of 10%. The spare
+cells (every input tied, no output used) are left out of that area, since that
+gives the stricter figure, and with them the share is 2.74%.
 
-.. list-table:: Hold-buffer share (run 38)
+.. list-table:: Hold-buffer share (run 39)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -47,9 +51,12 @@ they take 2.83% of the standard-cell area, against a limit of 10%.
    * - Planned delay cells
      - 360
      - 5,879
+   * - Spare cells, left out of the area
+     - 1,738
+     - 24,797
    * - All standard cells
      -
-     - 740,928
+     - 765,742
 
 Functional mode (``func``)
 --------------------------
@@ -58,7 +65,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 38)
+.. list-table:: Clock tree in ``func`` (run 39)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -73,34 +80,34 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.444 / 2.634 / 2.740
-     - 2.360 / 2.426
+     - 2.445 / 2.636 / 2.742
+     - 2.362 / 2.426
      - 0.380
-     - 0.251
+     - 0.250
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.602 / 1.723 / 1.793
-     - 1.528 / 1.615
-     - 0.265
+     - 1.603 / 1.725 / 1.796
+     - 1.529 / 1.616
+     - 0.267
      - 0.164
      - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.119 / 1.199 / 1.264
-     - 1.058 / 1.155
-     - 0.206
+     - 1.120 / 1.200 / 1.266
+     - 1.059 / 1.156
+     - 0.207
      - 0.106
      - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.239 / 2.326 / 2.399
+     - 2.241 / 2.328 / 2.401
      -
      - 0.160
      -
@@ -109,16 +116,16 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``pix_clk``
      - typical
-     - 1.430 / 1.493 / 1.541
+     - 1.431 / 1.493 / 1.543
      -
-     - 0.111
+     - 0.112
      -
      - 44 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.972 / 1.007 / 1.039
+     - 0.973 / 1.008 / 1.040
      -
      - 0.067
      -
@@ -127,34 +134,34 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``ring_clk``
      - slow
-     - 1.295 / 1.312 / 1.330
+     - 1.294 / 1.311 / 1.330
      -
-     - 0.036
+     - 0.035
      -
      - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.838 / 0.859 / 0.869
+     - 0.838 / 0.858 / 0.868
      -
-     - 0.031
+     - 0.030
      -
      - 62 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 0.571 / 0.592 / 0.604
+     - 0.571 / 0.591 / 0.603
      -
-     - 0.033
+     - 0.032
      -
      - 49
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.683 / 2.685 / 2.686
+     - 2.685 / 2.687 / 2.688
      -
      - 0.003
      -
@@ -163,7 +170,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - typical
-     - 1.756 / 1.758 / 1.759
+     - 1.757 / 1.759 / 1.760
      -
      - 0.002
      -
@@ -172,7 +179,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - fast
-     - 1.235 / 1.236 / 1.237
+     - 1.236 / 1.237 / 1.238
      -
      - 0.002
      -
@@ -180,7 +187,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 38, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 39, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -192,61 +199,61 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.399
-     - 0.235
-     - 0.341
+     - 2.402
+     - 0.234
+     - 0.340
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.385
-     - 0.249
-     - 0.355
+     - 2.389
+     - 0.247
+     - 0.353
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.370
+     - 2.373
      - 0.263
-     - 0.370
+     - 0.369
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.361
-     - 0.273
+     - 2.362
+     - 0.274
      - 0.380
      - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.360
+     - 2.362
      - 0.274
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
      - 2.426
-     - 0.208
-     - 0.314
+     - 0.209
+     - 0.316
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.374
-     - 0.260
-     - 0.367
-     - 67
+     - 2.378
+     - 0.258
+     - 0.365
+     - 68
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.413
+     - 2.415
      - 0.221
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.374
-     - 0.260
-     - 0.367
+     - 2.376
+     - 0.259
+     - 0.366
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.371
+     - 2.373
      - 0.263
      - 0.369
      - 76
@@ -259,7 +266,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 38)
+.. list-table:: Clock tree in ``shift`` (run 39)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -274,27 +281,27 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.444 / 2.646 / 2.797
-     - 2.360 / 2.426
-     - 0.437
-     - 0.263
+     - 2.445 / 2.648 / 2.797
+     - 2.362 / 2.426
+     - 0.435
+     - 0.262
      - 121
      - 3.5 / 0.6 / - / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.602 / 1.727 / 1.809
-     - 1.528 / 1.615
-     - 0.282
+     - 1.603 / 1.728 / 1.810
+     - 1.529 / 1.616
+     - 0.281
      - 0.167
      - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.119 / 1.197 / 1.264
-     - 1.058 / 1.155
-     - 0.206
+     - 1.120 / 1.198 / 1.266
+     - 1.059 / 1.156
+     - 0.207
      - 0.104
      - 74
      - 3.5 / 0.6 / - / -
@@ -310,7 +317,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``pix_clk``
      - typical
-     - 1.688 / 1.751 / 1.809
+     - 1.689 / 1.751 / 1.810
      -
      - 0.121
      -
@@ -328,34 +335,34 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``ring_clk``
      - slow
-     - 2.596 / 2.614 / 2.632
+     - 2.598 / 2.614 / 2.633
      -
-     - 0.036
+     - 0.035
      -
      - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 1.684 / 1.704 / 1.715
+     - 1.685 / 1.704 / 1.715
      -
-     - 0.031
+     - 0.030
      -
      - 62 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 1.169 / 1.190 / 1.202
+     - 1.170 / 1.190 / 1.202
      -
-     - 0.033
+     - 0.032
      -
      - 49
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.683 / 2.685 / 2.686
+     - 2.685 / 2.687 / 2.688
      -
      - 0.003
      -
@@ -364,7 +371,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - typical
-     - 1.756 / 1.758 / 1.759
+     - 1.757 / 1.759 / 1.760
      -
      - 0.002
      -
@@ -373,7 +380,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - fast
-     - 1.235 / 1.236 / 1.237
+     - 1.236 / 1.237 / 1.238
      -
      - 0.002
      -
@@ -381,7 +388,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 38, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 39, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -393,63 +400,63 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.399
-     - 0.247
-     - 0.398
+     - 2.402
+     - 0.246
+     - 0.395
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.385
-     - 0.261
-     - 0.412
+     - 2.389
+     - 0.259
+     - 0.408
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.370
-     - 0.276
-     - 0.426
+     - 2.373
+     - 0.275
+     - 0.424
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.361
+     - 2.362
      - 0.286
-     - 0.436
+     - 0.435
      - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.360
+     - 2.362
      - 0.286
-     - 0.437
+     - 0.435
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
      - 2.426
-     - 0.220
+     - 0.222
      - 0.371
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.374
-     - 0.272
-     - 0.423
-     - 67
+     - 2.378
+     - 0.270
+     - 0.420
+     - 68
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.413
+     - 2.415
      - 0.233
-     - 0.383
+     - 0.382
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.374
-     - 0.272
-     - 0.423
+     - 2.376
+     - 0.271
+     - 0.421
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.371
+     - 2.373
      - 0.275
-     - 0.426
+     - 0.424
      - 76
 
 Memory BIST (``mbist``)
@@ -459,7 +466,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 38)
+.. list-table:: Clock tree in ``mbist`` (run 39)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -474,34 +481,34 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.444 / 2.634 / 2.740
-     - 2.360 / 2.426
-     - 0.380
-     - 0.251
+     - 2.445 / 2.636 / 2.742
+     - 2.362 / 2.426
+     - 0.381
+     - 0.250
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.602 / 1.723 / 1.793
-     - 1.528 / 1.615
-     - 0.265
+     - 1.603 / 1.725 / 1.796
+     - 1.529 / 1.616
+     - 0.267
      - 0.164
      - 89 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``core_clk``
      - fast
-     - 1.119 / 1.199 / 1.264
-     - 1.058 / 1.155
-     - 0.206
+     - 1.120 / 1.200 / 1.266
+     - 1.059 / 1.156
+     - 0.207
      - 0.106
      - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.239 / 2.326 / 2.399
+     - 2.241 / 2.328 / 2.401
      -
      - 0.160
      -
@@ -510,16 +517,16 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``pix_clk``
      - typical
-     - 1.430 / 1.493 / 1.541
+     - 1.431 / 1.493 / 1.543
      -
-     - 0.111
+     - 0.112
      -
      - 44 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 0.972 / 1.007 / 1.039
+     - 0.973 / 1.008 / 1.040
      -
      - 0.067
      -
@@ -528,34 +535,34 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``ring_clk``
      - slow
-     - 1.295 / 1.312 / 1.330
+     - 1.294 / 1.311 / 1.330
      -
-     - 0.036
+     - 0.035
      -
      - 85
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 0.838 / 0.859 / 0.869
+     - 0.838 / 0.858 / 0.868
      -
-     - 0.031
+     - 0.030
      -
      - 62 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 0.571 / 0.592 / 0.604
+     - 0.571 / 0.591 / 0.603
      -
-     - 0.033
+     - 0.032
      -
      - 49
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.683 / 2.685 / 2.686
+     - 2.685 / 2.687 / 2.688
      -
      - 0.003
      -
@@ -564,7 +571,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - typical
-     - 1.756 / 1.758 / 1.759
+     - 1.757 / 1.759 / 1.760
      -
      - 0.002
      -
@@ -573,7 +580,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - fast
-     - 1.235 / 1.236 / 1.237
+     - 1.236 / 1.237 / 1.238
      -
      - 0.002
      -
@@ -581,7 +588,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 38, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 39, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -593,121 +600,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.399
-     - 0.235
-     - 0.341
+     - 2.402
+     - 0.234
+     - 0.340
      - 98
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.399
-     - 0.235
-     - 0.341
+     - 2.402
+     - 0.234
+     - 0.340
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.385
-     - 0.249
-     - 0.355
+     - 2.389
+     - 0.247
+     - 0.353
      - 71
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.385
-     - 0.249
-     - 0.355
+     - 2.389
+     - 0.247
+     - 0.353
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.370
+     - 2.373
      - 0.263
-     - 0.370
+     - 0.369
      - 69
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.370
-     - 0.264
-     - 0.370
+     - 2.373
+     - 0.263
+     - 0.369
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.361
-     - 0.273
+     - 2.362
+     - 0.274
      - 0.380
      - 83
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.360
-     - 0.273
-     - 0.380
-     - 82
+     - 2.362
+     - 0.274
+     - 0.381
+     - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.360
+     - 2.362
      - 0.274
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.360
+     - 2.362
      - 0.274
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
      - 2.426
-     - 0.208
-     - 0.314
+     - 0.209
+     - 0.316
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.426
-     - 0.208
-     - 0.314
+     - 0.209
+     - 0.316
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.374
-     - 0.260
-     - 0.367
-     - 67
+     - 2.378
+     - 0.258
+     - 0.365
+     - 68
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.374
-     - 0.260
-     - 0.367
-     - 67
+     - 2.378
+     - 0.258
+     - 0.365
+     - 68
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.413
+     - 2.415
      - 0.221
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.413
+     - 2.415
      - 0.221
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.374
-     - 0.260
-     - 0.367
+     - 2.376
+     - 0.259
+     - 0.366
      - 73
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.374
-     - 0.260
-     - 0.367
+     - 2.376
+     - 0.259
+     - 0.366
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.371
+     - 2.373
      - 0.263
      - 0.369
      - 76
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.371
+     - 2.373
      - 0.263
      - 0.369
      - 76

@@ -592,3 +592,23 @@ standard cells without pads and macros.
      - 0 (release 1.2); not reported (the ECO's incremental route)
      - 0
      - 740,928 (739,502 for release 1.2)
+   * - 39t
+     - Trial 39t: the spare stages (``spare_sites.py``, ``eco_spares.tcl``) on run 38's release 1.3 database (*Run 39*)
+     - GDS with seal ring and fill, ``mandrel_chip_eco2`` whole but ``record``, every own check and planted fault
+     - +0.233
+     - 0
+     - not read
+     - +0.113
+     - not reported (incremental route)
+     - 0
+     - 765,742
+   * - 39
+     - Clean ``make signoff`` of 77c5681: release 1.2 rebuilt and signed off, ECO 1 (release 1.3) and ECO 2 (release 1.4, the spare cells) on it, each signed off by its own configuration (*Run 39*)
+     - three GDS with seal ring and fill, signoff of three configurations (``SIGNOFF PASS``), own checks on all three chips, ``make handoff`` of release 1.4
+     - +0.233
+     - 0
+     - not read
+     - +0.113
+     - 0 (release 1.2); not reported (the ECOs' incremental routes)
+     - 0
+     - 765,742 (740,928 for release 1.3, 739,502 for release 1.2)

@@ -35,3 +35,21 @@ mandrel_chip-eco1,setup_slack_ns,0.234348
 mandrel_chip-eco1,synth_cells,41521
 mandrel_chip-eco1,timed_endpoints,51681
 mandrel_chip-eco1,wire_length_um,2.52374e+06
+mandrel_chip-eco2,bench_latency_cycles,58
+mandrel_chip-eco2,bench_lines_per_s,47348
+mandrel_chip-eco2,bench_traffic_end_ns,1.79859e+06
+mandrel_chip-eco2,bench_traffic_start_ns,1.38655e+06
+mandrel_chip-eco2,cell_area_um2,765742
+mandrel_chip-eco2,core_area_um2,3.9986e+06
+mandrel_chip-eco2,die_area_um2,7.42977e+06
+mandrel_chip-eco2,excepted_endpoints,666
+mandrel_chip-eco2,exceptions,21
+mandrel_chip-eco2,hold_slack_ns,0.1134
+mandrel_chip-eco2,max_delays_ns,25.5
+mandrel_chip-eco2,multicycles,1
+mandrel_chip-eco2,period_ns,8.5
+mandrel_chip-eco2,power_mw,32.5986
+mandrel_chip-eco2,setup_slack_ns,0.233053
+mandrel_chip-eco2,synth_cells,41521
+mandrel_chip-eco2,timed_endpoints,51681
+mandrel_chip-eco2,wire_length_um,2.53344e+06
