@@ -74,9 +74,11 @@ if { [info exists ::env(HANDOFF_SUPPLIES)] } {
 }
 
 # parasitics
-# A driver may stay unannotated for two reasons only: it drives no net (the
-# dummy loads of the clock tree), or its net joins a port straight to one pad
-# pin, where the bond pad covers the pad's pin and there is no wire to extract.
+# A driver may stay unannotated for three reasons only: it drives no net (the
+# dummy loads of the clock tree), its net joins a port straight to one pad
+# pin, where the bond pad covers the pad's pin and there is no wire to
+# extract, or its net holds the driver alone (a spare tie cell whose loads a
+# metal-only fix moved onto functional nets), which has no wire either.
 if { [info exists ::env(HANDOFF_SPEF)] } {
   read_spef $::env(HANDOFF_SPEF)
   sta::redirect_string_begin
@@ -91,6 +93,7 @@ if { [info exists ::env(HANDOFF_SPEF)] } {
   set listed [lmap line [split $report "\n"] { expr { [string match " *" $line] ? [string trim $line] : [continue] } }]
   set unconnected 0
   set bond 0
+  set loadless 0
   set others {}
   foreach name $listed {
     if { [get_ports -quiet $name] != {} } {
@@ -105,6 +108,8 @@ if { [info exists ::env(HANDOFF_SPEF)] } {
       incr unconnected
     } elseif { [llength [get_ports -quiet -of_objects $net]] == 1 && [llength [get_pins -quiet -of_objects $net]] == 1 } {
       incr bond
+    } elseif { [llength [get_ports -quiet -of_objects $net]] == 0 && [llength [get_pins -quiet -of_objects $net]] == 1 } {
+      incr loadless
     } else {
       lappend others $name
     }
@@ -112,7 +117,7 @@ if { [info exists ::env(HANDOFF_SPEF)] } {
   set nets [llength [get_nets *]]
   result [expr { $nets > 0 && [llength $listed] == $unannotated && $partial == 0 && [llength $others] == 0 }] parasitics \
     "$nets nets, $unannotated drivers unannotated ($bond bond connections, $unconnected dummy loads,\
-     [string trim "[llength $others] others [lrange $others 0 4]"]), $partial partially annotated"
+     $loadless nets of their driver alone, [string trim "[llength $others] others [lrange $others 0 4]"]), $partial partially annotated"
 }
 
 # constraints
