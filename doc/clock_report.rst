@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 39, measured on
-``6_final.odb`` (commit 77c5681) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 40, measured on
+``6_final.odb`` (commit 5dee501) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -38,7 +38,7 @@ they take 2.83% of the standard-cell area, against a limit of 10%. The spare
 cells (every input tied, no output used) are left out of that area, since that
 gives the stricter figure, and with them the share is 2.74%.
 
-.. list-table:: Hold-buffer share (run 39)
+.. list-table:: Hold-buffer share (run 40)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -52,8 +52,8 @@ gives the stricter figure, and with them the share is 2.74%.
      - 360
      - 5,879
    * - Spare cells, left out of the area
-     - 1,738
-     - 24,797
+     - 1,690
+     - 24,405
    * - All standard cells
      -
      - 765,742
@@ -65,7 +65,7 @@ Functional mode (``func``)
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 39)
+.. list-table:: Clock tree in ``func`` (run 40)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -80,17 +80,17 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.445 / 2.636 / 2.742
-     - 2.362 / 2.426
+     - 2.450 / 2.640 / 2.745
+     - 2.365 / 2.430
      - 0.380
-     - 0.250
+     - 0.251
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.603 / 1.725 / 1.796
-     - 1.529 / 1.616
+     - 1.607 / 1.727 / 1.798
+     - 1.531 / 1.619
      - 0.267
      - 0.164
      - 89 (0 over)
@@ -98,8 +98,8 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``core_clk``
      - fast
-     - 1.120 / 1.200 / 1.266
-     - 1.059 / 1.156
+     - 1.122 / 1.202 / 1.267
+     - 1.061 / 1.158
      - 0.207
      - 0.106
      - 74
@@ -111,7 +111,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.160
      -
-     - 62
+     - 69
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
@@ -120,7 +120,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.112
      -
-     - 44 (0 over)
+     - 49 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
@@ -129,16 +129,16 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.067
      -
-     - 33
+     - 38
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.294 / 1.311 / 1.330
+     - 1.295 / 1.311 / 1.329
      -
-     - 0.035
+     - 0.034
      -
-     - 85
+     - 83
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
@@ -147,7 +147,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.030
      -
-     - 62 (0 over)
+     - 60 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
@@ -156,12 +156,12 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.032
      -
-     - 49
+     - 48
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.685 / 2.687 / 2.688
+     - 2.688 / 2.690 / 2.691
      -
      - 0.003
      -
@@ -170,7 +170,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - typical
-     - 1.757 / 1.759 / 1.760
+     - 1.760 / 1.761 / 1.762
      -
      - 0.002
      -
@@ -179,7 +179,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - pass
    * - ``evt_clk``
      - fast
-     - 1.236 / 1.237 / 1.238
+     - 1.237 / 1.238 / 1.239
      -
      - 0.002
      -
@@ -187,7 +187,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 39, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 40, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -199,63 +199,63 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.402
+     - 2.405
      - 0.234
      - 0.340
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.389
+     - 2.392
      - 0.247
      - 0.353
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.373
+     - 2.376
      - 0.263
      - 0.369
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
-     - 0.274
+     - 2.365
+     - 0.275
      - 0.380
      - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
+     - 2.365
      - 0.274
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.426
-     - 0.209
+     - 2.430
+     - 0.210
      - 0.316
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.378
-     - 0.258
+     - 2.381
+     - 0.259
      - 0.365
      - 68
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.415
-     - 0.221
+     - 2.418
+     - 0.222
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.376
-     - 0.259
+     - 2.380
+     - 0.260
      - 0.366
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.373
+     - 2.377
      - 0.263
-     - 0.369
+     - 0.368
      - 76
 
 Scan shift (``shift``)
@@ -266,7 +266,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 39)
+.. list-table:: Clock tree in ``shift`` (run 40)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -281,17 +281,17 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.445 / 2.648 / 2.797
-     - 2.362 / 2.426
+     - 2.450 / 2.652 / 2.801
+     - 2.365 / 2.430
      - 0.435
-     - 0.262
+     - 0.263
      - 121
      - 3.5 / 0.6 / - / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.603 / 1.728 / 1.810
-     - 1.529 / 1.616
+     - 1.607 / 1.731 / 1.811
+     - 1.531 / 1.619
      - 0.281
      - 0.167
      - 89 (0 over)
@@ -299,8 +299,8 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``core_clk``
      - fast
-     - 1.120 / 1.198 / 1.266
-     - 1.059 / 1.156
+     - 1.122 / 1.200 / 1.267
+     - 1.061 / 1.158
      - 0.207
      - 0.104
      - 74
@@ -308,61 +308,61 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``pix_clk``
      - slow
-     - 2.637 / 2.724 / 2.797
+     - 2.640 / 2.727 / 2.801
      -
      - 0.160
      -
-     - 62
+     - 69
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - typical
-     - 1.689 / 1.751 / 1.810
+     - 1.691 / 1.753 / 1.811
      -
      - 0.121
      -
-     - 44 (0 over)
+     - 49 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
      - fast
-     - 1.154 / 1.189 / 1.221
+     - 1.156 / 1.191 / 1.223
      -
      - 0.067
      -
-     - 33
+     - 38
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 2.598 / 2.614 / 2.633
+     - 2.602 / 2.618 / 2.636
      -
-     - 0.035
+     - 0.034
      -
-     - 85
+     - 83
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - typical
-     - 1.685 / 1.704 / 1.715
+     - 1.688 / 1.707 / 1.718
      -
      - 0.030
      -
-     - 62 (0 over)
+     - 60 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
      - fast
-     - 1.170 / 1.190 / 1.202
+     - 1.172 / 1.192 / 1.204
      -
      - 0.032
      -
-     - 49
+     - 48
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.685 / 2.687 / 2.688
+     - 2.688 / 2.690 / 2.691
      -
      - 0.003
      -
@@ -371,7 +371,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - typical
-     - 1.757 / 1.759 / 1.760
+     - 1.760 / 1.761 / 1.762
      -
      - 0.002
      -
@@ -380,7 +380,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - pass
    * - ``evt_clk``
      - fast
-     - 1.236 / 1.237 / 1.238
+     - 1.237 / 1.238 / 1.239
      -
      - 0.002
      -
@@ -388,7 +388,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 39, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 40, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -400,61 +400,61 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.402
+     - 2.405
      - 0.246
      - 0.395
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.389
+     - 2.392
      - 0.259
      - 0.408
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.373
+     - 2.376
      - 0.275
      - 0.424
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
-     - 0.286
+     - 2.365
+     - 0.287
      - 0.435
      - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
+     - 2.365
      - 0.286
      - 0.435
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.426
+     - 2.430
      - 0.222
      - 0.371
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.378
-     - 0.270
+     - 2.381
+     - 0.271
      - 0.420
      - 68
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.415
-     - 0.233
+     - 2.418
+     - 0.234
      - 0.382
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.376
-     - 0.271
+     - 2.380
+     - 0.272
      - 0.421
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.373
+     - 2.377
      - 0.275
      - 0.424
      - 76
@@ -466,7 +466,7 @@ Memory BIST (``mbist``)
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 39)
+.. list-table:: Clock tree in ``mbist`` (run 40)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -481,17 +481,17 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Verdict
    * - ``core_clk``
      - slow
-     - 2.445 / 2.636 / 2.742
-     - 2.362 / 2.426
+     - 2.450 / 2.640 / 2.745
+     - 2.365 / 2.430
      - 0.381
-     - 0.250
+     - 0.251
      - 121
      - 3.5 / 0.6 / 0.2 to 0.3 / -
      - pass
    * - ``core_clk``
      - typical
-     - 1.603 / 1.725 / 1.796
-     - 1.529 / 1.616
+     - 1.607 / 1.727 / 1.798
+     - 1.531 / 1.619
      - 0.267
      - 0.164
      - 89 (0 over)
@@ -499,8 +499,8 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``core_clk``
      - fast
-     - 1.120 / 1.200 / 1.266
-     - 1.059 / 1.156
+     - 1.122 / 1.202 / 1.267
+     - 1.061 / 1.158
      - 0.207
      - 0.106
      - 74
@@ -512,7 +512,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.160
      -
-     - 62
+     - 69
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
@@ -521,7 +521,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.112
      -
-     - 44 (0 over)
+     - 49 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
@@ -530,16 +530,16 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.067
      -
-     - 33
+     - 38
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
      - slow
-     - 1.294 / 1.311 / 1.330
+     - 1.295 / 1.311 / 1.329
      -
-     - 0.035
+     - 0.034
      -
-     - 85
+     - 83
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
@@ -548,7 +548,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.030
      -
-     - 62 (0 over)
+     - 60 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``ring_clk``
@@ -557,12 +557,12 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.032
      -
-     - 49
+     - 48
      - 3.5 / 0.6 / - / -
      - pass
    * - ``evt_clk``
      - slow
-     - 2.685 / 2.687 / 2.688
+     - 2.688 / 2.690 / 2.691
      -
      - 0.003
      -
@@ -571,7 +571,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - typical
-     - 1.757 / 1.759 / 1.760
+     - 1.760 / 1.761 / 1.762
      -
      - 0.002
      -
@@ -580,7 +580,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - pass
    * - ``evt_clk``
      - fast
-     - 1.236 / 1.237 / 1.238
+     - 1.237 / 1.238 / 1.239
      -
      - 0.002
      -
@@ -588,7 +588,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 39, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 40, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -600,121 +600,121 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - Slew (ps)
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_CLK``
-     - 2.402
+     - 2.405
      - 0.234
      - 0.340
      - 98
    * - ``u_core.u_event_fifo.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.402
+     - 2.405
      - 0.234
      - 0.340
      - 98
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
-     - 2.389
+     - 2.392
      - 0.247
      - 0.353
      - 71
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.389
+     - 2.392
      - 0.247
      - 0.353
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
-     - 2.373
+     - 2.376
      - 0.263
      - 0.369
      - 69
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.373
-     - 0.263
+     - 2.376
+     - 0.264
      - 0.369
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
-     - 0.274
+     - 2.365
+     - 0.275
      - 0.380
      - 83
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.362
-     - 0.274
+     - 2.365
+     - 0.275
      - 0.381
      - 83
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_CLK``
-     - 2.362
+     - 2.365
      - 0.274
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.362
-     - 0.274
+     - 2.365
+     - 0.275
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_CLK``
-     - 2.426
-     - 0.209
+     - 2.430
+     - 0.210
      - 0.316
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.426
-     - 0.209
+     - 2.430
+     - 0.210
      - 0.316
      - 77
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_CLK``
-     - 2.378
-     - 0.258
+     - 2.381
+     - 0.259
      - 0.365
      - 68
    * - ``u_core.u_line_buffer_5.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.378
-     - 0.258
+     - 2.381
+     - 0.259
      - 0.365
      - 68
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_CLK``
-     - 2.415
-     - 0.221
+     - 2.418
+     - 0.222
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_6.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.415
-     - 0.221
+     - 2.418
+     - 0.222
      - 0.327
      - 72
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_CLK``
-     - 2.376
-     - 0.259
+     - 2.380
+     - 0.260
      - 0.366
      - 73
    * - ``u_core.u_line_buffer_7.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.376
-     - 0.259
+     - 2.380
+     - 0.260
      - 0.366
      - 73
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
-     - 2.373
+     - 2.377
      - 0.263
-     - 0.369
+     - 0.368
      - 76
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
-     - 2.373
+     - 2.377
      - 0.263
-     - 0.369
+     - 0.368
      - 76

@@ -349,8 +349,8 @@ What was run
 
 Everything in these notes was simulated or timed on the RTL, the netlists or
 the routed database of release 1.2 or, for ``SCALE_ENABLE``, of release
-1.3 (run 38), and for the saturating counters on trial 40t's database. Nothing has been measured on silicon or on
-a board.
+1.3 (run 38), and for the saturating counters of release 1.5 (trial 40t
+and run 40). Nothing has been measured on silicon or on a board.
 
 .. list-table::
    :header-rows: 1
@@ -389,12 +389,11 @@ a board.
      - ``make spares`` and the own checks on release 1.4's final database
      - Flops among them used by a fix, which no fix has needed yet
    * - Saturating error counters (release 1.5)
-     - Trial 40t on run 39's database: the metal-only fix with 39 spares,
-       sign-off's ``frozen``, ``equiv``, ``rtl``, ``gatesim``, ``antenna``,
-       ``electrical`` and timing, the bench test ``saturating_counters`` on
-       the RTL and the netlists, and the formal proofs
-     - The clean ``make signoff`` of release 1.5, and ``EVENTS_LOST`` and
-       the line counters past 0xFFFF at the pads
+     - Trial 40t on run 39's database, and run 40's clean ``make
+       signoff``: the metal-only fix with 39 spares, the whole sign-off of
+       ``mandrel_chip_eco3`` with the bench test ``saturating_counters`` on
+       the RTL and the netlists, the own checks, and the formal proofs
+     - ``EVENTS_LOST`` and the line counters past 0xFFFF at the pads
    * - Board timing
      - ``scripts/pad_table.py`` on run 37's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints

@@ -1447,8 +1447,9 @@ kit's macro model never fails a read.
 Release 1.3 (see Scale enable) was signed off in run 38 and release 1.4
 (see Spare cells) in run 39. ``make signoff`` builds release 1.5 (see
 Saturating error counters) after releases 1.2 to 1.4 and signs off all
-four, each in its own configuration. Release 1.5 has been tried on run 39's
-database (trial 40t), and its own clean ``make signoff`` is open. The
-measured values of the current release, with the run that gave each, are
+four, each in its own configuration, and run 40 did so from a clean
+checkout of commit 5dee501. One of its formal proofs, that of release
+1.3's mutant ``reset_zero``, stopped undecided at its time limit there
+(*Run 40*). The measured values of the current release, with the run that gave each, are
 kept in one table, *Mandrel-MFD* README, section Targets and results, and
 the runs before it are recorded in ``runs/``.

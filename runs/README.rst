@@ -622,3 +622,13 @@ standard cells without pads and macros.
      - not reported (incremental route)
      - 0
      - 765,742
+   * - 40
+     - Clean ``make signoff`` of 5dee501: releases 1.2 to 1.4 rebuilt, ECO 3 (release 1.5, the saturating counters in metal with 39 spares) on release 1.4, all four signed off by their own configurations (*Run 40*)
+     - four GDS with seal ring and fill, signoff of four configurations (``SIGNOFF PASS``), own checks on all four chips, the proofs (one undecided), ``make handoff`` of release 1.5
+     - +0.233
+     - 0
+     - not read
+     - +0.113
+     - 0 (release 1.2); not reported (the ECOs' incremental routes)
+     - 0
+     - 765,742 (the same cells as release 1.4)

@@ -209,7 +209,7 @@ of ``malformed``.
 
    * - Counter
      - Setup, slow corner
-     - Hold, fast corner
+     - Hold, slow corner
    * - ``DROPPED`` (``pix_clk``)
      - 14.930 to 11.810 ns
      - 0.648 ns, unchanged

@@ -53,3 +53,21 @@ mandrel_chip-eco2,setup_slack_ns,0.233053
 mandrel_chip-eco2,synth_cells,41521
 mandrel_chip-eco2,timed_endpoints,51681
 mandrel_chip-eco2,wire_length_um,2.53344e+06
+mandrel_chip-eco3,bench_latency_cycles,58
+mandrel_chip-eco3,bench_lines_per_s,47348
+mandrel_chip-eco3,bench_traffic_end_ns,1.79859e+06
+mandrel_chip-eco3,bench_traffic_start_ns,1.38655e+06
+mandrel_chip-eco3,cell_area_um2,765742
+mandrel_chip-eco3,core_area_um2,3.9986e+06
+mandrel_chip-eco3,die_area_um2,7.42977e+06
+mandrel_chip-eco3,excepted_endpoints,666
+mandrel_chip-eco3,exceptions,21
+mandrel_chip-eco3,hold_slack_ns,0.1134
+mandrel_chip-eco3,max_delays_ns,25.5
+mandrel_chip-eco3,multicycles,1
+mandrel_chip-eco3,period_ns,8.5
+mandrel_chip-eco3,power_mw,32.6061
+mandrel_chip-eco3,setup_slack_ns,0.23305
+mandrel_chip-eco3,synth_cells,41814
+mandrel_chip-eco3,timed_endpoints,51681
+mandrel_chip-eco3,wire_length_um,2.54333e+06
