@@ -43,13 +43,21 @@ ECO3_RESULTS := $(ECO3_HOME)/results/ihp-sg13g2/mandrel_chip/base
 ECO3_REPORTS := $(ECO3_HOME)/reports/ihp-sg13g2/mandrel_chip/base
 ECO3_SIGNOFF_CONFIG := signoff/mandrel_chip_eco3.toml
 
+# ECO of release 1.5, the pipeline-reset acknowledge in metal (scripts/eco4.mk)
+ECO4_WORK := build/eco4
+ECO4_HOME := $(abspath $(ECO4_WORK)/flow)
+ECO4_RESULTS := $(ECO4_HOME)/results/ihp-sg13g2/mandrel_chip/base
+ECO4_REPORTS := $(ECO4_HOME)/reports/ihp-sg13g2/mandrel_chip/base
+ECO4_SIGNOFF_CONFIG := signoff/mandrel_chip_eco4.toml
+
 # Chip of the own checks and the hand-off views: CHIP=base is release 1.2,
 # CHIP=eco1 release 1.3 (the scale enable), CHIP=eco2 release 1.4 (the
-# spare cells) and CHIP=eco3 release 1.5 (the saturating counters in
-# metal). The earlier releases' generated documents stay in their reports,
-# and doc/ gets release 1.5's. make signoff clears CHIP_FLOW in the
+# spare cells), CHIP=eco3 release 1.5 (the saturating counters in metal)
+# and CHIP=eco4 release 1.6 (the pipeline-reset acknowledge in metal). The
+# earlier releases' generated documents stay in their reports, and doc/ gets
+# release 1.6's. make signoff clears CHIP_FLOW in the
 # environment for its own checks, since it has built every chip before them.
-CHIP ?= eco3
+CHIP ?= eco4
 ifeq ($(CHIP),base)
 CHIP_HOME := $(WORK_HOME)
 CHIP_NAME := mandrel_chip
@@ -77,9 +85,16 @@ CHIP_NAME := mandrel_chip-eco3
 CHIP_DESIGN := $(ECO3_WORK)/design.json
 CHIP_SOURCES := eco3-rtl
 CHIP_FLOW ?= eco3-finish
+CHIP_DOCS := $(ECO3_REPORTS)
+else ifeq ($(CHIP),eco4)
+CHIP_HOME := $(ECO4_HOME)
+CHIP_NAME := mandrel_chip-eco4
+CHIP_DESIGN := $(ECO4_WORK)/design.json
+CHIP_SOURCES := eco4-rtl
+CHIP_FLOW ?= eco4-finish
 CHIP_DOCS := doc
 else
-$(error CHIP is base, eco1, eco2 or eco3, not $(CHIP))
+$(error CHIP is base, eco1, eco2, eco3 or eco4, not $(CHIP))
 endif
 CHIP_RESULTS := $(CHIP_HOME)/results/ihp-sg13g2/mandrel_chip/base
 CHIP_REPORTS := $(CHIP_HOME)/reports/ihp-sg13g2/mandrel_chip/base
@@ -280,6 +295,7 @@ OWN_CHECKS = xsim clocks pads em tm2 layers fill final-check scan-shift-final
 OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault fill-fault pads-fault handoff-fault fault
 SPARE_CHECKS = spares spares-fault spare-fault
 METAL_CHECKS = spares-used-fault eco3-compare-fault eco3-taps-fault eco3-fix-check-fault
+FLOP_FIX_CHECKS = spares-used-fault eco4-compare-fault eco4-fix-check-fault
 PROOFS = mutant-proof mutant-proof-fault saturation-proof saturation-proof-fault saturation-mutants
 
 # Threads of the parallel parts on 15 cores. A signoff run's time is mostly
@@ -326,7 +342,7 @@ signoff:
 	  return $$failed; \
 	}; \
 	timed "proofs" proofs > $(PART_LOGS)/proofs.log 2>&1 & proof=$$!; \
-	eco1=; eco2=; eco3=; \
+	eco1=; eco2=; eco3=; eco4=; \
 	if timed "release 1.2 flow" $(MAKE) --no-print-directory finish; then \
 	  signoff_part "release 1.2" $(SIGNOFF_CONFIG) base & base=$$!; \
 	  if timed "ECO 1 stages" $(MAKE) --no-print-directory eco-finish NUM_CORES=$(ECO_JOBS); then \
@@ -335,14 +351,19 @@ signoff:
 	      signoff_part "release 1.4" $(ECO2_SIGNOFF_CONFIG) eco2 & eco2=$$!; \
 	      if timed "ECO 3 stages" $(MAKE) --no-print-directory eco3-finish eco3-synth NUM_CORES=$(ECO_JOBS); then \
 	        signoff_part "release 1.5" $(ECO3_SIGNOFF_CONFIG) eco3 & eco3=$$!; \
+	        if timed "ECO 4 stages" $(MAKE) --no-print-directory eco4-finish eco4-synth NUM_CORES=$(ECO_JOBS); then \
+	          signoff_part "release 1.6" $(ECO4_SIGNOFF_CONFIG) eco4 & eco4=$$!; \
+	        else \
+	          echo "== release 1.6 signoff: not run, ECO 4's database is not built"; status=1; \
+	        fi; \
 	      else \
-	        echo "== release 1.5 signoff: not run, ECO 3's database is not built"; status=1; \
+	        echo "== release 1.5 and 1.6 signoff: not run, ECO 3's database is not built"; status=1; \
 	      fi; \
 	    else \
-	      echo "== release 1.4 and 1.5 signoff: not run, ECO 2's database is not built"; status=1; \
+	      echo "== release 1.4 to 1.6 signoff: not run, ECO 2's database is not built"; status=1; \
 	    fi; \
 	  else \
-	    echo "== release 1.3 to 1.5 signoff: not run, ECO 1's database is not built"; status=1; \
+	    echo "== release 1.3 to 1.6 signoff: not run, ECO 1's database is not built"; status=1; \
 	  fi; \
 	  wait $$base || status=1; \
 	  cat $(PART_LOGS)/signoff_base.log; \
@@ -365,9 +386,14 @@ signoff:
 	  cat $(PART_LOGS)/signoff_eco3.log; \
 	  timed "release 1.5 own checks" own_checks eco3 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) $(METAL_CHECKS) || status=1; \
 	fi; \
+	if [ -n "$$eco4" ]; then \
+	  wait $$eco4 || status=1; \
+	  cat $(PART_LOGS)/signoff_eco4.log; \
+	  timed "release 1.6 own checks" own_checks eco4 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) $(FLOP_FIX_CHECKS) || status=1; \
+	fi; \
 	wait $$proof || status=1; \
 	cat $(PART_LOGS)/proofs.log; \
-	for name in mandrel_chip mandrel_chip-eco1 mandrel_chip-eco2 mandrel_chip-eco3; do \
+	for name in mandrel_chip mandrel_chip-eco1 mandrel_chip-eco2 mandrel_chip-eco3 mandrel_chip-eco4; do \
 	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no row for $$name"; status=1; }; \
 	done; \
 	echo "== make signoff: $$(( (SECONDS - start) / 60 )) min"; \
@@ -398,7 +424,8 @@ ci: model-test
 	  > $(PART_LOGS)/ci_bench.log 2>&1 & bench=$$!; \
 	{ timed "ECO 1 function checks" $(MAKE) --no-print-directory eco-bench NUM_CORES=$(CI_JOBS) && \
 	  timed "ECO 2 lock" $(MAKE) --no-print-directory eco2-lock && \
-	  timed "ECO 3 lock" $(MAKE) --no-print-directory eco3-lock; } \
+	  timed "ECO 3 lock" $(MAKE) --no-print-directory eco3-lock && \
+	  timed "ECO 4 lock" $(MAKE) --no-print-directory eco4-lock; } \
 	  > $(PART_LOGS)/ci_eco_bench.log 2>&1 & eco_bench=$$!; \
 	timed "release 1.2 placement and its checks" $(MAKE) --no-print-directory check fault early CHIP=base || status=1; \
 	wait $$bench || status=1; \
@@ -416,11 +443,12 @@ final_image: $(CHIP_FLOW)
 	  openroad -no_init -no_splash -exit flow/scripts/save_layout.tcl
 
 clean:
-	rm -rf $(WORK_HOME) $(ECO_WORK) $(ECO2_WORK) $(ECO3_WORK)
+	rm -rf $(WORK_HOME) $(ECO_WORK) $(ECO2_WORK) $(ECO3_WORK) $(ECO4_WORK)
 
 # ECO stages
 include scripts/eco.mk
 include scripts/eco3.mk
+include scripts/eco4.mk
 
 # Own checks beside signoff
 include scripts/checks.mk

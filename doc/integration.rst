@@ -321,8 +321,10 @@ A fix follows these steps:
    stays where it stands. The spare flops that join the clock tree and the
    chains are listed under ``except`` with the reason.
 
-Release 1.5, the saturating error counters, is the first fix made this
-way. Its stages and checks are given in *Mandrel-MFD specification*,
+Release 1.6, the pipeline-reset acknowledge, is the first fix that uses a
+spare flop (*Mandrel-MFD specification*, section Pipeline-reset
+acknowledge). Release 1.5, the saturating error counters, is the first fix
+made this way. Its stages and checks are given in *Mandrel-MFD specification*,
 section Saturating error counters, and its trial (*Run 40t*) showed what
 a later fix should expect:
 
@@ -454,13 +456,29 @@ counter-slack`` reads the slack at the five counters' D pins from a chip's
 signoff run. These scripts are new for release 1.5, and release 1.3's and
 1.4's stages in ``scripts/eco.mk`` are unchanged.
 
+The pipeline-reset acknowledge is built as a second metal-only fix in
+``build/eco4``, on release 1.5's final database (``scripts/eco4.mk``).
+``make eco4-rtl`` applies releases 1.3's and 1.5's patches and then
+``eco/pipeline_reset/rtl.patch`` and ``tb.patch`` to a copy in
+``build/eco4/src`` and writes its design file. ``make eco4-synth``
+synthesises the copy, ``make eco4-assign`` chooses the spare from
+``eco/pipeline_reset/metal.txt``, leaving out the spares that release 1.5
+took, and checks the list (``flow/scripts/flop_fix_check.py``), ``make
+eco4-metal`` rewires and routes the changed nets with release 1.5's
+scripts, and ``make eco4-final`` and ``make eco4-finish`` write the final
+database and the GDS. ``make eco4-trial`` runs sign-off's logic, antenna,
+electrical and timing checks on the result and ``make eco4-bench`` its
+function checks. It is signed off by ``signoff/mandrel_chip_eco4.toml``.
+The stage key of ``make eco4-assign`` names release 1.5's last key by a
+relative path, so a new checkout path does not rebuild release 1.6.
+
 Sign-off's ``lock`` check names the locked limits file only for a
 configuration called ``mandrel_chip``. The ECO configurations include the
 same file by path, and ``lock`` compares that file with the locked one.
 
 The own checks and the hand-off views take the chip that ``CHIP`` names:
-``eco3``, the default, for release 1.5, ``eco2`` for release 1.4, ``eco1``
-for release 1.3 or ``base`` for release 1.2. The default chip's clock
+``eco4``, the default, for release 1.6, ``eco3`` for release 1.5, ``eco2``
+for release 1.4, ``eco1`` for release 1.3 or ``base`` for release 1.2. The default chip's clock
 report and pad list are written to ``doc/``, and the other releases' to
 their reports under ``build``. ``make spares`` measures the spare set on
 releases 1.4 and 1.5 (with the list of used spares on 1.5), and ``make
@@ -468,19 +486,21 @@ spares-fault``, ``make spare-fault`` and, on release 1.5, ``make
 spares-used-fault`` plant its faults.
 
 ``make signoff`` builds release 1.2 from a clean checkout to the GDS, then
-ECO 1, ECO 2 and ECO 3 on 6 threads, and starts each chip's ``signoff run
---record`` on 5 threads as soon as its GDS is written, so that up to four
-run side by side. The formal proofs (``make mutant-proof``, ``make
+ECO 1, ECO 2, ECO 3 and ECO 4 on 6 threads, and starts each chip's
+``signoff run --record`` on 5 threads as soon as its GDS is written, so
+that up to five run side by side. The formal proofs (``make mutant-proof``, ``make
 saturation-proof`` and their faults and mutants) run beside release 1.2's
 flow on 4 threads. Each chip's own checks (``make xsim``, ``make clocks``,
 ``make pads``, ``make em``, ``make tm2``, ``make layers``, ``make fill``,
 ``make final-check``, ``make scan-shift-final``) and their planted faults
-follow its signoff run, with the spare checks on releases 1.4 and 1.5 and
-``make eco3-compare-fault`` and ``make eco3-taps-fault`` on release 1.5.
+follow its signoff run, with the spare checks on releases 1.4 to 1.6,
+``make eco3-compare-fault`` and ``make eco3-taps-fault`` on release 1.5,
+and ``make eco4-compare-fault`` and ``make eco4-fix-check-fault`` on
+release 1.6.
 Every run writes ``runs/signoff.csv`` as it ends, and the command fails if
 any chip's rows are missing afterwards. The command prints the wall time of
 each part. ``make handoff`` writes the hand-off views of the chip to
-``build/handoff/eco3`` (the other releases' folders with ``CHIP``) and
+``build/handoff/eco4`` (the other releases' folders with ``CHIP``) and
 reads each one back (see Hand-off views).
 
 A stage key holds the names of its input files as well as their content,

@@ -7,10 +7,11 @@ reference model (``model/mandrel_model.py``) computes exactly the events that
 it defines. Times are given in periods of the clock named, and a "cycle"
 without a clock name is a ``core_clk`` cycle.
 
-The document covers releases 1.2 to 1.5. Release 1.3 adds the
+The document covers releases 1.2 to 1.6. Release 1.3 adds the
 ``SCALE_ENABLE`` register, release 1.4 adds spare cells and changes nothing
-that is seen here, and release 1.5 makes five error counters saturate. A
-statement that names no release holds for all of them.
+that is seen here, release 1.5 makes five error counters saturate, and
+release 1.6 makes the pipeline reset hold for any ``pix_clk`` period (see
+Resets). A statement that names no release holds for all of them.
 
 Pads
 ----
@@ -632,6 +633,15 @@ A pipeline reset holds both sides of the input FIFO in reset together. The
 core side is released first, and the pixel side after it. ``ready`` is low
 from the command until the pixel side is released. After a pipeline reset the
 stored lines count as not written, and line numbering starts again at 0.
+
+From release 1.6 this holds for any ``pix_clk`` period and for a
+``pix_clk`` that stops during the pipeline reset. Up to release 1.5 the
+pixel side acknowledged one ``pix_clk`` edge before it cleared its side of
+the input FIFO, and the core side waited a fixed 8 cycles for that clear.
+With ``pix_clk`` slower than about 20 MHz, or stopped between those two
+edges, the core side was released while old pairs still stood in the
+FIFO. It read them again, line starts included, and every later event
+then carried a line number that was too high.
 
 In ``test_mode`` every reset synchroniser passes ``rst_n`` straight through,
 so the tester controls every flop's reset directly.

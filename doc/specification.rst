@@ -1381,6 +1381,87 @@ spare out of the list, and the check must fail on it. The fix's measured
 figures stand in the run record of its trial and, once it is released, in
 the *Mandrel-MFD* README, section Targets and results.
 
+Pipeline-reset acknowledge
+--------------------------
+
+Release 1.6 makes the pipeline reset hold for any ``pix_clk`` period, as
+*Mandrel-MFD interface*, section Resets, requires. Up to release 1.5 the
+pixel side's acknowledge was the synchronised request itself, so it left on
+the same ``pix_clk`` edge that asked the write side of the input FIFO to
+clear, and the write pointer went to 0 only on the next edge. The core then
+held the read side for a fixed 8 cycles (68 ns) after the acknowledge had
+crossed, which covers a ``pix_clk`` period up to about 50 ns. With a slower
+``pix_clk``, or one that stops between those two edges, the read side left
+its clear at pointer 0 while the synchronised write pointer still held the
+old value. It popped the old pairs again, line starts included, and when
+``pix_clk`` ran again the write pointer jumped to 0 in one step, so several
+Gray-code bits changed at once across the synchroniser. The line count then
+did not start at 0, and every later event carried a line number that was
+too high. A BIST start applies the same pipeline reset, and the BIST waits
+on the same timer (``pipe_held``), so it had the same fault.
+
+**Fix.** ``pixel_capture`` gains one flop, ``pipe_ack_reg``, that follows
+the synchronised request on ``pix_clk``. It rises on the edge that clears
+the write pointer and falls one edge after the request falls, and it is
+the acknowledge. The write pointer and the acknowledge then change on the
+same edge and cross through synchronisers of their own, which can resolve
+one cycle apart, and the 8 settle cycles in ``control_registers`` now only
+have to cover that. No other logic changes, so ``pipe_held`` and the BIST's
+wait follow the new acknowledge.
+
+**Length of the pipeline reset.** Each crossing of a two-stage synchroniser
+takes at most two periods of the receiving clock. The request and its
+release each cross to ``pix_clk`` once, and the new flop adds one
+``pix_clk`` period to each, so the pixel side's share is at most 6 periods
+(4 up to release 1.5). The core's share is two crossings back (3 cycles
+each), the state changes, the 8 settle cycles and the ``ready`` register,
+18 cycles in all. The reset therefore stays within the interface's 24
+cycles plus 6 ``pix_clk`` periods. The rise of ``ready`` after ``rst_n``,
+the latency and the line rate do not involve the acknowledge and do not
+change.
+
+**Metal-only fix.** Release 1.5's base layers are fixed, so the flop is a
+spare ``sg13g2_sdfrbp_1`` of the nearest cluster (``c18``, about 83 um from
+the synchroniser), rewired in metal as *Mandrel-MFD integration notes*,
+section Spare cells and metal-only fixes, describes for a spare flop.
+
+* ``D`` and ``SCD`` take the synchronised request (``u_core.pipe_ack``),
+  ``CLK`` the leaf net of the ``pix_clk`` tree that clocks the synchroniser
+  (7 sinks before, 8 after), ``RESET_B`` the synchroniser's reset net and
+  ``SCE`` a ``scan_en`` net with room under the fanout limit.
+* The output drives the acknowledge's released path into ``core_clk``,
+  which starts at a hold delay cell in front of ``u_pipe_ack_sync``, and the
+  scan input of the synchroniser's first stage, so the flop joins chain 3
+  between the synchroniser's two stages, on the same leaf.
+* Chain 3 would then hold 1,227 flops against 1,225 in chains 0 and 2, two
+  more than the one-flop spread that the floorplan check allows. One
+  core-domain flop of the scale enable (``score_enable[2]``) therefore moves
+  from chain 3 to chain 2, where chain 2 passes beside it. Its neighbours
+  in chain 3 are joined directly, and it is put between two flops of chain
+  2 whose link had no hold cell. The chains then hold 1,225, 1,226, 1,226
+  and 1,226 flops.
+
+``flow/scripts/flop_fix_check.py`` applies the list to release 1.5's
+database before routing. It checks that the flop shares its clock root and
+reset net with the flop that drives its ``D``, takes ``scan_en`` on
+``SCE`` and keeps every net within the fanout limit, and it traces all four
+chains from their pads. ``make eco4-fix-check-fault`` leaves out the three
+chain moves, and the check must then fail on the spread.
+
+**Sign-off.** The fix has its own configuration, ``mandrel_chip_eco4``,
+with the same locked limits (release 1.6). Its ``design`` is the patched
+copy's design file and ``files.synth`` the resynthesised patched RTL. Its
+``[frozen]`` table starts from release 1.5's final database and keeps
+``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``,
+``ports`` and ``clock_tree``, with the used spare flop under ``except``,
+since the clock tree gains it as a sink. Its goals allow no cell to be
+added, removed, resized or moved. The acknowledge's crossing into
+``core_clk`` now starts at the new flop, and the configuration lists it.
+
+The bench gains a test that sends short lines, applies a pipeline reset
+with ``pix_clk`` stopped inside the handshake and then slow, and compares
+the full lines after it with the model, and it fails on release 1.5's RTL.
+
 Status
 ------
 

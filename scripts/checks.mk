@@ -318,8 +318,8 @@ spare-fault: tests/spares/plant_spare_fault.tcl scripts/spare_cells.tcl scripts/
 # spare cells by type, clusters per pair channel, reach
 SPARE_DB ?= $(CHIP_RESULTS)/6_final.odb
 
-# From release 1.5 on, the metal fix's list of used spares goes with it.
-SPARE_USED ?= $(if $(filter eco3,$(CHIP)),$(SPARE_USE))
+# From release 1.5 on, the metal fixes' list of used spares goes with it.
+SPARE_USED ?= $(if $(filter eco3,$(CHIP)),$(SPARE_USE),$(if $(filter eco4,$(CHIP)),$(ECO4_SPARE_USE_ALL)))
 
 spares: scripts/spare_check.py $(SPARE_DB)
 	@mkdir -p $(CHECK_WORK)/spares

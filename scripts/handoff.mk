@@ -13,7 +13,7 @@ RESULTS ?= $(abspath $(WORK))/results/ihp-sg13g2/mandrel_chip/base
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
-# The Makefile names the chip, release 1.5 unless CHIP says otherwise. On
+# The Makefile names the chip, release 1.6 unless CHIP says otherwise. On
 # their own these targets take release 1.2.
 CHIP ?= base
 CHIP_RESULTS ?= $(RESULTS)

@@ -95,11 +95,6 @@ scheme = "synchroniser"
 from = ["u_core.u_control_registers.pipe_req"]
 reason = "pipeline reset request, a level held until acknowledged, into pix_clk"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_pixel_capture.u_pipe_req_sync.q"]
-reason = "pipeline reset acknowledge, the synchronised request, back into core_clk"
-
 # register ring
 [[crossing]]
 scheme = "synchroniser"

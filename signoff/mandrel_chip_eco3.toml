@@ -39,3 +39,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 150
+
+# Up to release 1.5 the acknowledge is the synchronised request itself;
+# release 1.6 lists its own (signoff/mandrel_chip_eco4.toml).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_capture.u_pipe_req_sync.q"]
+reason = "pipeline reset acknowledge, the synchronised request, back into core_clk"

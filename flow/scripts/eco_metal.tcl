@@ -64,16 +64,24 @@ while { [gets $list line] >= 0 } {
 }
 close $list
 
-# Every used input must now be driven and every used output must drive.
+# Every used input must now be driven and every used output must drive. A
+# spare flop's Q_N may stay open.
 foreach spare $used {
+  set driving 0
   foreach iterm [$spare getITerms] {
     set net [$iterm getNet]
     if { [$iterm isInputSignal] && $net == "NULL" } {
       utl::error FLW 1058 "metal fix: [$spare getName]/[[$iterm getMTerm] getName] is open"
     }
-    if { [$iterm isOutputSignal] && ($net == "NULL" || [llength [$net getITerms]] < 2) } {
-      utl::error FLW 1059 "metal fix: [$spare getName]/[[$iterm getMTerm] getName] drives nothing"
+    if { [$iterm isOutputSignal] && $net != "NULL" } {
+      if { [llength [$net getITerms]] < 2 } {
+        utl::error FLW 1059 "metal fix: [$spare getName]/[[$iterm getMTerm] getName] drives nothing"
+      }
+      incr driving
     }
+  }
+  if { $driving == 0 } {
+    utl::error FLW 1059 "metal fix: [$spare getName] drives nothing"
   }
   $spare setDoNotTouch 1
 }

@@ -120,6 +120,12 @@ def masters_for(gate):
 
 
 # free spares and their places
+# Spares that an earlier fix took are listed in its list of used spares and
+# are left out.
+taken = set()
+for path in os.environ.get("SPARE_ASSIGN_TAKEN", "").split():
+    with open(path) as handle:
+        taken.update(line.split()[1] for line in handle if line.startswith("use "))
 spares = {}
 for inst in block.getInsts():
     match = re.fullmatch(r"spare_(c\d+)_.*", inst.getName())
@@ -127,6 +133,8 @@ for inst in block.getInsts():
         continue
     outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
     if outputs:
+        if inst.getName() in taken:
+            continue
         fail(f"{inst.getName()} drives a net already")
     spares[inst.getName()] = (inst.getMaster().getName(), centre(inst), inst)
 
