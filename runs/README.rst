@@ -632,3 +632,13 @@ standard cells without pads and macros.
      - 0 (release 1.2); not reported (the ECOs' incremental routes)
      - 0
      - 765,742 (the same cells as release 1.4)
+   * - 41t
+     - Trial 41t: releases 1.2 to 1.5 rebuilt from 604b430, then the ECO 4 stages of 52c3890 (release 1.6, the pipeline-reset acknowledge with one spare flop in metal) on that release 1.5 (*Run 41t*)
+     - GDS with seal ring and fill, ``mandrel_chip_eco4`` without ``bench``, ``coverage``, ``mutants`` and ``gatesim``, the spare, clock, floorplan and scan checks with the stage's faults
+     - +0.233
+     - 0
+     - not read
+     - +0.113
+     - not reported (incremental route)
+     - 0 (router); sign-off DRC not finished at landing
+     - 765,742 (the same cells as release 1.5)
