@@ -173,8 +173,9 @@ started over the ring. It discards the traffic and overwrites the table.
    reset, waits until the pipeline and the event output are idle, clears
    ``table_loaded`` and runs the march. ``ready`` is low from the command
    on, and pixels that arrive meanwhile are dropped and counted.
-#. Read ``STATUS`` until ``bist_busy`` is clear. The march takes about
-   5,200 cycles (44 us), so a few frames are enough.
+#. Read ``STATUS`` until ``bist_busy`` is clear. It clears within the bound
+   of *Mandrel-MFD interface*, section Memory BIST (about 44 us), so a few
+   frames are enough.
 #. Read ``STATUS.bist_fail`` and ``BIST_FAIL``.
 #. Load the table again and set ``table_loaded``, because the march has
    overwritten it. ``ready`` then rises as after power-up.

@@ -133,16 +133,23 @@ Clocks
 ------
 
 ``core_clk``, ``pix_clk`` and ``ring_clk`` are asynchronous to each other.
-``evt_clk`` is made from ``core_clk`` by a divider flop and leaves on its
-own pad. Each clock must run without interruption from at least two periods
-of ``ring_clk`` before ``rst_n`` is released. If ``pix_clk`` stops, the pixel
-side does not leave reset and ``ready`` stays low. A pipeline reset also needs
-``pix_clk``, because the pixel side must acknowledge it. If ``pix_clk`` stops
-during one, the pipeline reset ends only when ``pix_clk`` runs again, or at
-``rst_n``. Meanwhile commands other than a table write are served as usual,
-so ``STATUS.pipeline_reset_busy`` can be polled. A table write waits until
-the pipeline reset has ended, and the ring refuses every command after it
-until it completes (see Register ring).
+``pix_clk`` runs at 50 MHz at most. It may run slower, with a period that
+varies from cycle to cycle, and it may stop between samples. ``evt_clk`` is
+made from ``core_clk`` by a divider flop and leaves on its own pad. Each clock
+must run without interruption from at least two periods of ``ring_clk`` before
+``rst_n`` is released. If ``pix_clk`` stops, the pixel side does not leave
+reset and ``ready`` stays low. The pixel side then leaves reset once
+``pix_clk`` runs again, and ``ready`` rises within the bound of section
+Resets, counted from the first edge. A pipeline reset also needs ``pix_clk``,
+because the pixel side must acknowledge it. If ``pix_clk`` stops during one,
+the pipeline reset ends only when ``pix_clk`` runs again, or at ``rst_n``.
+Meanwhile commands other than a table write are served as usual, so
+``STATUS.pipeline_reset_busy`` can be polled. A table write waits while the
+pipeline is held in reset, which needs ``pix_clk`` until the pixel side has
+acknowledged the reset. If ``pix_clk`` stops before that, the write waits
+until it runs again, and the ring refuses every command after it until it
+completes (see Register ring). If ``pix_clk`` stops after it, the write
+completes while ``STATUS.pipeline_reset_busy`` is still set.
 
 Pixel input
 -----------
@@ -177,17 +184,19 @@ Ready and accept
 
 ``ready`` is high when every clock domain is out of reset, the pixel side has
 reported that it left reset, no pipeline reset or memory BIST is running, and
-``CONTROL.table_loaded`` is set. The pixel side decides whether to accept a
-sample from a copy of ``ready`` passed through a two-stage synchroniser on
-``pix_clk``. Samples launched before ``ready`` rises are dropped, and every
-sample launched on or after the third rising edge of ``pix_clk`` after
-``ready`` rises is accepted. A sample in between may go either way, so a
-detector that starts a line 60 ns after ``ready`` rises loses nothing.
-Acceptance ends at most three rising edges of ``pix_clk`` after ``ready``
-falls. A valid sample that is not accepted, or that
-finds the input FIFO full, is dropped. ``DROPPED`` counts pixel pairs that lost
-a pixel for either reason, and a pair lost to a full FIFO also sets
-``STATUS.input_overflow`` and the ``overflow`` pad.
+``CONTROL.table_loaded`` is set. ``ready`` follows a write of ``table_loaded``
+within 8 cycles of the load edge that takes it. The pixel side decides whether
+to accept a sample from a copy of ``ready`` passed through a two-stage
+synchroniser on ``pix_clk``. Samples launched before ``ready`` rises are
+dropped, and every sample launched on or after the third rising edge of
+``pix_clk`` after ``ready`` rises is accepted. A sample in between may go
+either way, so a detector that starts a line 60 ns after ``ready`` rises loses
+nothing. Acceptance ends at most three rising edges of ``pix_clk`` after
+``ready`` falls. A valid sample that is not accepted, or that finds the input
+FIFO full, is dropped. ``DROPPED`` counts pixel pairs that lost a pixel for
+either reason, a pair being the sample launched on a rising edge of
+``pix_clk`` and the one launched on the falling edge after it, and a pair lost
+to a full FIFO also sets ``STATUS.input_overflow`` and the ``overflow`` pad.
 
 Detection
 ---------
@@ -366,26 +375,26 @@ response frame is ``{done, address[14:0], data[15:0]}`` of the last command
 that the chip took. ``done`` is 1 when that command completed before the load
 edge, and ``data`` is the read data of a read and the written data of a
 write. When ``done`` is 0 the rest of the frame is 0. The first load edge
-after reset has no command before it, so it loads all zeros and takes its
-command. A command completes within 256 cycles at any pixel rate that the
+that takes a command after reset has none before it, so it loads all
+zeros. A command completes within 256 cycles at any pixel rate that the
 specification allows, so with 33 or more ``ring_clk`` periods per frame and
 ``pix_clk`` running every response is done.
 
-A load edge that finds the last command still outstanding is refused. The
-chip discards the command in the frame, loads a response of all zeros, and
-goes on with the outstanding command, which still completes. Apart from the
-first load edge after reset, a response with ``done`` = 0 therefore means
-that the command loaded with it was discarded, and the host sends that
-command again in a later frame. Completion reaches the ring through a
-two-stage synchroniser, so a load edge up to three ``ring_clk`` periods after
-the command completes may still be refused. Refused loads never change which
-command a response describes, however many of them arrive. The first load
-edge that finds the command complete loads its response with ``done`` = 1 and
-takes its own command as usual.
+A load edge that finds the last command still outstanding is refused. The chip
+discards the command in the frame, loads a response of all zeros, and goes on
+with the outstanding command, which still completes. Apart from the first load
+edge that takes a command after reset and the load edges before it, a response
+with ``done`` = 0 therefore means that the command loaded with it was
+discarded, and the host sends that command again in a later frame. Completion
+reaches the ring through a two-stage synchroniser, so a load edge up to three
+``ring_clk`` periods after the command completes may still be refused. Refused
+loads never change which command a response describes, however many of them
+arrive. The first load edge that finds the command complete loads its response
+with ``done`` = 1 and takes its own command as usual.
 
 For example, a table write ``W`` that waits behind a pipeline reset with
-``pix_clk`` stopped, followed by reads ``A``, ``B`` and ``C``, gives the
-responses below.
+``pix_clk`` stopped before the pixel side acknowledged it, followed by reads
+``A``, ``B`` and ``C``, gives the responses below.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +425,11 @@ responses below.
      - yes
 
 While the ring domain is in reset, the shift register is held at 0 and
-``ring_load`` is ignored. While only the core domain is in reset, a load edge
-issues no command and loads a response of all zeros.
+``ring_load`` is ignored. A load edge before the fifth rising edge of
+``ring_clk`` after ``rst_n`` rises issues no command and loads all zeros, so
+the host loads its first frame on the fifth edge or later. While only the core
+domain is in reset, a load edge issues no command and loads a response of all
+zeros.
 
 Registers
 ---------
@@ -443,7 +455,7 @@ Reads of an unlisted address return 0, and writes to one are ignored.
      - 0
      - bit 0 ``table_loaded``, bit 1 ``pipeline_reset`` (write 1), bit 2
        ``bist_start`` (write 1), bit 3 ``clear_sticky`` (write 1); bits 1 to
-       3 read as 0
+       3 read as 0; bits 15:4 read as 0, and writes to them are ignored
    * - 0x0002
      - ``STATUS``
      - R
@@ -461,12 +473,13 @@ Reads of an unlisted address return 0, and writes to one are ignored.
      - ``CFAR_SCALE``
      - R/W
      - 64
-     - Bits 7:0, threshold factor in sixteenths
+     - Bits 7:0, threshold factor in sixteenths; bits 15:8 read as 0
    * - 0x0005
      - ``SCORE_FLOOR``
      - R/W
      - 16
-     - Bits 7:0, least score that can be detected (exclusive)
+     - Bits 7:0, least score that can be detected (exclusive); bits 15:8
+       read as 0
    * - 0x0006
      - ``LINES``
      - R
@@ -514,12 +527,15 @@ Reads of an unlisted address return 0, and writes to one are ignored.
      - Centre lines *n*-4 decided only in part, because line *n* (*n* >= 8)
        was shorter than line *n*-4, since the last reset, saturating at
        0xFFFF from release 1.5 (modulo 65,536 before). A line is counted
-       when line *n* ends.
+       when line *n* ends. A centre line counts also when none of its
+       columns is decided.
    * - 0x000E
      - ``SCALE_ENABLE``
      - R/W
-     - 0xF
-     - Bits 3:0, bit *s* enables scale *s* in the cross-scale maximum
+     - All ones, one bit per scale (0xF on this chip, 0x7 with four
+       Gaussians, 0x3 with three)
+     - Bits ``GAUSSIANS`` - 2 to 0, bit *s* enables scale *s* in the
+       cross-scale maximum
        (release 1.3 and later)
    * - 0x1000 to 0x11FF
      - ``TABLE``
@@ -533,12 +549,10 @@ Reads of an unlisted address return 0, and writes to one are ignored.
 ``event_overflow`` or ``input_overflow``. ``bist_done`` and ``bist_fail`` are
 cleared by the next ``bist_start``.
 
-``SCALE_ENABLE`` has one bit for each of the ``GAUSSIANS`` - 1 scales, which
-is bits 3:0 on this chip, and its upper bits read as 0. A chip reset sets it
-to 0xF, and a pipeline reset leaves it as it is. Release 1.2 has no such
-register. There 0x000E is an unlisted address, which reads 0 and ignores
-writes. A read after a chip reset therefore gives 0x000F on release 1.3 and 0
-on release 1.2.
+``SCALE_ENABLE``'s upper bits read as 0, and a pipeline reset leaves it as it
+is. Release 1.2 has no such register. There 0x000E is an unlisted address,
+which reads 0 and ignores writes. A read after a chip reset therefore gives
+0x000F on release 1.3 and 0 on release 1.2.
 
 From release 1.5 the five error counters ``SHORT_LINES``, ``LONG_LINES``,
 ``DROPPED``, ``EVENTS_LOST`` and ``CUT_LINES`` saturate. Each counts as
@@ -562,7 +576,9 @@ Where requests meet
   completes only then. Every lookup after that cycle reads the new value. At
   the specified pixel rate such a cycle comes within 256 cycles.
 * **Table write during BIST.** It is refused, the table is not written,
-  ``STATUS.table_write_refused`` is set, and the command completes.
+  ``STATUS.table_write_refused`` is set, and the command completes. This
+  holds from the ``bist_start`` command on, also while the BIST's pipeline
+  reset waits for ``pix_clk``: the write is refused at once.
 * **Configuration write against traffic.** A write to ``PAD_VALUE``,
   ``CFAR_SCALE`` or ``SCORE_FLOOR`` takes effect within 4 cycles. Pixels that
   are in the pipeline at that time may be decided with either value, and the
@@ -633,15 +649,14 @@ A pipeline reset holds both sides of the input FIFO in reset together. The
 core side is released first, and the pixel side after it. ``ready`` is low
 from the command until the pixel side is released. After a pipeline reset the
 stored lines count as not written, and line numbering starts again at 0.
+``ready`` rises again at most 30 cycles plus 6 ``pix_clk`` periods after the
+command's load edge, if ``table_loaded`` is set.
 
-From release 1.6 this holds for any ``pix_clk`` period and for a
-``pix_clk`` that stops during the pipeline reset. Up to release 1.5 the
-pixel side acknowledged one ``pix_clk`` edge before it cleared its side of
-the input FIFO, and the core side waited a fixed 8 cycles for that clear.
-With ``pix_clk`` slower than about 20 MHz, or stopped between those two
-edges, the core side was released while old pairs still stood in the
-FIFO. It read them again, line starts included, and every later event
-then carried a line number that was too high.
+Releases 1.2 to 1.5 keep this only while ``pix_clk`` runs through the
+pipeline reset at about 20 MHz or faster. With a slower ``pix_clk``, or one
+that stops during the handshake, old pairs in the input FIFO can be read
+again after the reset, and every later event then carries a line number
+that is too high.
 
 In ``test_mode`` every reset synchroniser passes ``rst_n`` straight through,
 so the tester controls every flop's reset directly.
@@ -658,9 +673,11 @@ and then resets the event FIFO and the line writer again. ``STATUS.bist_busy``
 is high throughout. At the end ``bist_done`` is set, ``BIST_FAIL`` holds a bit
 for each macro that failed, and ``bist_fail`` is their OR. The test is March
 C- over solid backgrounds, ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-down(r1,w0); up(r0)}``, and lasts about 5,200 cycles. The march overwrites
-the table, so ``ready`` stays low until the host has written the table again
-and set ``table_loaded``.
+down(r1,w0); up(r0)}``. ``bist_busy`` clears and ``bist_done`` is set at most
+5,200 cycles plus 6 ``pix_clk`` periods after the command's load edge. A
+``bist_start`` or a pipeline reset while ``bist_busy`` is set is ignored. The
+march overwrites the table, so ``ready`` stays low until the host has written
+the table again and set ``table_loaded``.
 
 Figures
 -------

@@ -102,9 +102,9 @@ reset. Only word addresses 0 to 511 ever reach an SRAM.
 
 **Line window.** The eight line buffers read the same word together, and the
 window rotates the rows so that row 0 is always the oldest line. After the
-rotation, rows that were not written since the last reset and columns beyond
-a stored line's length are replaced by ``PAD_VALUE``. No SRAM access is made
-for them.
+rotation, rows that were not written since the last reset read
+``PAD_VALUE``, and columns beyond a stored line's length read that line's
+last pixel. No SRAM access is made for them.
 
 **Gaussian bank.** A triangle of pairwise sums down the 9-pixel column gives
 the vertical binomials of every order at once, and order 0 is the centre pixel
@@ -1384,21 +1384,14 @@ the *Mandrel-MFD* README, section Targets and results.
 Pipeline-reset acknowledge
 --------------------------
 
-Release 1.6 makes the pipeline reset hold for any ``pix_clk`` period, as
-*Mandrel-MFD interface*, section Resets, requires. Up to release 1.5 the
-pixel side's acknowledge was the synchronised request itself, so it left on
-the same ``pix_clk`` edge that asked the write side of the input FIFO to
-clear, and the write pointer went to 0 only on the next edge. The core then
-held the read side for a fixed 8 cycles (68 ns) after the acknowledge had
-crossed, which covers a ``pix_clk`` period up to about 50 ns. With a slower
-``pix_clk``, or one that stops between those two edges, the read side left
-its clear at pointer 0 while the synchronised write pointer still held the
-old value. It popped the old pairs again, line starts included, and when
-``pix_clk`` ran again the write pointer jumped to 0 in one step, so several
-Gray-code bits changed at once across the synchroniser. The line count then
-did not start at 0, and every later event carried a line number that was
-too high. A BIST start applies the same pipeline reset, and the BIST waits
-on the same timer (``pipe_held``), so it had the same fault.
+Release 1.6 makes the pipeline reset hold for any ``pix_clk`` period and
+for a ``pix_clk`` that stops during it, as *Mandrel-MFD interface*, section
+Resets, requires. Up to release 1.5 the acknowledge is the synchronised
+request itself, which leaves one ``pix_clk`` edge before the write pointer of
+the input FIFO goes to 0, and the core holds the read side for a fixed 8
+cycles after the acknowledge has crossed. That covers a ``pix_clk`` period
+up to about 50 ns, and only while ``pix_clk`` runs. The BIST's wait
+(``pipe_held``) follows the same timer.
 
 **Fix.** ``pixel_capture`` gains one flop, ``pipe_ack_reg``, that follows
 the synchronised request on ``pix_clk``. It rises on the edge that clears
