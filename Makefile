@@ -282,15 +282,16 @@ scan-shift-final: $(CHIP_FLOW)
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHIP_RESULTS)/6_final.odb
 
 # sign-off
-# Release 1.2 from the sources to the GDS, then its signoff run beside the
-# ECO stages, each ECO's signoff run as soon as its GDS is there (ECO 2
-# starts from ECO 1's database and ECO 3 from ECO 2's), and the project's
-# own checks and their planted faults on each chip once its signoff run has
-# ended. The formal proofs of the two functional changes run beside release
-# 1.2's flow. Each part runs even where one before it failed, and the target
-# fails if any did. Every signoff run writes its figures to runs/signoff.csv
-# when it ends, and the target fails if any chip's rows are missing
-# afterwards.
+# Release 1.2 from the sources to the GDS, then its signoff run beside the ECO
+# stages, each ECO's signoff run as soon as its GDS is there (ECO 2 starts
+# from ECO 1's database and ECO 3 from ECO 2's), and the project's own checks
+# and their planted faults on each chip as soon as its signoff run has ended,
+# beside the later stages and the other chips' parts. Each chip's part writes
+# its own log, which the target prints when the part ends, after the stages.
+# The formal proofs of the two functional changes run beside release 1.2's
+# flow. Each part runs even where one before it failed, and the target fails
+# if any did. Every signoff run writes its figures to runs/signoff.csv when it
+# ends, and the target fails if any chip's rows are missing afterwards.
 OWN_CHECKS = xsim clocks pads em tm2 layers fill final-check scan-shift-final
 OWN_FAULTS = xsim-fault scan-shift-fault clock-report-fault em-fault tm2-fault layers-fault fill-fault pads-fault handoff-fault fault
 SPARE_CHECKS = spares spares-fault spare-fault
@@ -333,6 +334,20 @@ signoff:
 	signoff_part() { \
 	  timed "$$1 signoff" signoff run $$2 -j $(SIGNOFF_JOBS) --record > $(PART_LOGS)/signoff_$$3.log 2>&1; \
 	}; \
+	chip_part() { \
+	  local failed=0 release=$$1 config=$$2 chip=$$3; shift 3; \
+	  { signoff_part "$$release" $$config $$chip || failed=1; \
+	    cat $(PART_LOGS)/signoff_$$chip.log; \
+	    timed "$$release own checks" own_checks $$chip "$$@" || failed=1; \
+	  } > $(PART_LOGS)/chip_$$chip.log 2>&1; \
+	  return $$failed; \
+	}; \
+	chip_result() { \
+	  local failed=0; \
+	  wait $$1 || failed=1; \
+	  cat $(PART_LOGS)/chip_$$2.log; \
+	  return $$failed; \
+	}; \
 	proofs() { \
 	  local failed=0 target; \
 	  for target in $(PROOFS); do \
@@ -344,15 +359,15 @@ signoff:
 	timed "proofs" proofs > $(PART_LOGS)/proofs.log 2>&1 & proof=$$!; \
 	eco1=; eco2=; eco3=; eco4=; \
 	if timed "release 1.2 flow" $(MAKE) --no-print-directory finish; then \
-	  signoff_part "release 1.2" $(SIGNOFF_CONFIG) base & base=$$!; \
+	  chip_part "release 1.2" $(SIGNOFF_CONFIG) base $(OWN_CHECKS) $(OWN_FAULTS) & base=$$!; \
 	  if timed "ECO 1 stages" $(MAKE) --no-print-directory eco-finish NUM_CORES=$(ECO_JOBS); then \
-	    signoff_part "release 1.3" $(ECO_SIGNOFF_CONFIG) eco1 & eco1=$$!; \
+	    chip_part "release 1.3" $(ECO_SIGNOFF_CONFIG) eco1 $(OWN_CHECKS) $(OWN_FAULTS) & eco1=$$!; \
 	    if timed "ECO 2 stages" $(MAKE) --no-print-directory eco2-finish NUM_CORES=$(ECO_JOBS); then \
-	      signoff_part "release 1.4" $(ECO2_SIGNOFF_CONFIG) eco2 & eco2=$$!; \
+	      chip_part "release 1.4" $(ECO2_SIGNOFF_CONFIG) eco2 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) & eco2=$$!; \
 	      if timed "ECO 3 stages" $(MAKE) --no-print-directory eco3-finish eco3-synth NUM_CORES=$(ECO_JOBS); then \
-	        signoff_part "release 1.5" $(ECO3_SIGNOFF_CONFIG) eco3 & eco3=$$!; \
+	        chip_part "release 1.5" $(ECO3_SIGNOFF_CONFIG) eco3 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) $(METAL_CHECKS) & eco3=$$!; \
 	        if timed "ECO 4 stages" $(MAKE) --no-print-directory eco4-finish eco4-synth NUM_CORES=$(ECO_JOBS); then \
-	          signoff_part "release 1.6" $(ECO4_SIGNOFF_CONFIG) eco4 & eco4=$$!; \
+	          chip_part "release 1.6" $(ECO4_SIGNOFF_CONFIG) eco4 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) $(FLOP_FIX_CHECKS) & eco4=$$!; \
 	        else \
 	          echo "== release 1.6 signoff: not run, ECO 4's database is not built"; status=1; \
 	        fi; \
@@ -365,31 +380,21 @@ signoff:
 	  else \
 	    echo "== release 1.3 to 1.6 signoff: not run, ECO 1's database is not built"; status=1; \
 	  fi; \
-	  wait $$base || status=1; \
-	  cat $(PART_LOGS)/signoff_base.log; \
-	  timed "release 1.2 own checks" own_checks base $(OWN_CHECKS) $(OWN_FAULTS) || status=1; \
+	  chip_result $$base base || status=1; \
 	else \
 	  echo "== signoff: not run, release 1.2 is not built"; status=1; \
 	fi; \
 	if [ -n "$$eco1" ]; then \
-	  wait $$eco1 || status=1; \
-	  cat $(PART_LOGS)/signoff_eco1.log; \
-	  timed "release 1.3 own checks" own_checks eco1 $(OWN_CHECKS) $(OWN_FAULTS) || status=1; \
+	  chip_result $$eco1 eco1 || status=1; \
 	fi; \
 	if [ -n "$$eco2" ]; then \
-	  wait $$eco2 || status=1; \
-	  cat $(PART_LOGS)/signoff_eco2.log; \
-	  timed "release 1.4 own checks" own_checks eco2 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) || status=1; \
+	  chip_result $$eco2 eco2 || status=1; \
 	fi; \
 	if [ -n "$$eco3" ]; then \
-	  wait $$eco3 || status=1; \
-	  cat $(PART_LOGS)/signoff_eco3.log; \
-	  timed "release 1.5 own checks" own_checks eco3 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) $(METAL_CHECKS) || status=1; \
+	  chip_result $$eco3 eco3 || status=1; \
 	fi; \
 	if [ -n "$$eco4" ]; then \
-	  wait $$eco4 || status=1; \
-	  cat $(PART_LOGS)/signoff_eco4.log; \
-	  timed "release 1.6 own checks" own_checks eco4 $(OWN_CHECKS) $(OWN_FAULTS) $(SPARE_CHECKS) $(FLOP_FIX_CHECKS) || status=1; \
+	  chip_result $$eco4 eco4 || status=1; \
 	fi; \
 	wait $$proof || status=1; \
 	cat $(PART_LOGS)/proofs.log; \
