@@ -487,17 +487,19 @@ spares-fault``, ``make spare-fault`` and, on release 1.5, ``make
 spares-used-fault`` plant its faults.
 
 ``make signoff`` builds release 1.2 from a clean checkout to the GDS, then
-ECO 1, ECO 2, ECO 3 and ECO 4 on 6 threads, and starts each chip's
-``signoff run --record`` on 5 threads as soon as its GDS is written, so
-that up to five run side by side. The formal proofs (``make mutant-proof``, ``make
-saturation-proof`` and their faults and mutants) run beside release 1.2's
-flow on 4 threads. Each chip's own checks (``make xsim``, ``make clocks``,
-``make pads``, ``make em``, ``make tm2``, ``make layers``, ``make fill``,
-``make final-check``, ``make scan-shift-final``) and their planted faults
-follow its signoff run, with the spare checks on releases 1.4 to 1.6,
-``make eco3-compare-fault`` and ``make eco3-taps-fault`` on release 1.5,
-and ``make eco4-compare-fault`` and ``make eco4-fix-check-fault`` on
-release 1.6.
+ECO 1, ECO 2, ECO 3 and ECO 4 on 6 threads. As soon as a chip's GDS is
+written, that chip's part starts in the background: its ``signoff run
+--record`` on 5 threads, then its own checks (``make xsim``, ``make
+clocks``, ``make pads``, ``make em``, ``make tm2``, ``make layers``, ``make
+fill``, ``make final-check``, ``make scan-shift-final``) and their planted
+faults, with the spare checks on releases 1.4 to 1.6, ``make
+eco3-compare-fault`` and ``make eco3-taps-fault`` on release 1.5, and
+``make eco4-compare-fault`` and ``make eco4-fix-check-fault`` on release
+1.6. The parts of several chips and the later ECO stages thus run side by
+side. Each part writes its own log in ``build/logs``, which the command
+prints in release order once the stages have ended and that part is done.
+The formal proofs (``make mutant-proof``, ``make saturation-proof`` and
+their faults and mutants) run beside release 1.2's flow on 4 threads.
 Every run writes ``runs/signoff.csv`` as it ends, and the command fails if
 any chip's rows are missing afterwards. The command prints the wall time of
 each part. ``make handoff`` writes the hand-off views of the chip to
