@@ -642,3 +642,13 @@ standard cells without pads and macros.
      - not reported (incremental route)
      - 0 (router); sign-off DRC not finished at landing
      - 765,742 (the same cells as release 1.5)
+   * - 42
+     - Clean ``make signoff`` of 71ae61f on a new machine: releases 1.2 to 1.5 rebuilt and signed off, ECO 4 (release 1.6, the pipeline-reset acknowledge) made again on release 1.5; cut off at the session's landing (*Run 42*)
+     - five GDS with seal ring and fill, ``SIGNOFF PASS`` on four configurations, own checks on releases 1.2 to 1.4, the saturation proofs (two mutant proofs undecided)
+     - +0.233
+     - 0
+     - not read
+     - +0.113
+     - 0 (release 1.2); not reported (the ECOs' incremental routes)
+     - 0 (router); sign-off DRC clean on all five
+     - 765,742 (the same cells as release 1.5)

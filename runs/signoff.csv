@@ -71,3 +71,21 @@ mandrel_chip-eco3,setup_slack_ns,0.23305
 mandrel_chip-eco3,synth_cells,41814
 mandrel_chip-eco3,timed_endpoints,51681
 mandrel_chip-eco3,wire_length_um,2.54333e+06
+mandrel_chip-eco4,bench_latency_cycles,58
+mandrel_chip-eco4,bench_lines_per_s,47348
+mandrel_chip-eco4,bench_traffic_end_ns,1.79859e+06
+mandrel_chip-eco4,bench_traffic_start_ns,1.38655e+06
+mandrel_chip-eco4,cell_area_um2,765742
+mandrel_chip-eco4,core_area_um2,3.9986e+06
+mandrel_chip-eco4,die_area_um2,7.42977e+06
+mandrel_chip-eco4,excepted_endpoints,666
+mandrel_chip-eco4,exceptions,21
+mandrel_chip-eco4,hold_slack_ns,0.1134
+mandrel_chip-eco4,max_delays_ns,25.5
+mandrel_chip-eco4,multicycles,1
+mandrel_chip-eco4,period_ns,8.5
+mandrel_chip-eco4,power_mw,32.6099
+mandrel_chip-eco4,setup_slack_ns,0.233049
+mandrel_chip-eco4,synth_cells,41423
+mandrel_chip-eco4,timed_endpoints,51691
+mandrel_chip-eco4,wire_length_um,2.54335e+06
