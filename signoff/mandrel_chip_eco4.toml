@@ -37,11 +37,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The metal stage rewires 10 released nets and makes one. The router also
-# takes up released nets beside the rewired pins, 18 more than the fix's 96
-# on release 1.5, and a clock leaf and a chain link here cross longer
-# stretches of the capture area, so the bound allows about five times the 11
-# until a clean run gives the figure.
+# The metal stage rewires 10 released nets and makes one. Run 42, a clean
+# build, counted the 10 rewired nets as routed again and no neighbour. The
+# bound is twice the fix's 11 nets, for a rebuilt release 1.5 whose router
+# takes up released nets beside the rewired pins, as it took 18 on release
+# 1.5's fix.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 22
