@@ -6,8 +6,8 @@ Mandrel-MFD clock report
 
 Mandrel-MFD has three pad clocks and the forwarded ``evt_clk``. The flow
 builds a tree for each pad clock, and the ten SRAM macros hang on
-``core_clk``. The figures below are those of run 40, measured on
-``6_final.odb`` (commit 5dee501) with parasitics from ``6_final.spef``.
+``core_clk``. The figures below are those of run 43, measured on
+``6_final.odb`` (commit 9a022fd) with parasitics from ``6_final.spef``.
 ``make clocks`` writes this file again from the next final database.
 
 Every mode is timed at the slow, typical and fast corners, in one OpenROAD run
@@ -17,7 +17,7 @@ and SRAM macro, and skew is the spread over the flops and SRAM clock pins of
 one clock together. The SRAM pins are ahead by the register mean less their
 own mean, and the slew is the worst rise or fall transition at a clock pin.
 Spare flops, whose clock pin and scan enable are tied, are on no clock and are
-left out (158 in this database).
+left out (157 in this database).
 
 The requirements hold insertion under 3.5 ns, skew under 0.6 ns and the hold
 buffers under 10% of the standard-cell area. Clock-pin slew may reach 150 ps
@@ -38,7 +38,7 @@ they take 2.83% of the standard-cell area, against a limit of 10%. The spare
 cells (every input tied, no output used) are left out of that area, since that
 gives the stricter figure, and with them the share is 2.74%.
 
-.. list-table:: Hold-buffer share (run 40)
+.. list-table:: Hold-buffer share (run 43)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -52,8 +52,8 @@ gives the stricter figure, and with them the share is 2.74%.
      - 360
      - 5,879
    * - Spare cells, left out of the area
-     - 1,690
-     - 24,405
+     - 1,689
+     - 24,337
    * - All standard cells
      -
      - 765,742
@@ -61,11 +61,11 @@ gives the stricter figure, and with them the share is 2.74%.
 Functional mode (``func``)
 --------------------------
 
-``core_clk`` reaches 4,141 flops and 10 SRAM clock pins, ``pix_clk`` 688 flops
+``core_clk`` reaches 4,141 flops and 10 SRAM clock pins, ``pix_clk`` 689 flops
 and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
 ``evt_clk`` and its data at the south pads, timed from ``core_clk``.
 
-.. list-table:: Clock tree in ``func`` (run 40)
+.. list-table:: Clock tree in ``func`` (run 43)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -100,7 +100,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - fast
      - 1.122 / 1.202 / 1.267
      - 1.061 / 1.158
-     - 0.207
+     - 0.206
      - 0.106
      - 74
      - 3.5 / 0.6 / - / -
@@ -111,7 +111,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.160
      -
-     - 69
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
@@ -120,7 +120,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.112
      -
-     - 49 (0 over)
+     - 52 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
@@ -129,7 +129,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      -
      - 0.067
      -
-     - 38
+     - 39
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
@@ -187,7 +187,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 40, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``func`` at the slow corner (run 43, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -212,7 +212,7 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
      - 2.376
-     - 0.263
+     - 0.264
      - 0.369
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
@@ -254,19 +254,19 @@ and ``ring_clk`` 73. The ``evt_clk`` rows hold the ten flops that launch
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
      - 2.377
-     - 0.263
+     - 0.262
      - 0.368
      - 76
 
 Scan shift (``shift``)
 ----------------------
 
-``core_clk`` reaches 4,902 flops and 10 SRAM clock pins, ``pix_clk`` 688 flops
+``core_clk`` reaches 4,903 flops and 10 SRAM clock pins, ``pix_clk`` 689 flops
 and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
 ``core_clk`` row holds all of them, and the ``pix_clk``, ``ring_clk`` and
 ``evt_clk`` rows show those groups on the core tree.
 
-.. list-table:: Clock tree in ``shift`` (run 40)
+.. list-table:: Clock tree in ``shift`` (run 43)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -301,18 +301,18 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - fast
      - 1.122 / 1.200 / 1.267
      - 1.061 / 1.158
-     - 0.207
+     - 0.206
      - 0.104
      - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
      - slow
-     - 2.640 / 2.727 / 2.801
+     - 2.640 / 2.728 / 2.801
      -
      - 0.160
      -
-     - 69
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
@@ -321,7 +321,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      -
      - 0.121
      -
-     - 49 (0 over)
+     - 52 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
@@ -330,7 +330,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      -
      - 0.067
      -
-     - 38
+     - 39
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
@@ -388,7 +388,7 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 40, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``shift`` at the slow corner (run 43, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -407,13 +407,13 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
    * - ``u_core.u_line_buffer_0.u_sram.u_macro``
      - ``A_CLK``
      - 2.392
-     - 0.259
+     - 0.260
      - 0.408
      - 71
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
      - 2.376
-     - 0.275
+     - 0.276
      - 0.424
      - 69
    * - ``u_core.u_line_buffer_2.u_sram.u_macro``
@@ -455,18 +455,18 @@ and ``ring_clk`` 73. In ``shift`` every flop runs on ``core_clk``. The
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
      - 2.377
-     - 0.275
-     - 0.424
+     - 0.274
+     - 0.423
      - 76
 
 Memory BIST (``mbist``)
 -----------------------
 
-``core_clk`` reaches 4,141 flops and 20 SRAM clock pins, ``pix_clk`` 688 flops
+``core_clk`` reaches 4,141 flops and 20 SRAM clock pins, ``pix_clk`` 689 flops
 and ``ring_clk`` 73. ``mbist`` is ``func`` with the BIST enable held at 1, and
 the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
 
-.. list-table:: Clock tree in ``mbist`` (run 40)
+.. list-table:: Clock tree in ``mbist`` (run 43)
    :header-rows: 1
    :widths: 10 8 16 12 7 7 9 17 14
 
@@ -501,7 +501,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - fast
      - 1.122 / 1.202 / 1.267
      - 1.061 / 1.158
-     - 0.207
+     - 0.206
      - 0.106
      - 74
      - 3.5 / 0.6 / - / -
@@ -512,7 +512,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.160
      -
-     - 69
+     - 74
      - 3.5 / 0.6 / - / -
      - pass
    * - ``pix_clk``
@@ -521,7 +521,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.112
      -
-     - 49 (0 over)
+     - 52 (0 over)
      - 3.5 / 0.6 / - / 150
      - pass
    * - ``pix_clk``
@@ -530,7 +530,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      -
      - 0.067
      -
-     - 38
+     - 39
      - 3.5 / 0.6 / - / -
      - pass
    * - ``ring_clk``
@@ -588,7 +588,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
      - 3.5 / 0.6 / - / -
      - pass
 
-.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 40, limits 3.5 ns insertion and 0.6 ns skew)
+.. list-table:: SRAM clock pins in ``mbist`` at the slow corner (run 43, limits 3.5 ns insertion and 0.6 ns skew)
    :header-rows: 1
    :widths: 44 12 11 13 10 10
 
@@ -625,7 +625,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
      - ``A_CLK``
      - 2.376
-     - 0.263
+     - 0.264
      - 0.369
      - 69
    * - ``u_core.u_line_buffer_1.u_sram.u_macro``
@@ -655,7 +655,7 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
    * - ``u_core.u_line_buffer_3.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.365
-     - 0.275
+     - 0.274
      - 0.380
      - 77
    * - ``u_core.u_line_buffer_4.u_sram.u_macro``
@@ -709,12 +709,12 @@ the ten ``A_BIST_CLK`` pins join ``A_CLK`` on ``core_clk``.
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_CLK``
      - 2.377
-     - 0.263
+     - 0.262
      - 0.368
      - 76
    * - ``u_core.u_noise_normalizer.u_sigma_table.u_sram.u_macro``
      - ``A_BIST_CLK``
      - 2.377
-     - 0.263
+     - 0.262
      - 0.368
      - 76
