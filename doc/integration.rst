@@ -352,8 +352,9 @@ What was run
 
 Everything in these notes was simulated or timed on the RTL, the netlists or
 the routed database of release 1.2 or, for ``SCALE_ENABLE``, of release
-1.3 (run 38), and for the saturating counters of release 1.5 (trial 40t
-and run 40). Nothing has been measured on silicon or on a board.
+1.3 (run 38), for the saturating counters of release 1.5 (trial 40t and
+run 40), and for the pipeline-reset acknowledge of release 1.6 (trial 41t
+and run 43). Nothing has been measured on silicon or on a board.
 
 .. list-table::
    :header-rows: 1
@@ -390,13 +391,22 @@ and run 40). Nothing has been measured on silicon or on a board.
      - Host software that switches scales on a running scanner
    * - Spare cells (release 1.4)
      - ``make spares`` and the own checks on release 1.4's final database
-     - Flops among them used by a fix, which no fix has needed yet
+     - The function of a spare that no fix uses: the checks see only that
+       its inputs are tied
    * - Saturating error counters (release 1.5)
      - Trial 40t on run 39's database, and run 40's clean ``make
        signoff``: the metal-only fix with 39 spares, the whole sign-off of
        ``mandrel_chip_eco3`` with the bench test ``saturating_counters`` on
        the RTL and the netlists, the own checks, and the formal proofs
      - ``EVENTS_LOST`` and the line counters past 0xFFFF at the pads
+   * - Pipeline-reset acknowledge (release 1.6)
+     - Trial 41t on a rebuilt release 1.5, and run 43's clean ``make
+       signoff``: the metal-only fix with one spare flop, the whole sign-off
+       of ``mandrel_chip_eco4`` with the bench tests
+       ``pipeline_reset_stop`` and ``pipeline_reset_slow`` on the RTL and
+       the netlists, and the own checks
+     - A pipeline-reset command sent while the previous one is still being
+       released
    * - Board timing
      - ``scripts/pad_table.py`` on run 37's database, slow and fast corners,
        with the extracted parasitics and the 10 pF loads of the constraints

@@ -1525,8 +1525,8 @@ four, each in its own configuration, and run 40 did so from a clean
 checkout of commit 5dee501. One of its formal proofs, that of release
 1.3's mutant ``reset_zero``, stopped undecided at its time limit there
 (*Run 40*). Release 1.6 (see Pipeline-reset acknowledge) is built after
-release 1.5 by the same command, and trial 41t checked it on a rebuilt
-release 1.5, but no ``make signoff`` has yet run with it. The measured
+release 1.5 by the same command, and run 43 signed off all five releases
+from a clean checkout of commit 9a022fd, its formal proofs included. The measured
 values of the signed-off release, with the run that gave each, are
 kept in one table, *Mandrel-MFD* README, section Targets and results, and
 the runs before it are recorded in ``runs/``.
